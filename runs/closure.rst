@@ -11,7 +11,7 @@ Frozen outline and transition limits
 
 The flow sets the frozen outline directly (221a71b), so the die is 415.152 x 85.320 um whatever the netlist. The
 constraints then limited transitions to 70 ps on clock paths and 160 ps on data paths. Repair at placement added
-about 1,400 cells for the data limit, and the timing checks of run ``lead-timing`` failed on the shift mode alone:
+about 1,400 cells for the data limit, and the timing checks of run ``slew-limits-timing`` failed on the shift mode alone:
 
 .. code-block:: text
 
@@ -21,12 +21,12 @@ about 1,400 cells for the data limit, and the timing checks of run ``lead-timing
 The five pins are on the nets behind the reset synchronizers' bypass, ``NAND2(core_rst_n, scan_mode)`` and its
 loads. The functional constraints hold ``scan_mode`` at 0, which makes those nets constant, and design repair skips
 constant nets. Design repair after global routing now runs with ``scan_mode`` free (b3f3bbc), and the electrical
-check of run ``lead-elec2`` passed 13 of 13 items.
+check of run ``scan-mode-free-electrical`` passed 13 of 13 items.
 
 First whole run
 ---------------
 
-Run ``lead-full1`` (flow 82f8dd5 with the clock routing rule, and a bench that bound a probe into the macros) gave
+Run ``clock-rule-full`` (flow 82f8dd5 with the clock routing rule, and a bench that bound a probe into the macros) gave
 SIGNOFF FAIL with 27 checks passed:
 
 .. code-block:: text
@@ -43,7 +43,7 @@ records the figures again. Setup at SS was +62.3 ps and hold at FF +7.9 ps.
 Setup margin
 ------------
 
-With the per-net layer range on the trunk (235cd22) the timing checks of run ``lead-timing2`` passed, at +58.9 ps
+With the per-net layer range on the trunk (235cd22) the timing checks of run ``trunk-layers-timing`` passed, at +58.9 ps
 of setup at SS and +6.7 ps of hold at FF, against +68.8 and +6.9 ps on ``slvt-tree``. The worst paths were spread
 over the row quantizer's scale to the forward codes, an APB counter and the tile buffer's capture to the column
 quantizer, within 7 ps of each other:
@@ -65,15 +65,15 @@ stopped at its margin of 10 ps and left every such path as it was. With a setup 
 
 Timing repair had rebuffered a scan enable branch with an INVx2 that drove 60 pins, and design repair, which ran
 before it and skips nets that the constraints hold constant, never saw the net. Design repair now runs again after
-timing repair, with both scan inputs free (6a9e747), and run ``lead-m75c`` passed every timing check.
+timing repair, with both scan inputs free (6a9e747), and run ``margin75-timing`` passed every timing check.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``slvt-tree``
-     - ``lead-timing2``
-     - ``lead-m75c``
+     - ``trunk-layers-timing``
+     - ``margin75-timing``
    * - Setup, functional, SS (ps)
      - +68.8
      - +58.9
@@ -164,6 +164,6 @@ parasitics, read again after the report was corrected; it had read +109.5 ps on 
 Not checked
 -----------
 
-- ``lead-timing``, ``lead-timing2`` and ``lead-m75c`` ran the timing checks alone, and ``lead-elec2`` the electrical
+- ``slew-limits-timing``, ``trunk-layers-timing`` and ``margin75-timing`` ran the timing checks alone, and ``scan-mode-free-electrical`` the electrical
   check alone.
 - The margins were tried at one setting, 75 and 12 ps, which was kept.

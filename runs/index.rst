@@ -121,7 +121,7 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 3,046 router
      - not read
      - not read
-   * - ``lead-full1``
+   * - ``clock-rule-full``
      - 82f8dd5
      - final, GDS, sign-off
      - +62.3
@@ -131,7 +131,7 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 48,987 placed
      - 7,477.1
-   * - ``lead-timing2``
+   * - ``trunk-layers-timing``
      - 235cd22
      - final, GDS, timing checks
      - +58.9
@@ -141,7 +141,7 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 48,278 placed (flow)
      - 7,426.1
-   * - ``lead-m75c``
+   * - ``margin75-timing``
      - 6a9e747 settings
      - final, GDS, timing checks
      - +92.4
@@ -253,7 +253,7 @@ extracted parasitics.
 ``trunk-rule`` and ``clock-trunk`` are recorded in ``clock-structure.rst``, with the figures of the flow's final
 report, since the sign-off command did not run on them. ``h3-kit-bank`` ran the sign-off's layout checks on a layout
 of df4871a with the kit's own stash-bank abstract, recorded in ``bank-abstract.rst``; its router column counts the
-routing check's violations. ``lead-full1``, ``lead-timing2``, ``lead-m75c`` and ``candidate`` are recorded in
+routing check's violations. ``clock-rule-full``, ``trunk-layers-timing``, ``margin75-timing`` and ``candidate`` are recorded in
 ``closure.rst``, ``release-1.0`` in ``release-1.0.rst`` and ``release-1.0.1`` in ``release-1.0.1.rst``. ``restitch``, ``r11``,
 ``r11b``, ``r11d`` and ``r12a`` are recorded in ``hold-recovery.rst`` (the first two with the flow's figures, since
 the sign-off did not run on them), and ``release-1.1`` in ``release-1.1.rst``. Their figures are the sign-off command's unless marked
