@@ -67,7 +67,10 @@ completes at edge 4 at the earliest.
 A core reset alone clears the whole core side: rows, codes and responses in flight are dropped, the slot valid
 bits, error flags and counters read 0, and the stash memories keep their contents, which are no longer marked
 valid. The APB side keeps running. An APB access to a core register that starts while the core is in reset completes with
-``apb_pslverr`` high and read data 0, and ``STATUS.CORE_READY`` reads 0. An access that is open when the core reset
+``apb_pslverr`` high and read data 0, and ``STATUS.CORE_READY`` reads 0. In terms of the APB side, an access to a
+core register whose setup phase comes while ``STATUS.CORE_READY`` reads 0 completes so, and a write then changes
+nothing. ``CORE_READY`` is the core's state seen through a two-stage synchronizer in the APB domain. It reads 1 from
+at most 4 ``pclk`` cycles after the core leaves reset, and from then on core-register accesses are served. An access that is open when the core reset
 starts completes either normally, if the core had already acknowledged it, or with ``apb_pslverr`` and read data 0. After the reset the block discards rows until a row with ``vu_first`` and fill beats until a beat with
 ``dma_fill_first``, so a vector unit or DMA engine that was not reset resumes at the next tile.
 
@@ -400,7 +403,7 @@ APB port
 Accesses follow the APB protocol (setup phase, then access phase until ``apb_pready``). The inputs are registered
 at the pins, so an access to an APB-side register completes in the second cycle of its access phase. An access
 to a core register is passed to the core domain by a request and acknowledge handshake and completes once the
-acknowledge has returned, typically 6 to 8 ``pclk`` cycles into the access phase. An unmapped address completes
+acknowledge has returned, 6 to 8 ``pclk`` cycles into the access phase while the core runs. An unmapped address completes
 with ``apb_pslverr`` and read data 0. Writes to read-only registers are ignored and complete without error. Write
 strobes and protection bits are not used.
 
@@ -420,8 +423,9 @@ Registers
      - ``ID``
      - APB
      - read
-     - 0x4D58_4301
-     - Block identifier and version.
+     - 0x4D58_4302
+     - Bits 31 to 8 identify the block (0x4D5843, "MXC"). Bits 7 to 0 are the version of this register layout: 0x02
+       with ``CONFIG``, 0x01 in release 1.1, which has no ``CONFIG`` and always uses scale rule 0.
    * - 0x004
      - ``STATUS``
      - APB
@@ -458,8 +462,18 @@ Registers
      - read
      - 0
      - Spills whose last beat has been taken, modulo 2^32.
+   * - 0x024
+     - ``CONFIG``
+     - core
+     - read, write
+     - 0
+     - Bit 0 ``SCALE_RULE``: the scale rule of each tile, sampled when its row 0 is taken (see `Scale rules`_).
 
-Unused bits read 0. A write 1 to clear and a setting event in the same core cycle leave the bit set.
+Unused bits read 0 and ignore writes. A write 1 to clear and a setting event in the same core cycle leave the bit
+set.
+
+``CONFIG`` is a core register, so a core reset alone clears it to 0, and an APB reset alone leaves it as it was
+unless a write to it was open (see `Scale rules`_).
 
 Number formats
 --------------
@@ -484,7 +498,9 @@ The scale byte of a block follows from the largest magnitude {e, m} of its 32 el
    * - finite, m above 0x40
      - e - 1, or 0 if that is negative
 
-This is the smallest scale 2^(S-127) with the largest magnitude at most 6 x 2^(S-127), clamped at 0.
+This is the smallest scale 2^(S-127) with the largest magnitude at most 6 x 2^(S-127), clamped at 0. It is the
+formula of the requirements and scale rule 0, the rule of every tile whose row 0 is taken while
+``CONFIG.SCALE_RULE`` is 0, and of every tile after a core reset.
 
 An element code is 4 bits, a sign and a 3-bit E2M1 magnitude with the values 0, 0.5, 1, 1.5, 2, 3, 4 and 6 for the
 codes 0 to 7. The element is divided by 2^(S-127) and rounded to the nearest of these values, with ties going to
@@ -518,6 +534,73 @@ is negative zero. Every code of a block with scale 0xFF is 0000.
 
 The forward copy quantizes each row as one block. The backward copy quantizes each column as one block, using the
 same rules, so the two copies round alike.
+
+Scale rules
+~~~~~~~~~~~
+
+Scale rule 1 is added in release 1.2 by its change request, for software that quantizes with the other common
+shared-scale rule. It follows the exponent of the largest magnitude alone, 2^(floor(log2(amax)) - 2), so the largest
+elements of a block can saturate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest magnitude
+     - Scale byte under rule 1
+   * - e = 0xFF (the block holds an Inf or a NaN)
+     - 0xFF
+   * - zero (every element zero or subnormal)
+     - 0x00
+   * - finite, any m
+     - e - 2, or 0 if that is negative
+
+The elements are then coded by the table above for both rules. Under rule 1 the largest element has d = 2, so its
+magnitude code is 6 for m up to 0x20 and 7 above, where values above 6 saturate at 6. Where e = 1 the scale is
+clamped at 0 and the largest element has d = 1. Every code of a block with scale 0xFF is still 0000.
+
+A tile's rule is the value that ``CONFIG.SCALE_RULE`` holds in the ``core_clk`` cycle that ends with the edge at
+which its row 0 is taken on ``vu_`` (a row with ``vu_first`` that starts a tile by the row framing rules). All 64
+blocks of the tile use that rule: its 32 rows on ``fwd_`` and its 32 column blocks in the stash. A later write to
+``CONFIG`` changes no tile that has already started, also while the tile is in the tile buffer or being reread.
+Every row of a tile that leaves on ``fwd_`` uses the tile's rule, also the rows of a tile that the framing rules
+later abandon. Rows discarded by the framing rules have no rule, and an abandoned tile writes no scale into the
+stash.
+
+``CONFIG`` holds the value of the last write that reached the core since the core reset ended, or 0. A write that
+completes without ``apb_pslverr`` has reached the core. A write that completes with ``apb_pslverr`` (see `Clocks and
+resets`_) leaves ``CONFIG`` as it was, and a write that completed before a core reset is lost with it.
+
+A write reaches the core at one ``core_clk`` edge inside the access, and ``CONFIG`` changes once, at that edge.
+Tiles whose row 0 is taken at that edge or before it take the old value, and later tiles the new value. A write to
+``CONFIG`` and the start of a tile therefore meet on the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - APB write to ``CONFIG`` that completes (``apb_pready``) before the edge at which row 0 of a tile is taken
+     - The tile takes the new value.
+   * - APB write to ``CONFIG`` whose setup phase starts after the edge at which row 0 of a tile is taken
+     - The tile takes the old value.
+   * - APB write to ``CONFIG`` in progress, from its setup phase until ``apb_pready``, at the edge at which row 0
+       of a tile is taken
+     - The tile takes either the old or the new value, and the same one for all its 64 blocks. Of several tiles
+       that start during one write, the earlier ones take the old value up to some tile and the later ones the new
+       value from the next tile on. Which tile is first to take the new value is free.
+   * - APB write to ``CONFIG`` open when an APB reset starts
+     - The write reaches the core before the APB side leaves reset, or never. Tiles whose row 0 is taken from its
+       setup phase until the APB side has left reset take the old or the new value, in the order stated above, and
+       later tiles the value that ``CONFIG`` then reads.
+
+A core-register access takes 7 to 9 ``pclk`` cycles with its setup phase (35 to 45 ns), longer than one tile at one
+tile every 32 ``core_clk`` cycles (28.4 ns), so in sustained traffic every write to ``CONFIG`` meets the start of one
+or two tiles, and software cannot choose the rule of one given tile. A tile's rule is certain when its row 0 is
+offered after the write has completed and the tiles before it have started before the write's setup phase, which
+at one write per tile takes at least 57 ``core_clk`` cycles from one row 0 to the next.
+
+Fills, spills and backward reads move stored codes and scale bytes unchanged, so the rule does not apply to them. A
+tile that is read back or spilled returns the codes and scales that its rule gave when it was written.
 
 Stash
 -----

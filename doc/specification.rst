@@ -85,7 +85,7 @@ Units and pipeline
      -
    * - register file
      - ``mxc_apb_regs``
-     - APB slave in ``pclk``, request and acknowledge crossing to the core registers
+     - APB slave in ``pclk``, request and acknowledge crossing to the core registers, ``CONFIG``
      -
    * - wrappers
      - ``mxc_sram_64x256``, ``mxc_sram_256x128``, ``mxc_sram_128x64``, ``mxc_clock_gate``, ``mxc_sync``,
@@ -102,6 +102,48 @@ against the incoming element and a select that also takes the incoming element a
 The first-row flag is registered locally for each group of at most four trackers, from its own copy of the row
 counter decode, so no net in the loop crosses the strip. The scale is computed from the final maximum outside the
 loop.
+
+The scale rule of a tile (interface, section Scale rules) travels with its rows. The input stage samples
+``CONFIG.SCALE_RULE`` into the pin register at the edge that takes each row, keeps the value of row 0 for the rest
+of the tile, as it keeps the slot, and passes it on with every row: through the skid buffer and the row
+quantizer's stages to its scale module, and with the copy of the row to the column trackers. Each tracker holds
+one rule bit. The row's rule is registered beside the incoming magnitude, and the rule bit is loaded from it at the
+edge at which the maximum is loaded with row 0's element. The scale module reads the maximum and the rule bit
+together, so the final column scale is computed under the rule of the tile that the maximum belongs to, although
+the next tile may already have started. The column scales, once computed, are stored per tile-buffer
+half as before, so the tile buffer, the column quantizer, the stash and the ports need no rule. The scale module
+takes the rule as an input, and the element quantizer is unchanged, since it already saturates every d of 2 and
+above. ``CONFIG`` is one register in the core side of the register file, cleared by the core reset.
+
+Release 1.2 adds ``CONFIG`` and scale rule 1 as an engineering change on the release 1.1 layout. Its patch
+changes these units, and no other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Change
+   * - register file
+     - 0x024 decoded as a core register on the APB side, ``CONFIG`` in the core side (one register bit, its write
+       enable and its read path), ``ID`` version 0x02
+   * - input stage
+     - rule in the pin register, held for the tile beside the slot, and passed on with each row and its copy
+   * - row quantizer
+     - rule carried through the stages up to the scale module
+   * - column trackers
+     - the row's rule registered with the incoming magnitude, and a rule bit loaded from it with the first row, as
+       the maximum is
+   * - scale module
+     - rule input selecting between rule 0 and rule 1
+   * - top level
+     - ``CONFIG.SCALE_RULE`` from the register file to the input stage, the rule from the input stage to the row
+       quantizer and the trackers
+
+The patch's new flip-flops are scan flip-flops like every other register outside the synchronizers. The
+engineering change stitches each one into the chain whose flip-flops lie nearest, between two neighbours of that
+chain, so a few chains grow by some flip-flops and the chains stay within 5% of each other. The run record of the
+change names the chains that grew.
 
 The column scales and the slot are kept once for each tile-buffer half, loaded when the last row of a tile lands
 and read by that half's reread, stash writes and scale-bank writes. With a single set the next tile would overwrite
