@@ -87,7 +87,78 @@ levels and faults not applicable, and the record check 17 of 17.
 Shift setup fell by 34 ps, since the chains stitched along the tree take longer scan connections, and stays far
 inside the 5 ns period. Setup at SS rose by 10.4 ps against release 1.0, more than the 10 ps asked for. The worst
 path is still in the row quantizer (``u_row_quant.stage3_group[3].data[71]`` to ``u_row_quant.fwd_codes[115]``,
-launched by an RVT flip-flop), and what gave the 10.4 ps was not traced.
+launched by an RVT flip-flop). What gave the 10.4 ps is traced in `Setup against release 1.0`_.
+
+Setup against release 1.0
+-------------------------
+
+The 10.4 ps is no gain on one path: the worst path changed, and both changes come from threshold voltages. The
+worst path of release 1.0 (A, launched by the LVT flip-flop ``u_row_quant.stage3_scale[7][0]``) gained 40.8 ps,
+because seven of its cells took SLVT at the repair after global routing. The worst path of release 1.1 (B, from
+``u_row_quant.stage3_group[3].data[71]`` to ``u_row_quant.fwd_codes[115]``) lost 31.3 ps, because both of its
+flip-flops took RVT. Clock arrivals, cell sizes and wires move either path by about 1 ps. The paths were timed with
+the open timer on the sign-off's own netlists, SPEF and constraints of runs ``release-1.0`` and ``release-1.1`` at SS
+in the functional mode, which gave the sign-off's worst slack within 0.05 ps and 67 compared endpoints within
+0.01 ps of its endpoint table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, run
+     - Launch clock (ps)
+     - Data (ps)
+     - Capture clock (ps)
+     - Pessimism removal less uncertainty (ps)
+     - Setup (ps)
+     - Slack (ps)
+   * - A, release 1.0
+     - 272.3
+     - 737.8
+     - 243.3
+     - -6.4
+     - 23.4
+     - +92.4
+   * - A, release 1.1
+     - 271.9
+     - 696.1
+     - 242.0
+     - -6.4
+     - 23.4
+     - +133.2
+   * - B, release 1.0
+     - 279.6
+     - 696.7
+     - 243.3
+     - +1.5
+     - 23.4
+     - +134.0
+   * - B, release 1.1
+     - 278.7
+     - 719.8
+     - 242.1
+     - +1.4
+     - 31.2
+     - +102.8
+
+The capture clock is the arrival less one period. On path A the seven cells that went from LVT to SLVT give
+-41.0 ps of data delay, a side branch of the same cone -2.5 ps and load changes +1.9 ps. On path B the RVT launch
+flip-flop's clock-to-output is 110.3 ps against 80.8 ps, its slower edge adds 5.3 ps over the next two stages, the
+RVT capture flip-flop's setup time is 31.2 ps against 23.4 ps, and two cells that took SLVT give -12.5 ps. The
+clock arrival of the 10,809 core_clk registers moved by -1.2 ps on average (standard deviation 0.7 ps).
+
+Each layout was then timed with the other run's flavour on its 11,995 common cells that differ only in Vt (1,096
+logic cells and 10,899 flip-flops), keeping its own sizes and parasitics. Paths A and B then came within 0.4 ps of
+the other run. The same estimate gives the trade in full: the RVT flip-flops alone would have cost release 1.0
+34.3 ps (+58.1 ps), release 1.1 with LVT flip-flops would read +116.8 ps, and release 1.1 with release 1.0's logic
+flavours +54.7 ps. The stage DEFs show where the logic flavours moved: both runs had path A's cells in SLVT after
+the clock tree, and at the repair after global routing release 1.0 moved 343 logic cells from SLVT to LVT (six of
+them on path A) and 238 the other way, while release 1.1 moved 158 and 804, which took its SLVT logic cells from
+1,540 to 2,192.
+
+Not established: which repair command at the global-route stage made the moves (setup repair, or the hold repair
+that also resizes cells, although hold at FF through path A's cells is 24.7 ps or more), and how much the scan
+restitch, the delay cells and the 12 ps margin each gave, which needs flow runs that were not made. The
+exchanged-flavour figures are timing estimates, not layouts.
 
 Own checks
 ----------
