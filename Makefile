@@ -106,6 +106,30 @@ $(BANK_LEF): $(PLATFORM_DIR)/lef/fakeram_256x128.lef scripts/macro_lef.py
 	mkdir -p $(@D)
 	python3 scripts/macro_lef.py $< $@ --layer M4 --clearance 0.12
 
+# the engineering change of release 1.2 on the final layout
+include flow/eco.mk
+
+# the layout that the hand-off views and the own checks read: the main flow's (LAYOUT=base) or the engineering
+# change's (LAYOUT=eco), whose folders flow/eco.mk names
+LAYOUT ?= base
+ifeq ($(LAYOUT),eco)
+CHECK_DB = $(ECO_FINAL_DB)
+CHECK_RESULTS = $(ECO_RESULTS)
+CHECK_BUILD = $(ECO_FLOW_BUILD)
+CHECK_WORK = $(ECO_BUILD)
+CHAIN_REPORT = $(ECO_CHAIN_REPORT)
+SIGNOFF_OUT = build/signoff/eco
+else ifeq ($(LAYOUT),base)
+CHECK_DB = $(FINAL_DB)
+CHECK_RESULTS = $(RESULTS)
+CHECK_BUILD = $(FLOW_BUILD)
+CHECK_WORK = build
+CHAIN_REPORT = $(FLOW_BUILD)/logs/asap7/$(TOP)/base/4_1_cts.log
+SIGNOFF_OUT = build/signoff/full
+else
+$(error LAYOUT must be base or eco, not $(LAYOUT))
+endif
+
 FLOORPLAN_INPUTS = $(NETLIST) $(BANK_LEF) $(CONSTRAINTS) flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/write_def.tcl $(STOCK_FLOW)
 PLACE_INPUTS = flow/scan_stitch.tcl flow/read_slow_corner.tcl flow/report_timing.tcl
@@ -205,16 +229,16 @@ $(FINAL_DB): $(ROUTE_DB) $(STAMPS)/final.sha256
 # the sign-off extracts them. The constraints of each mode are written for each corner with the budgets' reference
 # resolved on this layout. The timing models are written from the functional constraints without the neighbour's
 # driving cell, which the model would otherwise count into every arc.
-VIEWS := $(FLOW_BUILD)/views
+VIEWS = $(CHECK_BUILD)/views
 VIEW_WORK = $(VIEWS)-work
-RUN_NAME ?= $(notdir $(FLOW_BUILD))
+RUN_NAME ?= $(notdir $(CHECK_BUILD))
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
 VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib $(TOP).v $(TOP).spef \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
 VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef)) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-VIEW_ENV = DATABASE=$(FINAL_DB) VIEW_SDC=$(VIEW_WORK)/$(TOP)_views.sdc VIEW_DIR=$(VIEWS) \
+VIEW_ENV = DATABASE=$(CHECK_DB) VIEW_SDC=$(VIEW_WORK)/$(TOP)_views.sdc VIEW_DIR=$(VIEWS) \
   $(LAYOUT_ENV)
 
 # each mode's constraints as one file, with the project's sourced files written in place and the one named by leave
@@ -224,12 +248,12 @@ INLINE_SDC = awk -v leave=$(2) '$$1 == "source" && $$2 ~ /^constraints\// { \
     if (status < 0) { print "cannot read " $$2 > "/dev/stderr"; exit 1 } } next } { print }' $(1) > $(3)
 
 .PHONY: views check-views
-views: $(FINAL_DB)
+views: $(CHECK_DB)
 	rm -rf $(VIEWS) $(VIEW_WORK)
 	mkdir -p $(VIEWS) $(VIEW_WORK)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	VIEW_LEFS='$(VIEW_LEFS)' DEF_FILE=$(RESULTS)/6_final.def SPEF_OUT=$(VIEWS)/$(TOP).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	cp $(CHECK_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(CHECK_RESULTS)/6_final.v $(VIEWS)/$(TOP).v
+	VIEW_LEFS='$(VIEW_LEFS)' DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_OUT=$(VIEWS)/$(TOP).spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(EXTRACT_CMD) flow/extract_views.tcl > $(VIEW_WORK)/extract.log 2>&1 || { tail -20 $(VIEW_WORK)/extract.log; exit 1; }
 	set -e; for mode in $(VIEW_MODES); do \
 	  $(call INLINE_SDC,constraints/mxc_$$mode.sdc,none,$(VIEW_WORK)/$(TOP)_$$mode.sdc); \
@@ -248,7 +272,7 @@ views: $(FINAL_DB)
 	  || { tail -20 $(VIEW_WORK)/views_ff.log; exit 1; }
 	set -e; commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain); \
 	{ echo "run $(RUN_NAME)"; echo "commit $$commit"; \
-	  echo "layout $$(sha256sum < $(RESULTS)/6_final.def | cut -d' ' -f1)"; \
+	  echo "layout $$(sha256sum < $(CHECK_RESULTS)/6_final.def | cut -d' ' -f1)"; \
 	  if [ -n "$$changes" ]; then echo "dirty yes"; printf '%s\n' "$$changes" | sed 's/^/changed /'; \
 	  else echo "dirty no"; fi; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES) | awk '{ print "sha256", $$1, $$2 }'; } > $(VIEWS)/MANIFEST.txt
@@ -256,7 +280,7 @@ views: $(FINAL_DB)
 
 # every view read back against the netlist, the pin plan and the manifest; the models are loaded in the timer, and
 # each mode's constraints are timed with the netlist and parasitics against the sign-off run of the same layout
-SIGNOFF_REPORT ?= build/signoff/full/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 check-views:
 	$${PYTHON_EXE:?must name a Python with the klayout module} scripts/check_views.py --views $(VIEWS) --top $(TOP) \
 	  --pins flow/pins.tcl --timer '$(LAYOUT_CMD)' --handoff-timer '$(HANDOFF_TIMER_CMD)' \
@@ -265,17 +289,17 @@ check-views:
 
 # the models' port timing at each corner against the port budgets, counted from the final layout's mean clock arrival;
 # the views must be those of this layout, which the SPEF they hold shows
-PORT_TIMING_DIR := $(FLOW_BUILD)/port-timing
+PORT_TIMING_DIR = $(CHECK_BUILD)/port-timing
 PORT_TIMING_ENV = PORT_TIMING_DIR=$(PORT_TIMING_DIR) VIEW_DIR=$(VIEWS) $(LAYOUT_ENV)
 
 .PHONY: port-timing
 port-timing: $(VIEWS)/MANIFEST.txt
-	grep -qx "layout $$(sha256sum < $(RESULTS)/6_final.def | cut -d' ' -f1)" $(VIEWS)/MANIFEST.txt \
-	  || { echo "FAIL port timing: $(VIEWS) was not written from $(FINAL_DB)"; exit 1; }
+	grep -qx "layout $$(sha256sum < $(CHECK_RESULTS)/6_final.def | cut -d' ' -f1)" $(VIEWS)/MANIFEST.txt \
+	  || { echo "FAIL port timing: $(VIEWS) was not written from $(CHECK_DB)"; exit 1; }
 	rm -rf $(PORT_TIMING_DIR)
 	mkdir -p $(PORT_TIMING_DIR)
 	for corner in SS FF; do \
-	  PORT_TIMING_STEP=arrival CORNER=$$corner DATABASE=$(FINAL_DB) \
+	  PORT_TIMING_STEP=arrival CORNER=$$corner DATABASE=$(CHECK_DB) \
 	    $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/arrival_$$corner.log 2>&1 \
 	    || { tail -5 $(PORT_TIMING_DIR)/arrival_$$corner.log; exit 1; }; \
 	  PORT_TIMING_STEP=model CORNER=$$corner MODEL=$(VIEWS)/$(TOP)_$$corner.lib \
@@ -288,7 +312,7 @@ port-timing: $(VIEWS)/MANIFEST.txt
 
 # each model against flat timing of the hand-off netlist and SPEF at its corner, port by port under one set of
 # boundary conditions
-MODEL_FLAT_DIR := $(FLOW_BUILD)/model-flat
+MODEL_FLAT_DIR = $(CHECK_BUILD)/model-flat
 MODEL_FLAT_MODELS ?= $(VIEWS)
 MODEL_FLAT_ENV = MODEL_FLAT_DIR=$(MODEL_FLAT_DIR) VIEW_DIR=$(VIEWS) $(LAYOUT_ENV)
 
@@ -308,7 +332,7 @@ model-flat: $(VIEWS)/MANIFEST.txt
 
 # the check on a copy of the SS model whose early clock-to-output of dma_fill_ready is 19 ps too long, which it must
 # fail
-MODEL_FLAT_CASE := $(FLOW_BUILD)/model-flat-case
+MODEL_FLAT_CASE = $(CHECK_BUILD)/model-flat-case
 model-flat-case: $(VIEWS)/MANIFEST.txt
 	rm -rf $(MODEL_FLAT_CASE)
 	mkdir -p $(MODEL_FLAT_CASE)/models
@@ -349,11 +373,17 @@ input-registers: $(FINAL_DB)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_BUILD := $(FLOW_BUILD)/ci
 
-.PHONY: ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
+.PHONY: ci ci-eco ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory ci-flow
+
+# the same on the engineering change's patched copy, which needs no layout
+ci-eco: eco-tree
+	python3 -m pytest -q $(ECO_TREE)/tests
+	signoff run signoff/mxc_eco.toml --only $(CI_SIGNOFF_CHECKS)
 
 # the flow through global and detailed placement, with the checks that CI holds it to; legality and keep-outs are
 # judged on the legal placement
@@ -387,9 +417,10 @@ early-signoff: $(PLACE_DB)
 # final layout is timed with its extracted SPEF, and the script refuses any other routed layout, which has none.
 STAGE ?= 3_place
 CLOCK_TREE_BUILT ?= 0
-LOOP_SPEF = $(if $(filter 6_final,$(STAGE)),SPEF_FILE=$(RESULTS)/6_final.spef)
+LOOP_DB = $(if $(filter 6_final,$(STAGE)),$(CHECK_DB),$(RESULTS)/$(STAGE).odb)
+LOOP_SPEF = $(if $(filter 6_final,$(STAGE)),SPEF_FILE=$(CHECK_RESULTS)/6_final.spef)
 tracker-loop-slack:
-	DATABASE=$(RESULTS)/$(STAGE).odb $(LOOP_SPEF) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC_FILE=$(SYNTH_SDC) \
+	DATABASE=$(LOOP_DB) $(LOOP_SPEF) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SDC_FILE=$(SYNTH_SDC) \
 	  $(LAYOUT_ENV) $(LAYOUT_CMD) scripts/tracker_loop_slack.tcl
 
 clean-flow:
@@ -403,45 +434,45 @@ model:
 
 # the project's own checks on the final layout, for what sign-off does not measure
 .PHONY: own-checks clock-report clock-routing-report vt-report hold-buffers scan-shift reset-xcheck signoff
-LAYOUT_REPORTS := $(FLOW_BUILD)/layout-reports
+LAYOUT_REPORTS = $(CHECK_BUILD)/layout-reports
 CLOCK_REPORT_THREADS := 2
 
-clock-report: $(FINAL_DB)
+clock-report: $(CHECK_DB)
 	mkdir -p $(LAYOUT_REPORTS)
 	status=0; for mode in func shift; do for corner in SS TT FF; do \
-	  DATABASE=$(FINAL_DB) SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/mxc_$$mode.sdc CORNER=$$corner \
+	  DATABASE=$(CHECK_DB) SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/mxc_$$mode.sdc CORNER=$$corner \
 	    $(LAYOUT_ENV) $(LAYOUT_EXE) -no_init -exit -threads $(CLOCK_REPORT_THREADS) scripts/clock_report.tcl \
 	    > $(LAYOUT_REPORTS)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep "^pass \|^FAIL \|^clock report\|^Error" $(LAYOUT_REPORTS)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # rule and layers of every clock net on the routed layout
-clock-routing-report: $(FINAL_DB)
+clock-routing-report: $(CHECK_DB)
 	mkdir -p $(LAYOUT_REPORTS)
-	DATABASE=$(FINAL_DB) SDC_FILE=constraints/mxc_func.sdc $(LAYOUT_ENV) $(LAYOUT_EXE) -no_init -exit \
+	DATABASE=$(CHECK_DB) SDC_FILE=constraints/mxc_func.sdc $(LAYOUT_ENV) $(LAYOUT_EXE) -no_init -exit \
 	  -threads $(CLOCK_REPORT_THREADS) scripts/clock_routing_report.tcl > $(LAYOUT_REPORTS)/clock_routing.log 2>&1; \
 	  status=$$?; grep -v "^trunk \|^leaf " $(LAYOUT_REPORTS)/clock_routing.log | tail -n 20; exit $$status
 
-vt-report: $(FINAL_DB)
-	python3 scripts/vt_report.py --floorplan-def $(RESULTS)/2_floorplan.def --final-def $(RESULTS)/6_final.def \
+vt-report: $(CHECK_DB)
+	python3 scripts/vt_report.py --floorplan-def $(RESULTS)/2_floorplan.def --final-def $(CHECK_RESULTS)/6_final.def \
 	  --outline flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --macros $(MACROS)
 
 # RVT hold buffers of the final netlist, by the class of pin that each chain serves, against the release's limits
 HOLD_BUFFER_LIMITS ?= --max-total 5000 --max-scan 500
-hold-buffers: $(FINAL_DB)
-	python3 scripts/hold_buffer_report.py --netlist $(RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef \
+hold-buffers: $(CHECK_DB)
+	python3 scripts/hold_buffer_report.py --netlist $(CHECK_RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef \
 	  --lef $(BANK_LEF) $(HOLD_BUFFER_LIMITS)
 
-scan-shift: $(FINAL_DB)
-	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
-	  --chain-report $(FLOW_BUILD)/logs/asap7/$(TOP)/base/4_1_cts.log --simulator '$(SIM_NETLIST)' --work build/scan
+scan-shift: $(CHECK_DB)
+	python3 scripts/scan_shift.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
+	  --chain-report $(CHAIN_REPORT) --simulator '$(SIM_NETLIST)' --work $(CHECK_WORK)/scan
 
-reset-xcheck: $(FINAL_DB)
-	python3 scripts/reset_xcheck.py --netlist $(RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
-	  --simulator '$(SIM_NETLIST)' --work build/reset
+reset-xcheck: $(CHECK_DB)
+	python3 scripts/reset_xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
+	  --simulator '$(SIM_NETLIST)' --work $(CHECK_WORK)/reset
 
 # each own check runs even when an earlier one fails, and the target fails if any did
-own-checks: $(FINAL_DB)
+own-checks: $(CHECK_DB)
 	status=0; \
 	$(MAKE) --no-print-directory tracker-loop-slack STAGE=6_final CLOCK_TREE_BUILT=1 || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -452,11 +483,15 @@ own-checks: $(FINAL_DB)
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	exit $$status
 
-# the whole sign-off from the committed files: the layout, the sign-off command and the project's own checks
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are compared with
+# the whole sign-off from the committed files: the layouts, the sign-off command and the project's own checks. Both
+# configurations run, the release 1.1 layout's and the engineering change's, each followed by the own checks on its
+# layout. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are compared with.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DB)
+signoff: $(FINAL_DB) $(ECO_FINAL_DB)
 	status=0; \
 	signoff run signoff/mxc.toml -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT=base || status=1; \
+	signoff run signoff/mxc_eco.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT=eco || status=1; \
 	exit $$status
