@@ -156,3 +156,93 @@ was read the same way, against the requirements and the changed floorplan alone,
        estimates.
      - They are marked as estimates in the run records and the README.
      - README, run records
+
+Release 1.2 change
+------------------
+
+The interface and specification changes for ``CONFIG`` and scale rule 1 were read against the requirements and the
+release 1.2 change request by one reader who had no part in them and got only those documents. Each finding came
+with a worked failing case, and the documents were changed for every one of them before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A core-register write takes 7 to 9 ``pclk`` cycles (35 to 45 ns) and a tile 28.4 ns, so in sustained
+       traffic every ``CONFIG`` write meets the start of one or two tiles, and software cannot choose the rule of
+       one given tile. The access time was given only as typical.
+     - The interface states the limit, gives the access time as 6 to 8 cycles of access phase while the core runs,
+       and says when a tile's rule is certain. A rule changed at every tile boundary needs gaps in the input.
+     - COVER_E1
+   * - E2
+     - medium
+     - One write that spans the row 0 of two tiles allowed the earlier tile the new value and the later one the
+       old value, which a broken crossing would also give.
+     - ``CONFIG`` changes once, at one ``core_clk`` edge inside the access. Tiles up to that edge take the old
+       value and later tiles the new one.
+     - COVER_E2
+   * - E3
+     - medium
+     - A write acknowledged by the core just before a core reset completes normally, and the reset then clears
+       ``CONFIG``, so "completed before row 0, so new value" was wrong. Nothing said that a write that ends with
+       ``apb_pslverr`` changes nothing.
+     - ``CONFIG`` holds the last write that reached the core since the core reset ended, or 0. A write that ends
+       with ``apb_pslverr`` leaves it as it was.
+     - COVER_E3
+   * - E4
+     - medium
+     - A ``CONFIG`` write open when ``presetn`` falls never completes, so the window of "write in progress" had no
+       end, and "an APB reset keeps ``CONFIG``" did not hold with a write open.
+     - A row for a write open at an APB reset: it reaches the core before the APB side leaves reset or never, and
+       the tiles in between take old or new in order.
+     - COVER_E4
+   * - E5
+     - medium
+     - The first access after a core reset was defined by the core's time, which the APB side cannot see. Its
+       outcome for ``CONFIG`` was open.
+     - Stated in APB terms: an access whose setup phase comes while ``STATUS.CORE_READY`` reads 0 fails and a write
+       then changes nothing; ``CORE_READY`` reads 1 within 4 ``pclk`` cycles of the core leaving reset.
+     - COVER_E5
+   * - E6
+     - medium
+     - "Registers the rule beside its incoming magnitude" in each tracker read as one more register on the rule's
+       input, which would give a tile's column scales the rule of the tile before it.
+     - Each tracker holds one rule bit, loaded at the edge at which its maximum is loaded with row 0's element,
+       and the scale module reads both together.
+     - COVER_E6
+   * - E7
+     - low
+     - The forwarded rows of a tile that the framing rules later abandon had no stated rule.
+     - They use the tile's rule.
+     - COVER_E7
+   * - E8
+     - low
+     - "The rule of every tile when ``SCALE_RULE`` is 0" and "the tiles that start from now on" read against the
+       rule's sampling at row 0.
+     - Both phrases now name the sampling at row 0.
+     - interface, sections Registers and Number formats
+   * - E9
+     - low
+     - In release 1.1 the APB side decodes 0x024 as unmapped, so a patch in the core side alone would still answer
+       it with ``apb_pslverr``.
+     - The register file's row of the patch table names the APB-side decode, the write enable and the read path.
+     - COVER_E9
+   * - E10
+     - low
+     - Rule 1 departs from the requirements' scale formula, and no document said where it comes from.
+     - The interface names rule 0 as the requirements' formula and the reset value, and rule 1 as added by the
+       release 1.2 change request.
+     - interface, section Scale rules
+   * - E11
+     - low
+     - The patch adds flip-flops to a routed layout, and nothing said whether they are scan flip-flops or how they
+       join the chains.
+     - They are scan flip-flops, stitched into the nearest chain, with the chains kept within 5%.
+     - COVER_E11
