@@ -180,14 +180,14 @@ with a worked failing case, and the documents were changed for every one of them
        one given tile. The access time was given only as typical.
      - The interface states the limit, gives the access time as 6 to 8 cycles of access phase while the core runs,
        and says when a tile's rule is certain. A rule changed at every tile boundary needs gaps in the input.
-     - COVER_E1
+     - bench ``test=workload`` (writes back to back in sustained traffic) and ``test=backtoback`` (certain rules with the input held in mid-tile), release 1.2's bench
    * - E2
      - medium
      - One write that spans the row 0 of two tiles allowed the earlier tile the new value and the later one the
        old value, which a broken crossing would also give.
      - ``CONFIG`` changes once, at one ``core_clk`` edge inside the access. Tiles up to that edge take the old
        value and later tiles the new one.
-     - COVER_E2
+     - bench ``test=workload``, ``test=backtoback``, ``test=stalls``
    * - E3
      - medium
      - A write acknowledged by the core just before a core reset completes normally, and the reset then clears
@@ -195,33 +195,33 @@ with a worked failing case, and the documents were changed for every one of them
        ``apb_pslverr`` changes nothing.
      - ``CONFIG`` holds the last write that reached the core since the core reset ended, or 0. A write that ends
        with ``apb_pslverr`` leaves it as it was.
-     - COVER_E3
+     - bench ``test=reset_core``, ``test=apb``, ``test=resets``
    * - E4
      - medium
      - A ``CONFIG`` write open when ``presetn`` falls never completes, so the window of "write in progress" had no
        end, and "an APB reset keeps ``CONFIG``" did not hold with a write open.
      - A row for a write open at an APB reset: it reaches the core before the APB side leaves reset or never, and
        the tiles in between take old or new in order.
-     - COVER_E4
+     - bench ``test=apb``, ``test=resets``
    * - E5
      - medium
      - The first access after a core reset was defined by the core's time, which the APB side cannot see. Its
        outcome for ``CONFIG`` was open.
      - Stated in APB terms: an access whose setup phase comes while ``STATUS.CORE_READY`` reads 0 fails and a write
        then changes nothing; ``CORE_READY`` reads 1 within 4 ``pclk`` cycles of the core leaving reset.
-     - COVER_E5
+     - bench ``test=reset_core``, ``test=apb``, ``test=reset_min``
    * - E6
      - medium
      - "Registers the rule beside its incoming magnitude" in each tracker read as one more register on the rule's
        input, which would give a tile's column scales the rule of the tile before it.
      - Each tracker holds one rule bit, loaded at the edge at which its maximum is loaded with row 0's element,
        and the scale module reads both together.
-     - COVER_E6
+     - bench ``test=backtoback``, ``test=stalls``
    * - E7
      - low
      - The forwarded rows of a tile that the framing rules later abandon had no stated rule.
      - They use the tile's rule.
-     - COVER_E7
+     - bench ``test=conflicts``
    * - E8
      - low
      - "The rule of every tile when ``SCALE_RULE`` is 0" and "the tiles that start from now on" read against the
@@ -233,7 +233,7 @@ with a worked failing case, and the documents were changed for every one of them
      - In release 1.1 the APB side decodes 0x024 as unmapped, so a patch in the core side alone would still answer
        it with ``apb_pslverr``.
      - The register file's row of the patch table names the APB-side decode, the write enable and the read path.
-     - COVER_E9
+     - bench ``test=apb``
    * - E10
      - low
      - Rule 1 departs from the requirements' scale formula, and no document said where it comes from.
@@ -245,4 +245,4 @@ with a worked failing case, and the documents were changed for every one of them
      - The patch adds flip-flops to a routed layout, and nothing said whether they are scan flip-flops or how they
        join the chains.
      - They are scan flip-flops, stitched into the nearest chain, with the chains kept within 5%.
-     - COVER_E11
+     - ``make scan-shift LAYOUT=eco``, run record Release 1.2 change
