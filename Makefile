@@ -186,11 +186,12 @@ $(GROUTE_DB): $(PLACE_DB) $(STAMPS)/groute.sha256
 
 # the layout picture of the documents, from the final layout, in a few colours to keep it small
 .PHONY: layout-picture
-layout-picture: $(FINAL_DB)
-	mkdir -p $(IMAGES)
-	DEF_FILE=$(RESULTS)/6_final.def IMAGE=$(IMAGES)/layout.png IMAGE_WIDTH=1600 $(LAYOUT_ENV) $(VIEWER_CMD) \
-	  flow/save_image.tcl > $(REPORTS)/layout_picture.log 2>&1 || { tail -20 $(REPORTS)/layout_picture.log; exit 1; }
-	python3 scripts/png_palette.py $(IMAGES)/layout.png doc/layout.png --colours 32
+layout-picture: $(CHECK_DB)
+	mkdir -p $(CHECK_BUILD)/images
+	DEF_FILE=$(CHECK_RESULTS)/6_final.def IMAGE=$(CHECK_BUILD)/images/layout.png IMAGE_WIDTH=1600 $(LAYOUT_ENV) \
+	  $(VIEWER_CMD) flow/save_image.tcl > $(CHECK_BUILD)/images/layout_picture.log 2>&1 \
+	  || { tail -20 $(CHECK_BUILD)/images/layout_picture.log; exit 1; }
+	python3 scripts/png_palette.py $(CHECK_BUILD)/images/layout.png doc/layout.png --colours 32
 	ls -l doc/layout.png
 
 $(STAMPS)/cts.sha256: FORCE
