@@ -428,6 +428,14 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(IMAGES) $(STAMPS) \
 	  $(CI_BUILD)
 
+# the scale bank enable proof: the stash with its surviving mutant against the RTL, through both readers
+SCALE_BANK_PROOF := build/formal/scale_bank
+.PHONY: scale-bank-proof
+scale-bank-proof:
+	mkdir -p $(dir $(SCALE_BANK_PROOF))
+	cd tests/formal/scale_bank && sby -f -d $(abspath $(SCALE_BANK_PROOF)) scale_bank.sby proof
+	grep -q "^PASS " $(SCALE_BANK_PROOF)/status
+
 # the Murphi models of the stash slot protocol and the backward read pipeline, outside CI
 .PHONY: model
 model:
