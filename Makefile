@@ -496,7 +496,7 @@ own-checks: $(CHECK_DB)
 # configurations run, the release 1.1 layout's and the engineering change's, each followed by the own checks on its
 # layout. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are compared with.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DB) $(ECO_FINAL_DB)
+signoff: $(FINAL_DB) $(ECO_FINAL_DB) $(ECO_DESIGN_JSON)
 	status=0; \
 	signoff run signoff/mxc.toml -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks LAYOUT=base || status=1; \
