@@ -203,3 +203,59 @@ the RVT flavour (run record Hold recovery).
 The tracker loop lost 28 ps because its registers are RVT flip-flops now, whose clock-to-output at SS is longer, and
 it keeps +205.4 ps.
 
+
+Release 1.1's 10.4 ps of setup over release 1.0 comes from threshold voltages on two paths: release 1.0's worst
+path gained 40.8 ps from seven cells that took SLVT at the repair after global routing, and the new worst path lost
+31.3 ps to its two RVT flip-flops (run record Release 1.1, section Setup against release 1.0).
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``CONFIG`` and scale rule 1 as an engineering change on release 1.1's final layout. The patched
+copy of the tree is synthesized with the frozen script, the database takes on the new netlist with the start's
+scan carried over, and the new cells are placed, clocked, stitched, repaired and routed with every other cell and
+net of the start held (run record Release 1.2 change). Its own sign-off configuration, with a frozen table against
+the release 1.1 final DEF, gives SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Cells added, removed, resized, moved
+     -
+     - 284, 39, 2, 1
+   * - Nets rerouted
+     -
+     - 708 of 46,093
+   * - Setup at SS, hold at FF
+     - +102.8 ps, +9.5 ps
+     - +102.8 ps, +9.5 ps
+   * - Tracker loop at SS
+     - +205.4 ps
+     - +204.2 ps
+   * - Hold cells, of them on scan inputs
+     - 3,736, 46
+     - 3,761, 69
+   * - Power outside the macros
+     - 23.28 mW
+     - 23.35 mW
+
+The change touched no path that limited release 1.1: the worst setup path at SS is the same, and hold at FF moved
+by less than 0.1 ps. Repair after the edit mended 9 slew and 1 capacitance violations on the new nets and brought setup at SS
+from -150.4 ps on global routes back to the start's +90.2 ps there, without touching a start cell outside the
+changed cones.
+
+Open for release 1.2:
+
+- The scale-bank enable mutant still survives. ``make scale-bank-proof`` shows it invisible at every handshake and
+  status output and at every data output while its valid is high, but after a reset the spill data differs while
+  ``dma_spill_valid`` is low, so it is not equivalent at the ports in every cycle.
+
+- In sustained traffic the rule cannot be chosen for a given tile, because a ``CONFIG`` write takes longer than a
+  tile. The bench changes the rule with back-to-back writes at full rate, where it changed at 32 of 71 tile
+  boundaries, and at every boundary only where it holds the input for the write. The change asked for a change at
+  every tile boundary in sustained traffic, which the interface's access time does not allow.
+- The router's retry of detailed routing around changed cells is untested, and a patch that adds a clock gate is
+  not handled by the change's scripts.

@@ -7,9 +7,32 @@ cluster's vector unit, along the block's north edge, and its tensor engine, alon
 engine and the APB fabric reach it from the west. The east edge has no pins.
 
 The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). Every figure below
-comes from release 1.1, run ``release-1.1`` of commit e20a8b5, unless it is marked otherwise. The ports and
+comes from release 1.1, run ``release-1.1`` of commit e20a8b5, unless it is marked otherwise. Release 1.2 is that
+layout with an engineering change, and section `Release 1.2`_ says what it changes for a top. The ports and
 registers are specified in the Rockslide-MXC interface, and the budgets and the physical design in the
 Rockslide-MXC design specification.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the ``CONFIG`` register at 0x024 with its bit ``SCALE_RULE``, which selects for each tile the
+scale rule of the other common shared-scale convention (interface, sections Registers and Scale rules). ``ID``
+reads 0x4D58_4302, so software can tell release 1.2 from release 1.1 (0x4D58_4301), which has no ``CONFIG`` and
+answers 0x024 with ``apb_pslverr``. ``CONFIG`` resets to 0, the rule of release 1.1, and a core reset clears it.
+Software that never writes it sees release 1.1's behaviour except for the version.
+
+A write to ``CONFIG`` takes 7 to 9 ``pclk`` cycles, longer than a tile at full rate, so in sustained traffic the
+tiles that start during the write take the old or the new rule in order. Software that needs a given tile under a
+given rule must write ``CONFIG`` before that tile's row 0 is offered and after the tile before it has started,
+which takes a gap in the vector unit's input of about 25 cycles at one write per tile.
+
+For the top nothing else changes. The pins, their order and shapes, the outline and the LEF are those of release
+1.1 (the LEF view is byte for byte release 1.1's), and the clock tree is release 1.1's with 71 flip-flops
+more on its leaves. The hand-off views of release 1.2 are those of the changed layout, written by ``make views
+LAYOUT=eco`` to ``build/eco/flow/views``, and their port timing is within 2.3 ps of release 1.1's at every
+boundary: the least setup margin is on ``fwd_ready`` at SS (114.6 ps) and the least hold margin on the APB outputs
+at FF (11.3 ps), in runs ``eco-record`` and ``release-1.2``. A top built against the release 1.1 views must take the release 1.2
+netlist, SPEF, timing models and GDS together, since the cells inside the block differ.
 
 Hand-off views
 --------------
@@ -743,7 +766,8 @@ Known weaknesses
 - The stash banks were laid out against a changed abstract (section Stash-bank memory layout).
 - Hold at FF has 9.5 ps of margin inside the block. No top of this block has been timed flat, so a top should
   time hold across the boundary with the block's netlist and SPEF.
-- One mutant of the sign-off's draw (the scale-bank enable stuck at 1) survives, since its extra reads change no
-  port. Assertions in the RTL catch it in simulation.
+- One mutant of the sign-off's draw (the scale-bank enable stuck at 1) survives. A proof shows that it changes no
+  handshake or status output and no data output while its valid is high, and assertions in the RTL catch it in
+  simulation. Its spill data differs while ``dma_spill_valid`` is low after a reset.
 - The RTL carries concurrent assertions, which Yosys reads only with ``read_slang --ignore-assertions``.
 - Capture mode of the scan chains has no constraints and no test.

@@ -241,6 +241,46 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 43,255 placed
      - 6,943.8
+   * - ``eco-layout``
+     - 6a14227, RTL patch only
+     - engineering change, layout checks
+     - +102.8
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 43,500 placed
+     - 6,983.2
+   * - ``eco-bench``
+     - e506531 patches
+     - patched copy, lock, design, bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``eco-record``
+     - f5067d7
+     - engineering change, sign-off with ``--record``, views
+     - +102.8
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 43,500 placed
+     - 6,983.2
+   * - ``release-1.2``
+     - d2ad340
+     - both layouts, sign-off, views of the change
+     - +102.8
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 43,500 placed
+     - 6,983.2
 
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
@@ -256,5 +296,7 @@ of df4871a with the kit's own stash-bank abstract, recorded in ``bank-abstract.r
 routing check's violations. ``clock-rule-full``, ``trunk-layers-timing``, ``margin75-timing`` and ``candidate`` are recorded in
 ``closure.rst``, ``release-1.0`` in ``release-1.0.rst`` and ``release-1.0.1`` in ``release-1.0.1.rst``. ``restitch``, ``r11``,
 ``r11b``, ``r11d`` and ``r12a`` are recorded in ``hold-recovery.rst`` (the first two with the flow's figures, since
-the sign-off did not run on them), and ``release-1.1`` in ``release-1.1.rst``. Their figures are the sign-off command's unless marked
+the sign-off did not run on them), and ``release-1.1`` in ``release-1.1.rst``. ``eco-layout``, ``eco-bench`` and
+``eco-record`` are recorded in ``scale-rule-eco.rst`` and ``release-1.2`` in ``release-1.2.rst``; the figures of
+the last two rows are those of the changed layout. Their figures are the sign-off command's unless marked
 as the flow's.
