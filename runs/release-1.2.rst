@@ -124,11 +124,11 @@ clock-to-output at SS) of flat timing. The LEF is byte for byte release 1.1's. T
 Continuous integration
 ----------------------
 
-``.ci/run`` in fresh clones of 086038a and of 006a633, which records this release, with an empty home folder
-passed in 495 s and 497 s: the model's 95 tests, the
-sign-off checks lock, design, bench, coverage and mutants of the release 1.1 configuration, the patched copy's 120
-model tests and the same five checks of the change's configuration, and the flow through placement with its
-floorplan check, the equivalence proof and the early sign-off. 
+``.ci/run`` in fresh clones of 086038a and of 006a633, which records this release, with an empty home folder passed
+in 495 s and 497 s: the model's 95 tests, the sign-off checks lock, design, bench, coverage and mutants of the
+release 1.1 configuration, the patched copy's 120 model tests and the same five checks of the change's
+configuration, and the flow through placement with its floorplan check, the equivalence proof and the early
+sign-off.
 
 Release 1.1
 -----------
