@@ -143,7 +143,8 @@ Row framing:
      - the next row of the tile
    * - inside a tile
      - with ``vu_first``
-     - ``ERROR.ROW_FRAMING`` set, the partial tile is abandoned and this row is row 0 of a new tile
+     - ``ERROR.ROW_FRAMING`` set, and from release 2.1 on ``ERROR.TILE_ABANDONED`` as well, at the same edge; the
+       partial tile is abandoned and this row is row 0 of a new tile
 
 Rows of an abandoned tile that were already forwarded stay forwarded, without ``fwd_last``. An abandoned tile
 writes nothing into the stash, and the slot that it named keeps its contents and valid bit.
@@ -423,9 +424,11 @@ Registers
      - ``ID``
      - APB
      - read
-     - 0x4D58_4302
-     - Bits 31 to 8 identify the block (0x4D5843, "MXC"). Bits 7 to 0 are the version of this register layout: 0x02
-       with ``CONFIG``, 0x01 in release 1.1, which has no ``CONFIG`` and always uses scale rule 0.
+     - 0x4D58_4303
+     - Bits 31 to 8 identify the block (0x4D5843, "MXC"). Bits 7 to 0 are the version of this register layout:
+       0x03 in release 2.1, which has ``ERROR.TILE_ABANDONED``; 0x02 in releases 1.2 and 2.0, which have ``CONFIG``
+       but not that bit (it reads 0 and software ignores it); 0x01 in release 1.1, which has no ``CONFIG`` and
+       always uses scale rule 0.
    * - 0x004
      - ``STATUS``
      - APB
@@ -443,7 +446,9 @@ Registers
      - core
      - read, write 1 to clear
      - 0
-     - Bit 0 ``ROW_FRAMING``, bit 1 ``FILL_FRAMING``. Set by the framing rules above.
+     - Bit 0 ``ROW_FRAMING``, bit 1 ``FILL_FRAMING``, bit 2 ``TILE_ABANDONED`` (release 2.1 on, ``ID`` version
+       0x03). Set by the framing rules above. Each bit is sticky until written 1 to clear with its own bit of the
+       write data.
    * - 0x018
      - ``TILE_COUNT``
      - core
@@ -471,6 +476,14 @@ Registers
 
 Unused bits read 0 and ignore writes. A write 1 to clear and a setting event in the same core cycle leave the bit
 set.
+
+``ERROR.TILE_ABANDONED`` is set when a row with ``vu_first`` is taken inside a tile, so that the partial tile is
+abandoned. The same row sets ``ERROR.ROW_FRAMING``, and both bits set at the same edge, so a read sees both or
+neither. A row discarded between tiles sets ``ROW_FRAMING`` alone, and a row discarded while waiting for a tile
+sets neither bit. Since both bits are sticky, ``ROW_FRAMING`` with ``TILE_ABANDONED`` set does not rule out that
+rows were also sent out of frame before or after the abandoned tile: a stray row and then an abandon read 0x5, as
+an abandon alone does. Like the other ``ERROR`` bits, ``TILE_ABANDONED`` is a core register: a core reset alone
+clears it, and an APB reset alone leaves it. Release 2.0 and earlier read 0 in bit 2.
 
 ``CONFIG`` is a core register, so a core reset alone clears it to 0, and an APB reset alone leaves it as it was
 unless a write to it was open (see `Scale rules`_).
