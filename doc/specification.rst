@@ -150,12 +150,12 @@ chain, so a few chains grew by some flip-flops and the chains stayed within 5% o
 change names the chains that grew.
 
 Release 2.1 adds ``ERROR`` bit 2 ``TILE_ABANDONED`` and ``ID`` version 0x03 as a metal-only engineering change on
-the release 2.0 layout; the main RTL stays release 2.0's, and the change's RTL is a patch. The input stage gives
-the register file its ``running`` register beside ``row_framing_error``. After the edge at which
+the release 2.0 layout. The main RTL stays release 2.0's, and the change's RTL is a patch. After the edge at which
 ``row_framing_error`` sets, ``running`` is 1 when the row was a ``vu_first`` row taken inside a tile (it starts the
-new tile) and 0 when the row was discarded between tiles, so the register file registers
-``row_framing_error && running`` beside ``row_framing_seen``, and the sticky bit follows at the edge at which
-``ERROR.ROW_FRAMING`` sets. The change takes only the spare cells of release 2.0:
+new tile) and 0 when the row was discarded between tiles. The input stage therefore registers
+``row_framing_error && running`` as ``tile_abandoned``, at the edge at which the register file registers
+``row_framing_error`` as ``row_framing_seen``, and ``ERROR`` bit 2 takes it at the edge at which bit 0 takes
+``row_framing_seen``. The change takes only the spare cells of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +164,11 @@ new tile) and 0 when the row was discarded between tiles, so the register file r
    * - Unit
      - Change
    * - input stage
-     - ``running`` brought out to the register file (a wire, no gate)
+     - one register ``tile_abandoned`` beside ``row_framing_error``, cleared by the core reset, passed to the
+       register file
    * - register file
-     - one register ``tile_abandoned_seen`` (reset by the core reset, beside ``row_framing_seen``), ``ERROR`` bit 2
-       with its write 1 to clear from bit 2 of the held write data, its read path into ``core_rdata[2]``, and
-       ``ID`` version 0x03 (bit 0 of the APB side's local read data)
+     - ``ERROR`` bit 2 with its write 1 to clear from bit 2 of the held write data, its read path into
+       ``core_rdata[2]``, and ``ID`` version 0x03 (bit 0 of the APB side's local read data)
 
 The two new flip-flops are spare scan flip-flops, reset through their D logic, clocked from the ungated leaf of
 the register that each sits beside and stitched into a core-clock chain between two neighbours on that leaf.
