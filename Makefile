@@ -43,7 +43,7 @@ export SYNTH_TOP := $(TOP)
 export SYNTH_INCLUDE_DIRS := $(RTL_INCLUDES)
 export SYNTH_SDC := constraints/mxc_func.sdc
 export SYNTH_MACROS := $(MACROS)
-export SYNTH_THREADS := $(THREADS)
+export SYNTH_THREADS = $(FLOW_THREADS)
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*)) $(CONSTRAINTS) \
   $(SYNTH_SCRIPT)
 
@@ -85,10 +85,12 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(MACROS)' DESIGN_NAME=$(TOP)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 FLOW_NETLIST := $(RESULTS)/1_2_yosys.v
 FLOW_SDC := $(RESULTS)/1_2_yosys.sdc
+# The layout repeats exactly only at one thread count, so its stages take this one whatever THREADS a check is given.
+FLOW_THREADS := 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_NET_LAYERS_HOOK=$(CLOCK_NET_LAYERS_HOOK)
-FLOW_SETTINGS = $(THREADS) $(DONT_USE_CELLS) $(FLOW_HOME)
+FLOW_SETTINGS = $(FLOW_THREADS) $(DONT_USE_CELLS) $(FLOW_HOME)
 STOCK_FLOW = $(FLOW_HOME)/Makefile $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.sh)) \
   $(FLOW_HOME)/scripts/variables.yaml $(PLATFORM_DIR)/config.mk $(sort $(wildcard $(PLATFORM_DIR)/*.tcl))
 WRITE_DEF = $(LAYOUT_CMD) flow/write_def.tcl
@@ -171,7 +173,7 @@ ROUTING_ADJUSTMENT := 0.25
 GROUTE_INPUTS = flow/global_route.tcl flow/save_image.tcl scripts/congestion_map.py
 
 $(STAMPS)/groute.sha256: FORCE
-	$(call stamp,$(GROUTE_INPUTS),$(ROUTING_ADJUSTMENT) $(THREADS),$(LAYOUT_VERSION) && $(VIEWER_VERSION))
+	$(call stamp,$(GROUTE_INPUTS),$(ROUTING_ADJUSTMENT) $(FLOW_THREADS),$(LAYOUT_VERSION) && $(VIEWER_VERSION))
 
 $(GROUTE_DB): $(PLACE_DB) $(STAMPS)/groute.sha256
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) $(LAYOUT_ENV) \
@@ -377,11 +379,17 @@ input-registers: $(FINAL_DB)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_BUILD := $(FLOW_BUILD)/ci
 
-.PHONY: ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
+.PHONY: ci ci-eco ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory ci-flow
+
+# the same on the metal-only change's patched copy, which needs no layout
+ci-eco: eco-tree
+	cd $(ECO_TREE) && python3 -m pytest -q tests
+	signoff run signoff/mxc_eco.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/mxc_eco
 
 # the flow through global and detailed placement, with the checks that CI holds it to; legality and keep-outs are
 # judged on the legal placement
@@ -536,14 +544,19 @@ own-checks: $(CHECK_DB)
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory $(if $(filter eco,$(LAYOUT)),eco-report eco-timing eco-equivalence \
+	  eco-equivalence-bad,equivalence-final) || status=1; \
 	exit $$status
 
-# the whole sign-off from the committed files: the layout, the sign-off command and the project's own checks on the
-# layout. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are compared with.
+# the whole sign-off from the committed files: the release 2.0 layout and the metal-only change on it, the sign-off
+# command's configuration of each and the project's own checks on each layout. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv, which later runs are compared with.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DB)
+signoff: $(FINAL_DB) eco
 	status=0; \
 	signoff run signoff/mxc.toml -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks LAYOUT=base || status=1; \
+	signoff run signoff/mxc_eco.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT=eco || status=1; \
 	exit $$status
