@@ -11,14 +11,13 @@ ECO_WORK := $(ECO_BUILD)/work
 ECO_RESULTS := $(ECO_FLOW_BUILD)/results/asap7/$(TOP)/base
 ECO_REPORTS := $(ECO_FLOW_BUILD)/reports/asap7/$(TOP)/base
 ECO_LOGS := $(ECO_FLOW_BUILD)/logs/asap7/$(TOP)/base
-ECO_THREADS ?= $(THREADS)
-ECO_SYNTH_THREADS ?= 4
+ECO_THREADS = $(FLOW_THREADS)
 
 # the tree that the patches apply to; the layout's own build folders and records stay out of it
 ECO_TREE_DIRS := constraints design.json doc flow Makefile model rtl scripts signoff sim tb tests tools
 ECO_TREE_FILES = $(shell find $(ECO_TREE_DIRS) -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
 
-.PHONY: eco-tree eco-synth eco eco-report eco-equivalence eco-timing
+.PHONY: eco-tree eco-synth eco eco-report eco-equivalence eco-equivalence-bad eco-timing
 
 $(ECO_STAMPS)/tree.sha256: FORCE
 	$(call stamp,$(ECO_TREE_FILES) $(ECO_PATCHES),$(ECO_TREE_DIRS),patch --version | head -1)
@@ -41,94 +40,59 @@ eco-tree: $(ECO_DESIGN_JSON)
 
 # synthesis of the copy by its own make rule, with the main flow's script, parameters and constraints
 eco-synth: $(ECO_TREE)/design.json
-	$(MAKE) --no-print-directory -C $(ECO_TREE) synth FLOW_BUILD=$(ECO_FLOW_BUILD) THREADS=$(ECO_SYNTH_THREADS)
+	$(MAKE) --no-print-directory -C $(ECO_TREE) synth FLOW_BUILD=$(ECO_FLOW_BUILD)
 
-# settings of the main flow that the stages reuse
+# metal-only stages on the start's final database: the spares connected by the change's table, then the changed
+# nets routed again, each in one router session with its database saved
+ECO_CONNECTIONS := eco/tile_abandoned.tcl
 flow_setting = $(strip $(shell sed -n 's/^export $(1) = //p' flow/config.mk))
-ECO_ENV = $(LAYOUT_ENV) SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) \
-  SCAN_EXCLUDED='$(call flow_setting,SCAN_EXCLUDED)' \
-  SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
-  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_START_CELLS=$(ECO_WORK)/start_cells.txt \
-  ECO_START_NETS=$(ECO_WORK)/start_nets.txt ECO_NEW_CELLS=$(ECO_WORK)/new_cells.txt \
-  ECO_START_TIMING=$(ECO_WORK)/start_setup.txt ECO_REPORTS=$(ECO_REPORTS)
 ECO_LAYOUT = $(LAYOUT_EXE) -no_init -exit -threads $(ECO_THREADS)
-ECO_SETTINGS = $(ECO_THREADS) $(DONT_USE_CELLS) $(FLOW_HOME) $(abspath $(START_DB)) \
-  $(foreach name,SCAN_CHAINS SCAN_EXCLUDED SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
-  $(name)=$(call flow_setting,$(name)))
+ECO_SETTINGS = $(ECO_THREADS) $(abspath $(START_DB)) \
+  $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(call flow_setting,$(name)))
+ECO_ENV = ECO_WORK=$(ECO_WORK) ECO_REPORTS=$(ECO_REPORTS) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER)
 ECO_TIME = /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(ECO_REPORTS)/$(1).time
-ECO_STAGES := eco_1_netlist eco_2_place eco_3_repair eco_4_route eco_finish
+ECO_STAGES := eco_1_connect eco_2_route eco_finish
 
-# each stage runs its script in one router session, logs it, and times it
 define eco_stage
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK) $(ECO_RESULTS)
 	$(call ECO_TIME,$(1)) env $(ECO_ENV) $(2) $(ECO_LAYOUT) flow/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }
 	@! grep -n "^Error\|^\[ERROR" $(ECO_LOGS)/$(1).log
-	grep "^eco \|: corner " $(ECO_LOGS)/$(1).log | grep -v "^eco place: .* to SDFH\|clocked from\|stitched into" | tail -20
+	grep "^eco " $(ECO_LOGS)/$(1).log | tail -24
 endef
 
-# the platform's fill cells in the flow's three flavours, in the order that its fill step lists them
-ECO_FILL_CELLS := $(foreach vt,L SL R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
-  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-
-ECO_DB_1 := $(ECO_RESULTS)/eco_1_netlist.odb
-ECO_DB_2 := $(ECO_RESULTS)/eco_2_place.odb
-ECO_DB_3 := $(ECO_RESULTS)/eco_3_repair.odb
-ECO_DB_4 := $(ECO_RESULTS)/eco_4_route.odb
+ECO_DB_1 := $(ECO_RESULTS)/eco_1_connect.odb
+ECO_DB_2 := $(ECO_RESULTS)/eco_2_route.odb
 ECO_FINAL_DB := $(ECO_RESULTS)/6_final.odb
-ECO_CHAIN_REPORT := $(ECO_REPORTS)/eco_chains.log
+ECO_CHAIN_REPORT := $(ECO_WORK)/scan_hops.txt
 
-# stage 1: the start's scan carried into the patched netlist, which the database then takes on
-$(ECO_STAMPS)/netlist.sha256: eco-synth $(START_DB) FORCE
-	$(call stamp,$(ECO_NETLIST) $(START_DB) flow/eco_scan_dump.tcl scripts/eco_target.py flow/eco_1_netlist.tcl \
-	  flow/eco_changes.tcl flow/read_corners.tcl $(ECO_NETLIST_HOOK) $(CONSTRAINTS),$(ECO_SETTINGS),$(LAYOUT_VERSION))
+# stage 1: each new gate and flip-flop on the nearest free spare of its kind, and the new flip-flops in the chains
+$(ECO_STAMPS)/connect.sha256: FORCE
+	$(call stamp,$(START_DB) flow/eco_spare_procs.tcl flow/eco_1_connect.tcl $(ECO_CONNECTIONS),\
+	  $(ECO_SETTINGS),$(LAYOUT_VERSION))
 
-$(ECO_DB_1): $(ECO_STAMPS)/netlist.sha256
-	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
-	START_DB=$(START_DB) SCAN_DUMP=$(ECO_WORK)/scan.txt $(ECO_LAYOUT) flow/eco_scan_dump.tcl \
-	  > $(ECO_WORK)/scan_dump.log 2>&1 || { tail -5 $(ECO_WORK)/scan_dump.log; exit 1; }
-	grep "^scan dump" $(ECO_WORK)/scan_dump.log
-	python3 scripts/eco_target.py --netlist $(ECO_NETLIST) --scan $(ECO_WORK)/scan.txt --output $(ECO_WORK)/target.v \
-	  > $(ECO_WORK)/target.log
-	grep "^eco target" $(ECO_WORK)/target.log
-	$(call eco_stage,eco_1_netlist,START_DB=$(START_DB) ECO_TARGET=$(ECO_WORK)/target.v \
-	  ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_DB=$@ SDC_FILE=$(SYNTH_SDC))
+$(ECO_DB_1): $(START_DB) $(ECO_STAMPS)/connect.sha256
+	$(call eco_stage,eco_1_connect,ECO_START_DB=$(START_DB) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_DB=$@)
 
-# stage 2: new flops to scan flops, new cells legalized, clock leaves and chains
-$(ECO_STAMPS)/place.sha256: FORCE
-	$(call stamp,flow/eco_2_place.tcl flow/eco_changes.tcl,$(ECO_SETTINGS),$(LAYOUT_VERSION))
-
-$(ECO_DB_2): $(ECO_DB_1) $(ECO_STAMPS)/place.sha256
-	$(call eco_stage,eco_2_place,ECO_INPUT_DB=$(ECO_DB_1) ECO_DB=$@)
-	grep "^scan stitch: chain" $(ECO_LOGS)/eco_2_place.log > $(ECO_CHAIN_REPORT)
-	cat $(ECO_CHAIN_REPORT)
-
-# stage 3: local repair of setup, hold and design rules at both corners
-$(ECO_STAMPS)/repair.sha256: FORCE
-	$(call stamp,flow/eco_3_repair.tcl flow/eco_changes.tcl $(CONSTRAINTS),$(ECO_SETTINGS),$(LAYOUT_VERSION))
-
-$(ECO_DB_3): $(ECO_DB_2) $(ECO_STAMPS)/repair.sha256
-	$(call eco_stage,eco_3_repair,ECO_INPUT_DB=$(ECO_DB_2) ECO_DB=$@ SDC_FILE=$(SYNTH_SDC))
-
-# stage 4: incremental global and detailed routing, antennas and fill
+# stage 2: the changed nets unwired and routed again, incrementally; no cell is placed, moved or added
 $(ECO_STAMPS)/route.sha256: FORCE
-	$(call stamp,flow/eco_4_route.tcl flow/eco_changes.tcl,$(ECO_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,flow/eco_2_route.tcl,$(ECO_SETTINGS),$(LAYOUT_VERSION))
 
-$(ECO_DB_4): $(ECO_DB_3) $(ECO_STAMPS)/route.sha256
-	$(call eco_stage,eco_4_route,ECO_INPUT_DB=$(ECO_DB_3) ECO_DB=$@ FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  SDC_FILE=$(SYNTH_SDC) ECO_SDC=$(ECO_WORK)/eco_4_route.sdc)
+$(ECO_DB_2): $(ECO_DB_1) $(ECO_STAMPS)/route.sha256
+	$(call eco_stage,eco_2_route,ECO_INPUT_DB=$(ECO_DB_1) ECO_DB=$@)
 	test -f $(ECO_REPORTS)/eco_route_drc.rpt || { echo "FAIL eco route: no violation report"; exit 1; }
 	test ! -s $(ECO_REPORTS)/eco_route_drc.rpt \
 	  || { echo "FAIL eco route: violations in $(ECO_REPORTS)/eco_route_drc.rpt"; exit 1; }
 
-# the final steps of the stock flow, from the edited database as its fill result, in the ECO's own flow build
+# the final steps of the stock flow, from the routed change as its fill result and with the start's constraints, in
+# the change's own flow build
 $(ECO_STAMPS)/final.sha256: FORCE
 	$(call stamp,$(FINAL_INPUTS),$(ECO_SETTINGS),$(LAYOUT_VERSION))
 
-$(ECO_FINAL_DB): $(ECO_DB_4) $(ECO_STAMPS)/final.sha256
-	cp $(ECO_DB_4) $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_WORK)/eco_4_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+$(ECO_FINAL_DB): $(ECO_DB_2) $(ECO_STAMPS)/final.sha256
+	cp $(ECO_DB_2) $(ECO_RESULTS)/6_1_fill.odb
+	cp $(START_DIR)6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call ECO_TIME,eco_finish) $(MAKE) --no-print-directory eco-stock-finish FLOW_BUILD=$(ECO_FLOW_BUILD) \
 	  THREADS=$(ECO_THREADS) > $(ECO_LOGS)/eco_finish.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_finish.log; exit 1; }
 	DATABASE=$@ PARASITICS=$(ECO_RESULTS)/6_final.spef $(REPORT_STAGE) > $(ECO_REPORTS)/6_final_corners.rpt
@@ -154,25 +118,42 @@ ECO_CHECKS := $(ECO_BUILD)/checks
 
 eco-report: $(ECO_FINAL_DB)
 	python3 scripts/eco_report.py --start $(START_DEF) --final $(ECO_RESULTS)/6_final.def \
-	  --output $(ECO_REPORTS)/eco_changes.txt
+	  --output $(ECO_REPORTS)/eco_changes.txt --max-rerouted 0.48 --metal-only
 	python3 scripts/hold_buffer_report.py --netlist $(ECO_RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef \
 	  --lef $(ECO_FLOW_BUILD)/lef/fakeram_256x128.lef $(HOLD_BUFFER_LIMITS)
 
-# func from the final step's report, shift hold and setup of the start and the ECO layout with each one's SPEF
+# Setup at SS and hold at FF through every input pin that the change connected, in both modes, against the flow's
+# hold margin. No cell may be added, so a pin under the margin needs a spare buffer in the change's table.
 eco-timing: $(ECO_FINAL_DB)
 	mkdir -p $(ECO_CHECKS)
-	grep "^corner\|^worst slack" $(ECO_REPORTS)/6_final_corners.rpt
-	DATABASE=$(START_DB) PARASITICS=$(START_DIR)6_final.spef SDC_FILE=constraints/mxc_shift.sdc $(LAYOUT_ENV) \
-	  $(LAYOUT_CMD) flow/report_stage.tcl > $(ECO_CHECKS)/start_shift.rpt
-	DATABASE=$(ECO_FINAL_DB) PARASITICS=$(ECO_RESULTS)/6_final.spef SDC_FILE=constraints/mxc_shift.sdc $(LAYOUT_ENV) \
-	  $(LAYOUT_CMD) flow/report_stage.tcl > $(ECO_CHECKS)/eco_shift.rpt
-	for rpt in start_shift eco_shift; do echo $$rpt; grep "^corner\|^worst slack" $(ECO_CHECKS)/$$rpt.rpt; done
+	status=0; for mode in func shift; do \
+	  DATABASE=$(ECO_FINAL_DB) PARASITICS=$(ECO_RESULTS)/6_final.spef SDC_FILE=constraints/mxc_$$mode.sdc \
+	    ECO_CONNECTIONS_TABLE=$(ECO_WORK)/connections.txt HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+	    $(LAYOUT_ENV) $(LAYOUT_CMD) flow/eco_timing.tcl > $(ECO_CHECKS)/eco_timing_$$mode.log 2>&1 || status=1; \
+	  grep "^eco timing" $(ECO_CHECKS)/eco_timing_$$mode.log > $(ECO_CHECKS)/eco_timing_$$mode.txt || status=1; \
+	  tail -n 1 $(ECO_CHECKS)/eco_timing_$$mode.txt; \
+	  grep -q "^eco timing: 0 pins under the hold margin" $(ECO_CHECKS)/eco_timing_$$mode.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL eco timing: see $(ECO_CHECKS)/eco_timing_*.txt"; fi; exit $$status
 
-# the ECO netlist against the patched RTL, run from the patched tree with its own design.json and synthesis stages
-eco-equivalence: $(ECO_FINAL_DB)
+# the changed netlist against the patched RTL, run from the patched tree with its own design.json and synthesis
+# stages, with scan held off
+ECO_EQUIVALENCE = cd $(ECO_TREE) && $(EQUIV_CMD) --design design.json --netlist $(abspath $(1)) \
+  --work $(abspath $(2)) --stages $(ECO_FLOW_BUILD)/synth/stages --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+  --remove-port scan_out --constant scan_en=0 --constant scan_mode=0 --threads $(THREADS)
+
+$(ECO_CHECKS)/6_final.v: $(ECO_FINAL_DB)
 	mkdir -p $(ECO_CHECKS)
-	DATABASE=$(ECO_FINAL_DB) NETLIST_OUT=$(ECO_CHECKS)/6_final.v $(LAYOUT_CMD) flow/write_netlist.tcl
-	cd $(ECO_TREE) && $(EQUIV_CMD) --design design.json --netlist $(abspath $(ECO_CHECKS))/6_final.v \
-	  --work $(abspath $(ECO_CHECKS))/equivalence --stages $(ECO_FLOW_BUILD)/synth/stages \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --remove-port scan_out --constant scan_en=0 --constant scan_mode=0 \
-	  --threads $(THREADS)
+	DATABASE=$(ECO_FINAL_DB) NETLIST_OUT=$@ $(LAYOUT_CMD) flow/write_netlist.tcl
+
+eco-equivalence: $(ECO_CHECKS)/6_final.v eco-synth
+	$(call ECO_EQUIVALENCE,$<,$(ECO_CHECKS)/equivalence)
+
+# the same proof on a copy in which the read-back gate takes the new tile_abandoned flop's output in place of the
+# ERROR bit 2 flop's, which must fail
+ECO_BAD_PIN ?= --instance spare_01_aoi22 --pin B1 --net eco_abandoned
+eco-equivalence-bad: $(ECO_CHECKS)/6_final.v eco-synth
+	python3 scripts/eco_bad_netlist.py --netlist $< $(ECO_BAD_PIN) --output $(ECO_CHECKS)/6_final_bad.v
+	status=0; ( $(call ECO_EQUIVALENCE,$(ECO_CHECKS)/6_final_bad.v,$(ECO_CHECKS)/equivalence-bad) ) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "FAIL eco equivalence: the bad copy ended with $$status, not 1 (not equivalent)"; \
+	  exit 1; fi; echo "eco equivalence: the bad copy is not equivalent, as it must be"

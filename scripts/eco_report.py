@@ -60,6 +60,40 @@ def nets(path):
     return found
 
 
+# wire length on each metal layer and vias of each kind in one net's wiring, in DEF units
+def wiring_shapes(wiring):
+    lengths = {}
+    vias = {}
+    for statement in re.split(r"\b(?:ROUTED|NEW)\b", wiring)[1:]:
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        points = []
+        index = 1
+        while index < len(tokens):
+            if tokens[index] == "(":
+                x, y = tokens[index + 1], tokens[index + 2]
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                index += 4 if tokens[index + 3] == ")" else 5
+            elif tokens[index] == "RECT":
+                # a patch: four offsets from the last point, no wire
+                index += 7
+            elif tokens[index] == "MASK" or tokens[index] in ("TAPERRULE", "STYLE", "SHAPE"):
+                index += 2
+            elif tokens[index] in ("VIRTUAL", "TAPER", "+", ";"):
+                index += 1
+            elif re.match(r"^[A-Za-z]\w*$", tokens[index]):
+                vias[tokens[index]] = vias.get(tokens[index], 0) + 1
+                index += 1
+            else:
+                index += 1
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            lengths[layer] = lengths.get(layer, 0) + abs(x1 - x0) + abs(y1 - y0)
+    return lengths, vias
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the start layout")
@@ -67,6 +101,8 @@ def main():
     parser.add_argument("--output", required=True, help="report with every cell and net by name")
     parser.add_argument("--max-moved", type=float, default=1.0, help="percent of the start's cells")
     parser.add_argument("--max-rerouted", type=float, default=5.0, help="percent of the start's nets")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail on any cell, fill and taps included, that was added, removed, resized or moved")
     args = parser.parse_args()
 
     try:
@@ -109,6 +145,35 @@ def main():
                     detail = f" {start_logic[name][1]} {final_logic[name][1]}"
                 stream.write(f"{label} {name}{detail}\n")
 
+    # wire of the new and rerouted nets on each layer, before and after
+    before = {}
+    after = {}
+    for name in set(new_nets) | set(rerouted):
+        for table, source in ((before, start_nets), (after, final_nets)):
+            if name not in source:
+                continue
+            lengths, vias = wiring_shapes(source[name][1])
+            for key, value in list(lengths.items()) + [(f"via {via}", count) for via, count in vias.items()]:
+                table[key] = table.get(key, 0) + value
+    changed_layers = sorted(key for key in set(before) | set(after) if before.get(key, 0) != after.get(key, 0))
+    with open(args.output, "a") as stream:
+        for key in sorted(set(before) | set(after)):
+            stream.write(f"wiring {key} {before.get(key, 0)} {after.get(key, 0)}\n")
+    metals = [key for key in changed_layers if not key.startswith("via ")]
+    print("eco report: wire of the changed nets by layer, um before and after: " + ", ".join(
+        f"{key} {before.get(key, 0) / 1000:.1f} {after.get(key, 0) / 1000:.1f}" for key in metals))
+    print("eco report: vias that differ: " + ", ".join(
+        f"{key[4:]} {before.get(key, 0)} {after.get(key, 0)}" for key in changed_layers if key.startswith("via ")))
+
+    status = 0
+    if args.metal_only:
+        physical = {name: state for name, state in start.items() if PHYSICAL.match(state[0])}
+        physical_final = {name: state for name, state in final.items() if PHYSICAL.match(state[0])}
+        if physical != physical_final or added or removed or resized or moved:
+            print("FAIL eco report: a metal-only change added, removed, resized or moved a cell or a fill cell")
+            status = 1
+        else:
+            print(f"eco report: metal-only, all {len(start)} cells of the start unchanged, fill and taps included")
     moved_share = 100.0 * len(moved) / len(start_logic)
     rerouted_share = 100.0 * len(rerouted) / len(start_nets)
     print(f"eco report: start {len(start_logic)} cells and {len(start_nets)} nets, ECO {len(final_logic)} cells "
@@ -118,7 +183,6 @@ def main():
     print(f"eco report: {len(new_nets)} nets added, {len(gone_nets)} removed, {len(rerouted)} rerouted "
           f"({rerouted_share:.2f}%), {len(repinned)} with other pins")
     print(f"eco report: names in {args.output}")
-    status = 0
     if moved_share > args.max_moved:
         print(f"FAIL eco report: {moved_share:.2f}% of the cells moved, over {args.max_moved}%")
         status = 1
