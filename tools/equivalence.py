@@ -115,7 +115,8 @@ def main():
                 4: "job, library or reference refused", 5: "could not run"}
     print(f"equivalence: {verdicts.get(result.returncode, 'exit ' + str(result.returncode))}, "
           f"{os.path.basename(arguments.netlist)} against the RTL, log in {work}/eqcheck.log")
-    return 0 if result.returncode == 0 else 1
+    # 1 stands only for a proven difference, so that a check expecting one cannot pass on no answer
+    return {0: 0, 1: 1}.get(result.returncode, 2)
 
 
 if __name__ == "__main__":

@@ -35,5 +35,3 @@ EXTRACT_CMD = $(EXTRACT_EXE) -no_init -no_splash -exit -threads $(THREADS)
 # own timer read one internal path of the release 1.1 layout 0.79 ps apart from the sign-off's, over the 0.5 ps bar
 HANDOFF_TIMER_EXE := sta
 HANDOFF_TIMER_CMD = $(HANDOFF_TIMER_EXE) -no_init -no_splash -exit
-# the router's own netlist update for a functional ECO, which flow/eco_1_netlist.tcl sources
-ECO_NETLIST_HOOK := tools/eco_update_netlist.tcl
