@@ -415,23 +415,71 @@ def check_constraints(views, top, problems):
     return clocks, constants
 
 
-# hand-off timing: each mode's constraints with the netlist, the parasitics and the kit's Liberty, in a session that
-# does not read the sign-off's helper, against the sign-off's slack of the same layout
+# hand-off timing: each mode's constraints with the netlist, the parasitics and the kit's Liberty as the sign-off
+# read it, in a session that does not read the sign-off's helper, against the sign-off's slack of the same layout
+
+THRESHOLDS = ("LVT", "SLVT", "RVT")
+
+# The kit's clock gates give CLK to GCLK a falling arc under "(ENA) + (!ENA * SE)" beside a default arc of both
+# edges. With SE or ENA held at 1, as scan_en holds every gate's SE in shift mode, the open timer finds that condition
+# true and disables the default arc, so no rising edge passes the gate and its registers drop out of the timing. The
+# condition is taken out of copies of the Liberty, as the sign-off does, and each file read must be the one that the
+# sign-off run read.
+GATE_FALL_CONDITION = re.compile(r'(timing_type : combinational_fall;\s+)when : "\(ENA\) \+ \(!ENA \* SE\)";')
+
+
+def kit_libraries(lib_dir, corner):
+    chosen = []
+    for threshold in THRESHOLDS:
+        groups = set()
+        for path in sorted(lib_dir.glob(f"asap7sc7p5t_*_{threshold}_{corner}_nldm_*")):
+            group = re.match(r"asap7sc7p5t_([A-Z]+)_", path.name)
+            if group and group.group(1) not in groups:
+                groups.add(group.group(1))
+                chosen.append(path)
+    if not chosen:
+        raise ViewError(f"handoff: no Liberty of corner {corner} in {lib_dir}")
+    return chosen
+
+
+def timer_libraries(lib_dir, corner, signoff_folder, work, problems):
+    work.mkdir(parents=True, exist_ok=True)
+    libraries = []
+    mended = {}
+    bad = []
+    for path in kit_libraries(lib_dir, corner):
+        read = path
+        text = None
+        if path.suffix == ".lib":
+            text, count = GATE_FALL_CONDITION.subn(r"\1", path.read_text(errors="replace"))
+            if count:
+                read = work / path.name
+                read.write_text(text)
+                mended[path.name] = count
+        libraries.append(read)
+        signoff_copy = signoff_folder / "liberty" / path.resolve().relative_to("/")
+        if signoff_copy.is_file():
+            if read == path:
+                bad.append(f"the sign-off read its own copy of {path.name}, which this check reads unchanged")
+            elif signoff_copy.read_text(errors="replace") != text:
+                bad.append(f"{path.name} with {mended[path.name]} clock-gate conditions taken out differs from the "
+                           f"sign-off's copy {signoff_copy}")
+        elif read != path:
+            bad.append(f"the sign-off read the kit's {path.name}, in which this check takes out "
+                       f"{mended[path.name]} clock-gate conditions")
+    report(problems, f"handoff liberty {corner}", bad)
+    if not bad:
+        print(f"handoff liberty {corner}: {len(libraries)} files as the sign-off read them, the clock gates' falling "
+              f"arc condition taken out in {', '.join(f'{name} ({count})' for name, count in mended.items()) or 'none'}")
+    return libraries
+
 
 HANDOFF_SCRIPT = r"""
-set lib_dir $::env(CHECK_LIB_DIR)
-set tag $::env(CHECK_CORNER)
-foreach vt {LVT SLVT RVT} {
-  foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*]] {
-    regexp {asap7sc7p5t_([A-Z]+)_} [file tail $library] -> group
-    if {![info exists read($group,$vt)]} {
-      set read($group,$vt) 1
-      read_liberty $library
-    }
-  }
+foreach library [split $::env(CHECK_LIBERTY) "\n"] {
+  read_liberty $library
 }
 foreach macro [split $::env(CHECK_MACROS) ","] {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty $::env(CHECK_LIB_DIR)/$macro.lib
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
@@ -466,13 +514,17 @@ def signoff_slack(path):
 
 def check_handoff_timing(views, top, timer, lib_dir, macros, signoff_report, problems):
     figures = signoff_slack(signoff_report)
+    liberty = tempfile.TemporaryDirectory()
+    libraries = {corner: timer_libraries(lib_dir, corner, signoff_report.parent, Path(liberty.name) / corner, problems)
+                 for corner in CORNERS}
     for mode in MODES:
         for corner in CORNERS:
             name = f"{top}_{mode}_{corner}.sdc"
             with tempfile.TemporaryDirectory() as work:
                 script = Path(work) / "handoff.tcl"
                 script.write_text(HANDOFF_SCRIPT)
-                environment = dict(os.environ, CHECK_LIB_DIR=str(lib_dir), CHECK_CORNER=corner,
+                environment = dict(os.environ, CHECK_LIB_DIR=str(lib_dir),
+                                   CHECK_LIBERTY="\n".join(str(path) for path in libraries[corner]),
                                    CHECK_MACROS=",".join(macros), CHECK_NETLIST=str(need(views / f"{top}.v").resolve()),
                                    CHECK_TOP=top, CHECK_SPEF=str(need(views / f"{top}.spef").resolve()),
                                    CHECK_SDC=str(need(views / name).resolve()))
@@ -522,6 +574,7 @@ def check_handoff_timing(views, top, timer, lib_dir, macros, signoff_report, pro
                 print(f"handoff {name}: reads without the helper, no warning; setup {slack['setup']:+.2f} ps "
                       f"(sign-off {float(figures[f'setup_slack_{mode}_{corner}_ns']) * 1000:+.2f}), hold "
                       f"{slack['hold']:+.2f} ps (sign-off {float(figures[f'hold_slack_{mode}_{corner}_ns']) * 1000:+.2f})")
+    liberty.cleanup()
 
 
 # timing models
