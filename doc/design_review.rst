@@ -376,3 +376,129 @@ first layout at 800 ps, without spare cells, and run ``release-2.0`` the release
        400 ps against the core mean, which leaves 373 ps at 800 ps.
      - The table lists the scan ports' functional budget and its reason.
      - sign-off setup in ``func`` at SS on runs ``grade-a`` and ``release-2.0``
+
+Release 2.1 change
+------------------
+
+The metal-only change was read against the requirements, the release 2.1 change request, the architecture plan
+(section Metal-only change) with its own review rows M1 to M5, and the changed interface and specification, by one
+reader who had no part in them. The reader worked each case on the release 2.0 layout with its database, netlist,
+parasitics and sign-off constraints, timing the new nets from their straight-line length, before the table of
+connections was written. Run ``release-2.1`` is the release run of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - medium
+     - The new ``tile_abandoned`` flop's QN also runs far, 62 um from group 07 to the bit 2 logic in group 02 beside
+       ``ERROR``. Driven by the spare SDFHx1 alone it was estimated at 180 to 182 ps of slew at SS, over the 160 ps
+       limit. The first layout of the change read 201 ps at ``spare_02_aoi22/B1`` and 199 ps at the scan neighbour.
+     - The flop drives its scan neighbour and group 07's buffer, and the buffer drives the run to group 02.
+     - sign-off ``electrical`` on run ``release-2.1``
+   * - V2
+     - low
+     - The 198 um net from ``running`` to group 07 has only INVx1 and BUFx2 spares to drive it. One inverter
+       driving 66 um reaches 150 ps of slew at SS.
+     - Three buffers (groups 28, 22 and 13) split it into runs of 14 to 80 um.
+     - sign-off ``electrical`` and ``slack`` on run ``release-2.1``
+   * - V3
+     - low
+     - The plan's review places the new register beside ``row_framing_seen``, the specification beside
+       ``row_framing_error``, 59 um apart on different leaves; the script places it from the register name.
+     - The specification's place is kept, and the table names ``row_framing_error``.
+     - the run record's list of the spares used
+   * - V4
+     - medium
+     - The shift constraints false-path hold between ``core_clk`` and ``pclk``, and the shift test simulates without
+       delays, so a core flop stitched into the ``pclk`` chain would pass both.
+     - A new flop is stitched only between two neighbours on its own clock leaf, and the chain checks require one
+       clock for every chain of the changed layout.
+     - ``make scan-shift LAYOUT=eco`` and ``make check-spares`` on run ``release-2.1``
+   * - V5
+     - medium
+     - The chain checks leave spares out by name. On the changed layout they would count 11,001 chained flops
+       against 10,999 and fail, and a used spare left out of its chain would pass. Chains 0 and 6 grow from 726 to
+       727 stages and change polarity.
+     - The checks count spares by their connections, and the change's chain report gives each new hop.
+     - ``make scan-shift LAYOUT=eco`` on run ``release-2.1``, and its bad copy with a hop moved
+   * - V6
+     - low
+     - Spare cells and their tie nets are dont-touch, so the database refuses to move their pins.
+     - The stage clears the flag on each cell and net it edits and sets it again, and runs no repair.
+     - ``make eco`` and ``make eco-report`` (no cell resized)
+   * - V7
+     - medium
+     - The frozen table has one exception list for every kept item, so a pattern such as ``spare*`` for the new
+       clock sinks would also exempt the spares from ``placement`` and ``base_layers``.
+     - The list names the two flops exactly. A run without it failed on ``clock_tree`` alone (run
+       ``eco-frozen``), and ``make eco-report-bad`` shows the project's metal-only report failing on a copy with one
+       spare moved by one site.
+     - sign-off ``frozen`` on runs ``eco-frozen`` and ``release-2.1``
+   * - V8
+     - low
+     - The spare flop is LVT and its neighbours RVT, so its shift hop was estimated at +19.0 ps at FF, against
+       +35.1 ps for the hop it replaces.
+     - Each connected pin is timed after routing, both modes, against the 12 ps hold margin.
+     - ``make eco-timing`` on run ``release-2.1``
+   * - V9
+     - low
+     - The reset check of the netlist watches only the handshake and control outputs, and the equivalence proofs
+       leave power-up free, so a bit 2 that a core reset did not clear would rest on the proofs alone.
+     - The patched bench reads ``ERROR`` after a core reset alone and an APB reset alone, at RTL and gate level.
+     - patched bench and gate-level bench on run ``release-2.1``
+   * - V10
+     - low
+     - The read-back term without ``fire`` would reload ``core_rdata[2]`` while the APB side reads it.
+     - The term is ``fire`` and the ``ERROR`` index and bit 2, ORed into the register's D.
+     - ``make eco-equivalence``, sign-off ``equiv`` and ``rtl`` on run ``release-2.1``
+   * - V11
+     - low
+     - The proofs hold scan off, so a bad copy that moves a scan pin proves nothing.
+     - The bad copy moves a functional pin (the read-back gate takes ``tile_abandoned`` in place of bit 2).
+     - ``make eco-equivalence-bad`` on run ``release-2.1``
+   * - V12
+     - low
+     - The router's antenna repair adds diode cells, which a metal-only change may not.
+     - The routing stage runs no repair and stops on any antenna violation.
+     - ``make eco`` and sign-off ``antenna`` on run ``release-2.1``
+   * - V13
+     - low
+     - With groups 01, 02, 07, 13, 22 and 28 used, the register file's corner lies about 43 um from the nearest
+       whole group, against the 27 um reach of release 2.0.
+     - None for release 2.1. The spare check reports the reach of the groups left whole.
+     - ``make check-spares`` on run ``release-2.1``
+   * - M1
+     - high
+     - (plan) 30 of the 41 leaves near the register file are gated, and the nearest flops to both spare flops sit on
+       gated leaves.
+     - Each new flop takes the clock pin's net of the register it sits beside, ``row_framing_error`` (leaf 31) or
+       ``error[0]`` (leaf 50), both ungated.
+     - gate-level bench on the changed netlist with the DMA idle and with ``fwd_ready`` stalls; ``make
+       clock-report LAYOUT=eco`` with the two new sinks
+   * - M2
+     - high
+     - (plan) A flop between two ``pclk`` flops, or on another leaf, breaks the shift; the changed chains are 0 and 6.
+     - Only hops with both neighbours on the flop's leaf are taken.
+     - ``make scan-shift LAYOUT=eco``, sign-off shift-mode hold on run ``release-2.1``
+   * - M3
+     - medium
+     - (plan) A row discarded while waiting sets nothing.
+     - The interface and plan say so.
+     - patched bench, core reset in mid-tile
+   * - M4
+     - low
+     - (plan) Both bits are sticky, so an abandon after a stray row reads 0x5.
+     - The interface says so.
+     - patched bench
+   * - M5
+     - low
+     - (plan) The change uses several groups, so a check that every group is whole would fail on it.
+     - The check counts used and free spares and measures the reach of the groups left whole.
+     - ``make check-spares`` on both layouts of run ``release-2.1``

@@ -66,11 +66,12 @@ chosen again. The pin differs between SS and FF, so each mode has a file per cor
 ``set_propagated_clock [all_clocks]``, because the clock tree is built.
 
 Read with ``mxc.v`` and ``mxc.spef`` and without the helper, each file is to give the sign-off's worst setup and
-hold slack of its mode and corner within 0.5 ps in the open timer (``make check-views``). In run ``release-2.0``
-three of the four files do so to 0.02 ps. The shift mode at FF reads hold 10.27 ps against the sign-off's 8.18 ps:
-the sign-off's worst shift hold ends at the D pin of a scan flip-flop behind a fill-port input, which the timer
-checks when it reads the final database but leaves out when it reads the netlist with ``scan_en`` held at 1. The
-constraints are the same in both, and the check stays failing as a listed item.
+hold slack of its mode and corner within 0.5 ps in the open timer (``make check-views``). The check reads the kit's
+Liberty as the sign-off does, with the clock gates' falling-arc condition ``(ENA) + (!ENA * SE)`` taken out. With
+the kit's files as they are, the open timer passes no rising edge through a clock gate whose SE is held at 1, so in
+shift mode the registers behind the 61 gates go untimed: on the release 2.0 views the shift mode at FF then read
+hold 10.27 ps against the sign-off's 8.18 ps, and about 18,900 hold checks were missing. A top that times the
+shift mode in the open timer needs the same copy of the Liberty.
 
 .. list-table::
    :header-rows: 1

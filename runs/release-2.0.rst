@@ -95,6 +95,12 @@ netlist, the open timer and OpenROAD both find no path from that input at all wi
 D-pin checks of the scan flip-flops drop out of the shift mode and the worst hold becomes 10.27 ps on another path.
 The constraints are the same in both readings. The check stays failing and is listed.
 
+A later reading found another cause. The D pins keep their unconditional hold arc in every reading, but the open
+timer passes no rising edge through the kit's clock gates once SE is held at 1, since their falling arc's condition
+``(ENA) + (!ENA * SE)`` is then true and disables the arc of both edges. The sign-off reads copies of the Liberty
+without that condition, and the router's timer keeps the rising edge. Read with the sign-off's copies, the hand-off
+netlist gives 8.18 ps on the same path. ``make check-views`` now reads the Liberty that way (commit 94562fb).
+
 ``make port-timing`` passed at both corners, every group's margin zero or more against its budget, and ``make model-flat`` passed, the models within -0.4 ps (``apb_prdata[14]`` maximum clock-to-output at SS) and +0.5 ps (``fwd_codes[69]`` minimum clock-to-output at SS) of flat timing. ``make compare-pins`` found the
 LEF's 1,460 pins identical to those of release 1.2's views in direction, use, layer and shape, and the LEF itself
 is byte for byte release 1.2's (sha256 eaae6f34...), so a top's floorplan takes either grade. The manifest reads:
