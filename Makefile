@@ -112,14 +112,19 @@ $(BANK_LEF): $(PLATFORM_DIR)/lef/fakeram_256x128.lef scripts/macro_lef.py
 include flow/eco.mk
 
 # the layout that the hand-off views and the own checks read: the main flow's (LAYOUT=base) or the engineering
-# change's (LAYOUT=eco), whose folders flow/eco.mk names
+# change's (LAYOUT=eco), whose folders flow/eco.mk names. A metal-only change keeps the chains of its start and
+# stitches spare flops into them, so its chains are those of the start's chain report with the change's hops, and
+# its spares are checked against the change's list of those it takes.
 LAYOUT ?= base
+START_CHAIN_REPORT ?= $(patsubst %/results/asap7/$(TOP)/base/,%/logs/asap7/$(TOP)/base/,$(START_DIR))4_1_cts.log
 ifeq ($(LAYOUT),eco)
 CHECK_DB = $(ECO_FINAL_DB)
 CHECK_RESULTS = $(ECO_RESULTS)
 CHECK_BUILD = $(ECO_FLOW_BUILD)
 CHECK_WORK = $(ECO_BUILD)
-CHAIN_REPORT = $(ECO_CHAIN_REPORT)
+CHAIN_REPORT = $(START_CHAIN_REPORT)
+CHAIN_HOPS = $(ECO_CHAIN_REPORT)
+SPARES_USED = $(ECO_WORK)/spares_used.txt
 SIGNOFF_OUT = build/signoff/eco
 else ifeq ($(LAYOUT),base)
 CHECK_DB = $(FINAL_DB)
@@ -127,6 +132,8 @@ CHECK_RESULTS = $(RESULTS)
 CHECK_BUILD = $(FLOW_BUILD)
 CHECK_WORK = build
 CHAIN_REPORT = $(FLOW_BUILD)/logs/asap7/$(TOP)/base/4_1_cts.log
+CHAIN_HOPS =
+SPARES_USED =
 SIGNOFF_OUT = build/signoff/full
 else
 $(error LAYOUT must be base or eco, not $(LAYOUT))
@@ -406,19 +413,23 @@ check-floorplan:
 	  --lef-dir $(PLATFORM_DIR)/lef --chains $(CHAINS)
 
 # spare groups of a placed or final layout: their count and mix, their share of the placed cells, their ties, and the
-# reach from every standard cell to the nearest group
+# reach from every standard cell to the nearest group. On the change's layout the spares that its list names are
+# checked as taken and every other spare as free.
 DEF ?= $(CHECK_RESULTS)/6_final.def
 SPARE_GROUPS_MIN := 40
 .PHONY: check-spares check-spares-cases compare-pins compare-pins-cases
 check-spares:
-	python3 scripts/check_spares.py --def $(DEF) --lef $(PLATFORM_DIR)/lef --min-groups $(SPARE_GROUPS_MIN)
+	python3 scripts/check_spares.py --def $(DEF) --lef $(PLATFORM_DIR)/lef --min-groups $(SPARE_GROUPS_MIN) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
-# the check on the small layouts of tests/cases/spares, each of which must give its line of expected.txt
+# the check on the small layouts of tests/cases/spares, each of which must give its line of expected.txt; a case
+# with a list of taken spares is a changed layout
 check-spares-cases:
 	mkdir -p $(CI_BUILD)/spare-cases
 	status=0; while read -r case line; do \
+	  used=tests/cases/spares/$$case.used; \
 	  python3 scripts/check_spares.py --def tests/cases/spares/$$case.def --lef $(PLATFORM_DIR)/lef \
-	    > $(CI_BUILD)/spare-cases/$$case.log 2>&1; \
+	    $$([ -f $$used ] && echo --used $$used) > $(CI_BUILD)/spare-cases/$$case.log 2>&1; \
 	  if grep -qF -- "$$line" $(CI_BUILD)/spare-cases/$$case.log; then echo "pass  $$case: $$line"; \
 	  else echo "FAIL  $$case: no line '$$line'"; tail -n 3 $(CI_BUILD)/spare-cases/$$case.log; status=1; fi; \
 	done < tests/cases/spares/expected.txt; exit $$status
@@ -492,7 +503,7 @@ clock-report: $(CHECK_DB)
 	  DATABASE=$(CHECK_DB) SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/mxc_$$mode.sdc CORNER=$$corner \
 	    $(LAYOUT_ENV) $(LAYOUT_EXE) -no_init -exit -threads $(CLOCK_REPORT_THREADS) scripts/clock_report.tcl \
 	    > $(LAYOUT_REPORTS)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^pass \|^FAIL \|^clock report\|^Error" $(LAYOUT_REPORTS)/clock_$${mode}_$$corner.log; \
+	  grep "^pass \|^FAIL \|^clock report\|^Error\|^[a-z_]* spare flop sink " $(LAYOUT_REPORTS)/clock_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # rule and layers of every clock net on the routed layout
@@ -519,7 +530,8 @@ power-split:
 
 scan-shift: $(CHECK_DB)
 	python3 scripts/scan_shift.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
-	  --chain-report $(CHAIN_REPORT) --simulator '$(SIM_NETLIST)' --work $(CHECK_WORK)/scan
+	  --chain-report $(CHAIN_REPORT) $(if $(CHAIN_HOPS),--scan-hops $(CHAIN_HOPS)) --simulator '$(SIM_NETLIST)' \
+	  --work $(CHECK_WORK)/scan
 
 reset-xcheck: $(CHECK_DB)
 	python3 scripts/reset_xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
@@ -544,8 +556,8 @@ own-checks: $(CHECK_DB)
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory $(if $(filter eco,$(LAYOUT)),eco-report eco-timing eco-equivalence \
-	  eco-equivalence-bad,equivalence-final) || status=1; \
+	$(MAKE) -k --no-print-directory $(if $(filter eco,$(LAYOUT)),eco-report eco-report-bad eco-timing \
+	  eco-equivalence eco-equivalence-bad,equivalence-final) || status=1; \
 	exit $$status
 
 # the whole sign-off from the committed files: the release 2.0 layout and the metal-only change on it, the sign-off

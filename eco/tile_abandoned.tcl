@@ -26,8 +26,10 @@ set rdata2_next [register_net u_apb_regs.core_rdata[2] D]
 
 # tile_abandoned beside row_framing_error, with running brought over by three buffers
 spare abandoned flop near u_in_stage.row_framing_error
+register abandoned u_in_stage.tile_abandoned
 spare abandoned_and ao22 near abandoned
 spare abandoned_nor nor2 near abandoned
+spare abandoned_buffer buf near abandoned
 spare running_buffer0 buf between u_in_stage.running abandoned 0.0
 spare running_buffer1 buf between u_in_stage.running abandoned 0.35
 spare running_buffer2 buf between u_in_stage.running abandoned 0.7
@@ -40,9 +42,12 @@ pins abandoned_nor A $framing_error_n B [output running_buffer2]
 pins abandoned_and A1 [output abandoned_nor] A2 [tree_net_near $core_reset 1 abandoned_and]
 pins abandoned D [output abandoned_and] CLK $framing_clock
 scan_insert abandoned
+# the flop's QN alone reached 201 ps of slew at SS over the 55 um to ERROR, against the 160 ps limit
+pins abandoned_buffer A [output abandoned]
 
 # ERROR bit 2 beside error[0]: ~reset & (tile_abandoned | error[2] & ~(write & hold_wdata[2]))
 spare error2 flop near u_apb_regs.error[0]
+register error2 u_apb_regs.error[2]
 spare error2_set aoi22 near error2
 spare error2_keep oai22 near error2
 spare error2_state inv near error2
@@ -50,7 +55,7 @@ spare error2_state inv near error2
 pins error2_state A [output error2]
 pins error2_keep A1 [output error2_state] A2 [output error2_state] B1 $write_data2_n B2 $error_write_n
 pins error2_set A1 [tree_net_near $core_reset 0 error2_set] A2 [tree_net_near $core_reset 0 error2_set] \
-  B1 [output abandoned] B2 [output error2_keep]
+  B1 [output abandoned_buffer] B2 [output error2_keep]
 pins error2 D [output error2_set] CLK $error_clock
 scan_insert error2
 

@@ -22,20 +22,53 @@ if {[string trim $unconstrained] ne ""} {
   incr faults
 }
 
-# Every register is clocked but the spare flops, whose clock pins are tied low. The timer lists them among the
-# unclocked pins even with case analysis on those pins or their arcs disabled, so they leave its list by name.
+# Every register is clocked but the free spare flops, whose inputs are on their groups' tie nets and whose outputs
+# are open. The timer lists their clock pins among the unclocked pins even with case analysis on those pins or their
+# arcs disabled, so they leave its list by name once the database shows the flop free. A spare flop that a change has
+# taken is a register like any other.
+proc spare_clock_tied {block line} {
+  if {![regexp {^spare_([0-9]+)_flop/CLK$} $line -> group]} {
+    return 0
+  }
+  set flop [$block findInst spare_${group}_flop]
+  set tie [$block findInst spare_${group}_tielo]
+  if {$flop eq "NULL" || $tie eq "NULL" || [[$tie findITerm L] getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne [[$tie findITerm L] getNet]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 with_output_to_variable unclocked { check_setup -verbose -no_clock }
 set unclocked_lines [lmap line [split [string trim $unclocked] \n] { string trim $line }]
-set spare_pins [lsearch -all -inline -regexp $unclocked_lines {^spare_[0-9]+_flop/CLK$}]
-set other_lines [lsearch -all -inline -not -regexp $unclocked_lines {^spare_[0-9]+_flop/CLK$}]
+set spare_pins {}
+set other_lines {}
+foreach line $unclocked_lines {
+  if {[spare_clock_tied $block $line]} {
+    lappend spare_pins $line
+  } else {
+    lappend other_lines $line
+  }
+}
 set header [format "Warning: There are %d unclocked register/latch pins." [llength $spare_pins]]
 if {[llength $spare_pins] > 0 && [lindex $other_lines 0] eq $header} {
   set other_lines [lrange $other_lines 1 end]
 }
-puts "ci: [llength $spare_pins] spare flop clock pins tied"
+set spare_flops 0
+foreach inst [$block getInsts] {
+  incr spare_flops [regexp {^spare_[0-9]+_flop$} [$inst getName]]
+}
+puts "ci: [llength $spare_pins] spare flop clock pins tied, [expr {$spare_flops - [llength $spare_pins]}] spare flops\
+  taken as registers"
 if {[llength $other_lines] > 0} {
   puts [join $other_lines \n]
-  puts "ci: registers other than the spare flops have no clock"
+  puts "ci: registers other than the free spare flops have no clock"
   incr faults
 }
 

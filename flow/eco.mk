@@ -17,7 +17,7 @@ ECO_THREADS = $(FLOW_THREADS)
 ECO_TREE_DIRS := constraints design.json doc flow Makefile model rtl scripts signoff sim tb tests tools
 ECO_TREE_FILES = $(shell find $(ECO_TREE_DIRS) -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
 
-.PHONY: eco-tree eco-synth eco eco-report eco-equivalence eco-equivalence-bad eco-timing
+.PHONY: eco-tree eco-synth eco eco-report eco-report-bad eco-equivalence eco-equivalence-bad eco-timing
 
 $(ECO_STAMPS)/tree.sha256: FORCE
 	$(call stamp,$(ECO_TREE_FILES) $(ECO_PATCHES),$(ECO_TREE_DIRS),patch --version | head -1)
@@ -122,6 +122,18 @@ eco-report: $(ECO_FINAL_DB)
 	python3 scripts/hold_buffer_report.py --netlist $(ECO_RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef \
 	  --lef $(ECO_FLOW_BUILD)/lef/fakeram_256x128.lef $(HOLD_BUFFER_LIMITS)
 
+# the same report on a copy of the changed DEF with one free spare moved by one site, which must fail
+eco-report-bad: $(ECO_FINAL_DB)
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/def_move_cell.py --def $(ECO_RESULTS)/6_final.def --component spare_45_inv1 --dx 54 \
+	  --output $(ECO_CHECKS)/6_final_moved.def
+	if python3 scripts/eco_report.py --start $(START_DEF) --final $(ECO_CHECKS)/6_final_moved.def \
+	    --output $(ECO_CHECKS)/eco_changes_moved.txt --max-rerouted 0.48 --metal-only > $(ECO_CHECKS)/eco_report_bad.log; \
+	then echo "FAIL eco report: a moved cell passed"; exit 1; fi
+	grep -q "^FAIL eco report: a metal-only change" $(ECO_CHECKS)/eco_report_bad.log \
+	  || { echo "FAIL eco report: the moved cell failed for another reason"; cat $(ECO_CHECKS)/eco_report_bad.log; exit 1; }
+	echo "eco report: the copy with spare_45_inv1 moved by one site fails, as it must"
+
 # Setup at SS and hold at FF through every input pin that the change connected, in both modes, against the flow's
 # hold margin. No cell may be added, so a pin under the margin needs a spare buffer in the change's table.
 eco-timing: $(ECO_FINAL_DB)
@@ -142,18 +154,23 @@ ECO_EQUIVALENCE = cd $(ECO_TREE) && $(EQUIV_CMD) --design design.json --netlist 
   --work $(abspath $(2)) --stages $(ECO_FLOW_BUILD)/synth/stages --lib-dir $(PLATFORM_DIR)/lib/NLDM \
   --remove-port scan_out --constant scan_en=0 --constant scan_mode=0 --threads $(THREADS)
 
+# The spare flip-flops take the names of the RTL registers that they stand for in the proof's copy, so that the
+# checker pairs them by name, as it pairs every other register. Without the names it found no partner for them and
+# gave no answer after 1,200 s.
 $(ECO_CHECKS)/6_final.v: $(ECO_FINAL_DB)
 	mkdir -p $(ECO_CHECKS)
-	DATABASE=$(ECO_FINAL_DB) NETLIST_OUT=$@ $(LAYOUT_CMD) flow/write_netlist.tcl
+	DATABASE=$(ECO_FINAL_DB) NETLIST_OUT=$(ECO_CHECKS)/6_final_spares.v $(LAYOUT_CMD) flow/write_netlist.tcl
+	python3 scripts/netlist_edit.py --netlist $(ECO_CHECKS)/6_final_spares.v --rename $(ECO_WORK)/registers.txt \
+	  --output $@
 
 eco-equivalence: $(ECO_CHECKS)/6_final.v eco-synth
 	$(call ECO_EQUIVALENCE,$<,$(ECO_CHECKS)/equivalence)
 
 # the same proof on a copy in which the read-back gate takes the new tile_abandoned flop's output in place of the
 # ERROR bit 2 flop's, which must fail
-ECO_BAD_PIN ?= --instance spare_01_aoi22 --pin B1 --net eco_abandoned
+ECO_BAD_PIN ?= spare_01_aoi22 B1 eco_abandoned
 eco-equivalence-bad: $(ECO_CHECKS)/6_final.v eco-synth
-	python3 scripts/eco_bad_netlist.py --netlist $< $(ECO_BAD_PIN) --output $(ECO_CHECKS)/6_final_bad.v
+	python3 scripts/netlist_edit.py --netlist $< --move $(ECO_BAD_PIN) --output $(ECO_CHECKS)/6_final_bad.v
 	status=0; ( $(call ECO_EQUIVALENCE,$(ECO_CHECKS)/6_final_bad.v,$(ECO_CHECKS)/equivalence-bad) ) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "FAIL eco equivalence: the bad copy ended with $$status, not 1 (not equivalent)"; \
 	  exit 1; fi; echo "eco equivalence: the bad copy is not equivalent, as it must be"

@@ -6,6 +6,7 @@ set ::eco_labels {}
 set ::eco_connections {}
 set ::eco_new_nets {}
 set ::eco_scan {}
+set ::eco_registers_new {}
 source $::env(ECO_CONNECTIONS)
 
 # the connection table, and every net whose pins changed, for the routing stage
@@ -51,6 +52,12 @@ foreach label $::eco_labels {
     [dbu_to_um [lindex $point 0]] [dbu_to_um [lindex $point 1]] [dbu_to_um $farthest]] "\t"]
 }
 close $stream
+set stream [open $::env(ECO_WORK)/registers.txt w]
+foreach pair $::eco_registers_new {
+  puts $stream [join $pair "\t"]
+}
+close $stream
+
 set stream [open $::env(ECO_WORK)/scan_hops.txt w]
 foreach hop $::eco_scan {
   lassign $hop label source sink leaf

@@ -368,3 +368,8 @@ proc scan_insert {label} {
     [dbu_to_um $best_cost] um added"
   lappend ::eco_scan [list $label [$source getName] [$sink getName] [$leaf getName]]
 }
+
+# the RTL register that a new spare flip-flop stands for, which the equivalence proof pairs it with by name
+proc register {label name} {
+  lappend ::eco_registers_new [list [[find_cell $label] getName] $name]
+}

@@ -158,6 +158,7 @@ def pin_edge(box, orientation, lef_pin_x, size):
 
 
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L"}
+SPARE_FLOP = re.compile(r"^spare_(\d+)_flop$")
 
 
 def loads_through_buffers(design, pin_nets, net):
@@ -377,12 +378,26 @@ def main():
     plain = [name for name, (master, _) in design["components"].items()
              if master.startswith("DFFH") and not any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern)
                                                       for pattern in excluded)]
-    # spare flops have every input tied and stay out of the chains
-    scan = [name for name, (master, _) in design["components"].items()
-            if master.startswith("SDFH") and not name.startswith("spare_")]
-    report.check(not plain, f"{len(scan)} scan flops, {len(plain)} plain flops outside the reset synchronizers"
-                 + (f": {plain[:3]}" if plain else ""))
+    # A spare flop with every input on its group's tie net and QN open stays out of the chains and is counted apart.
+    # One that a change has taken is a scan flop like any other, enabled by scan_en and in a chain.
     pin_nets = {connection: net for net, connections in design["nets"].items() for connection in connections}
+    tied = set()
+    spare_flops = 0
+    for name, (master, _) in design["components"].items():
+        match = SPARE_FLOP.match(name)
+        if not match or not master.startswith("SDFH"):
+            continue
+        spare_flops += 1
+        tie = pin_nets.get((f"spare_{match.group(1)}_tielo", "L"))
+        if tie is not None and (name, "QN") not in pin_nets and \
+                all(pin_nets.get((name, pin)) == tie for pin in ("CLK", "D", "SE", "SI")):
+            tied.add(name)
+    scan = [name for name, (master, _) in design["components"].items()
+            if master.startswith("SDFH") and name not in tied]
+    taken = spare_flops - len(tied)
+    report.check(not plain, f"{len(scan)} scan flops" + (f" ({taken} of them spare flops in use)" if taken else "")
+                 + f", {len(plain)} plain flops outside the reset synchronizers" + (f": {plain[:3]}" if plain else ""))
+    print(f"info  {spare_flops} spare flops, {len(tied)} of them wholly tied and held out of the chains")
     enabled = set()
     inverted = set()
     pending = [("scan_en", False)]

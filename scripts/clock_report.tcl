@@ -141,6 +141,18 @@ foreach clock $clocks {
       set register_total [expr {$register_total + ($early + $latest) / 2}]
     }
   }
+  # spare flops that a change has clocked, each with its leaf net
+  set spare_sinks {}
+  foreach pin $sinks {
+    set instance_name [get_full_name [get_property $pin instance]]
+    if {[regexp {^spare_[0-9]+_flop$} $instance_name]} {
+      set pin_name [get_full_name $pin]
+      lappend spare_sinks [list $pin_name [get_full_name [get_nets -of_objects $pin]] [dict get $late $pin_name] \
+        [dict get $middle $pin_name]]
+    }
+  }
+  dict set figures $name spare_sinks $spare_sinks
+
   set register_count [expr {[llength $sinks] - [dict size $memories]}]
   if {$register_count == 0} {
     error "clock report: $name reaches SRAMs alone"
@@ -363,6 +375,12 @@ puts "times in ps. Insertion is the late arrival at every register and SRAM cloc
 puts "and port offsets use the arrival midway between early and late, against the registers' mean without the SRAMs."
 dict for {name figure} $figures {
   puts "$name latest sink [dict get $figure insertion_pin]"
+  puts "$name spare flop sinks [llength [dict get $figure spare_sinks]]"
+  foreach entry [dict get $figure spare_sinks] {
+    lassign $entry pin_name leaf latest midway
+    puts [format "%s spare flop sink %s on %s, insertion %.1f ps, %.1f ps from the register mean" $name $pin_name \
+      $leaf $latest [expr {$midway - [dict get $figure register_mean]}]]
+  }
   puts "$name worst register skew [dict get $figure skew_registers_pair]"
   puts "$name worst SRAM skew [dict get $figure skew_sram_pair]"
   puts "$name port register farthest from the mean [dict get $figure port_pin]"
@@ -404,26 +422,53 @@ dict for {name figure} $figures {
   }
 }
 
-# register clock pins without a clock, the spare flops' tied ones counted apart
+# A spare flop is free while every input is on its group's tie net and its output is open.
+proc spare_flop_free {instance_name} {
+  if {![regexp {^spare_([0-9]+)_flop$} $instance_name -> group]} {
+    return 0
+  }
+  set tie [get_nets -quiet -of_objects [get_pins -quiet spare_${group}_tielo/L]]
+  if {$tie eq {}} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells $instance_name]] {
+    # the timer gives NULL for the net of an open pin
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+      set net {}
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "input" && ($net eq {} || [get_full_name $net] ne [get_full_name $tie])} {
+      return 0
+    }
+    if {$direction eq "output" && $net ne {}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Register clock pins without a clock. Those of free spare flops are counted apart, and a spare flop that a change
+# has taken is held to a clock like every other register.
 set clocked_pins {}
 foreach pin_name $clocked {
   dict set clocked_pins $pin_name 1
 }
-set unclocked 0
+set unclocked {}
 set spare_unclocked 0
 foreach pin [all_registers -clock_pins] {
   set pin_name [get_full_name $pin]
   if {[dict exists $clocked_pins $pin_name]} {
     continue
   }
-  if {[string match spare_* $pin_name]} {
+  if {[spare_flop_free [get_full_name [get_property $pin instance]]]} {
     incr spare_unclocked
   } else {
-    incr unclocked
+    lappend unclocked $pin_name
   }
 }
-judge [expr {$unclocked == 0}] "$unclocked register and SRAM clock pins have no clock, $spare_unclocked spare flop clock pins\
-  tied"
+judge [expr {[llength $unclocked] == 0}] "[llength $unclocked] register and SRAM clock pins have no clock[expr {
+  [llength $unclocked] ? " (first [lindex $unclocked 0])" : ""}], $spare_unclocked spare flop clock pins tied"
 
 # clock-path slew at every pin of each tree against the constraints' limit, at every corner
 dict for {name figure} $figures {

@@ -1,41 +1,70 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one pin of one instance moved to another net, for showing that a check fails."""
+"""Copy of a flat netlist with instances renamed, or with one pin of one instance moved to another net."""
 import argparse
 import re
 import sys
 
 
+class EditError(Exception):
+    pass
+
+
+def instance_span(text, name):
+    start = re.search(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s+\(", text, re.M)
+    if start is None:
+        raise EditError(f"no instance {name}")
+    return start, text.index(");", start.end())
+
+
+def rename(text, old, new):
+    start, _ = instance_span(text, old)
+    if re.search(r"^\s*\w+\s+\\?" + re.escape(new) + r"\s+\(", text, re.M):
+        raise EditError(f"an instance {new} exists already")
+    head = text[start.start():start.end()]
+    escaped = "\\" + new + " " if re.search(r"[^\w]", new) else new
+    head = re.sub(r"\\?" + re.escape(old) + r"(?=\s)", lambda _: escaped, head, count=1)
+    return text[:start.start()] + head + text[start.end():]
+
+
+def move_pin(text, instance, pin, net):
+    start, end = instance_span(text, instance)
+    body = text[start.end():end]
+    found = re.search(r"\." + re.escape(pin) + r"\(([^()]*)\)", body)
+    if found is None:
+        raise EditError(f"{instance} has no pin {pin}")
+    if found.group(1).strip() == net:
+        raise EditError(f"{instance}/{pin} is already on {net}")
+    if not re.search(r"\b" + re.escape(net) + r"\b", text[:start.start()]):
+        raise EditError(f"no net {net} declared before {instance}")
+    body = body[:found.start()] + f".{pin}({net})" + body[found.end():]
+    print(f"netlist edit: {instance}/{pin} moved from {found.group(1).strip()} to {net}")
+    return text[:start.end()] + body + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--instance", required=True)
-    parser.add_argument("--pin", required=True)
-    parser.add_argument("--net", required=True, help="the wrong net that the pin is moved to")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--rename", help="lines of instance, tab, new name; a flip-flop takes the synthesized suffix")
+    parser.add_argument("--move", nargs=3, metavar=("INSTANCE", "PIN", "NET"), help="moves one pin to a wrong net")
     args = parser.parse_args()
 
-    text = open(args.netlist).read()
-    start = re.search(r"^\s*\w+\s+\\?" + re.escape(args.instance) + r"\s+\(", text, re.M)
-    if start is None:
-        print(f"FAIL bad netlist: no instance {args.instance} in {args.netlist}")
+    try:
+        text = open(args.netlist).read()
+        if args.rename:
+            pairs = [line.split("\t") for line in open(args.rename).read().splitlines() if line.strip()]
+            if not pairs:
+                raise EditError(f"{args.rename} names no instance")
+            for old, new in pairs:
+                text = rename(text, old, new + "$_DFF_P_")
+                print(f"netlist edit: {old} named {new}$_DFF_P_")
+        if args.move:
+            text = move_pin(text, *args.move)
+    except (OSError, ValueError, EditError) as error:
+        print(f"FAIL netlist edit: {error}")
         return 1
-    end = text.index(");", start.end())
-    body = text[start.end():end]
-    pin = re.compile(r"\." + re.escape(args.pin) + r"\(([^()]*)\)")
-    found = pin.search(body)
-    if found is None:
-        print(f"FAIL bad netlist: {args.instance} has no pin {args.pin}")
-        return 1
-    if found.group(1).strip() == args.net:
-        print(f"FAIL bad netlist: {args.instance}/{args.pin} is already on {args.net}")
-        return 1
-    if not re.search(r"\b" + re.escape(args.net) + r"\b", text[:start.start()]):
-        print(f"FAIL bad netlist: no net {args.net} declared before {args.instance}")
-        return 1
-    body = body[:found.start()] + f".{args.pin}({args.net})" + body[found.end():]
     with open(args.output, "w") as stream:
-        stream.write(text[:start.end()] + body + text[end:])
-    print(f"bad netlist: {args.instance}/{args.pin} moved from {found.group(1).strip()} to {args.net}")
+        stream.write(text)
     return 0
 
 

@@ -13,6 +13,13 @@ BENCH_TOP = "scan_shift_tb"
 BENCH_CHAINS = 16
 CHAIN_LINE = re.compile(r"^chain (\d+): (\d+) bits compared, (\d+) mismatches")
 REPORT_LINE = re.compile(r"scan stitch: chain (\d+) has (\d+) flops, from (\S+) to (\S+)\s*$")
+HOP_LINE = re.compile(r"^scan hop: (\S+) between (\S+) and (\S+) on (\S+)\s*$")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
+
+
+# instance and net names as the router writes them, with the netlist's and the database's escapes taken off
+def plain(name):
+    return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
 
 
 def drivers(netlist, directions):
@@ -78,11 +85,63 @@ def read_chain_report(path, chains):
         for line in stream:
             match = REPORT_LINE.search(line)
             if match:
-                names = [name.replace("\\[", "[").replace("\\]", "]") for name in match.group(3, 4)]
+                names = [plain(name) for name in match.group(3, 4)]
                 found[int(match.group(1))] = (int(match.group(2)), names[0], names[1])
     if sorted(found) != list(range(chains)):
         raise CheckError(f"{path} reports chains {sorted(found)}, expected 0 to {chains - 1}")
     return found
+
+
+# a metal-only change's stitches, each spare flop between two neighbours of a chain on one clock leaf
+def read_hops(path):
+    hops = []
+    with open(require_file(path, "scan hop list")) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip():
+                continue
+            match = HOP_LINE.match(line)
+            if not match:
+                raise CheckError(f"{path} line {number}: unread line '{line.strip()[:100]}'")
+            hops.append(tuple(plain(name) for name in match.groups()))
+    spares = [hop[0] for hop in hops]
+    if len(set(spares)) != len(spares):
+        raise CheckError(f"{path} names a spare flop twice")
+    return hops
+
+
+# Each hop's spare stands between its source and sink, all three clocked from the hop's leaf, and every spare flop
+# in a chain is one of the hops. Returns the count of hops in each chain.
+def check_hops(netlist, chains, hops, path):
+    places = {}
+    for chain, (stages, _) in enumerate(chains):
+        for place, stage in enumerate(stages):
+            if SPARE_FLOP.match(plain(stage)):
+                places[plain(stage)] = (chain, place)
+    named = {hop[0] for hop in hops}
+    unnamed = sorted(set(places) - named)
+    if unnamed:
+        raise CheckError(f"spare flops {', '.join(unnamed)} stand in the chains, and "
+                         + (f"{path} does not name them" if path else "no scan hop list is given"))
+    added = [0] * len(chains)
+    names = {plain(name): name for name in netlist.instances}
+    for spare, source, sink, leaf in hops:
+        if spare not in places:
+            raise CheckError(f"hop {spare} between {source} and {sink}: the spare stands in no chain")
+        chain, place = places[spare]
+        stages = [plain(stage) for stage in chains[chain][0]]
+        before = stages[place - 1] if place > 0 else f"scan_in[{chain}]"
+        after = stages[place + 1] if place + 1 < len(stages) else f"scan_out[{chain}]"
+        if (before, after) != (source, sink):
+            raise CheckError(f"hop {spare}: the list puts it between {source} and {sink}, chain {chain} between "
+                             f"{before} and {after}")
+        for flop in (spare, source, sink):
+            clock = netlist.instances[names[flop]][1].get("CLK", [None])[0]
+            if clock is None or plain(clock) != leaf:
+                raise CheckError(f"hop {spare}: {flop} is clocked from {clock}, not from {leaf}")
+        added[chain] += 1
+        print(f"spare flop {spare} in chain {chain}: place {place + 1} of {len(stages)} from scan_in[{chain}], "
+              f"between {source} and {sink} on {leaf}")
+    return added
 
 
 # per chain: alternating bits, a walking one, a walking zero, random bits and bits in threes, each as long as the
@@ -116,6 +175,8 @@ def main():
     parser.add_argument("--bench", default="tests/scan/scan_shift_tb.sv")
     parser.add_argument("--memory-models", default="sim")
     parser.add_argument("--chain-report", help="flow log with the stitch step's chain lines, checked when given")
+    parser.add_argument("--scan-hops", help="a metal-only change's list of the spare flops it stitches into the "
+                                            "chains of the chain report's layout")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -151,22 +212,39 @@ def main():
                   f"from {stages[0]} to {stages[-1]}")
         members = [stage for stages, _ in chains for stage in stages]
         scan_flops = [name for name, (cell, _) in netlist.instances.items()
-                      if cell.startswith("SDFH") and not name.startswith("spare_")]
+                      if cell.startswith("SDFH") and not SPARE_FLOP.match(plain(name))]
+        spare_flops = [name for name, (cell, _) in netlist.instances.items()
+                       if cell.startswith("SDFH") and SPARE_FLOP.match(plain(name))]
         if len(set(members)) != len(members):
             raise CheckError("a scan flop stands in two chains")
         outside = sorted(set(scan_flops) - set(members))
         if outside:
             raise CheckError(f"{len(outside)} scan flops are in no chain, among them {', '.join(outside[:5])}")
-        print(f"chains hold all {len(scan_flops)} scan flops")
+        chained_spares = sorted(set(spare_flops) & set(members))
+        print(f"chains hold all {len(scan_flops)} scan flops and {len(chained_spares)} of {len(spare_flops)} spare "
+              f"flops, the others held out")
+
+        # spare flops in the chains, each named by the change's hop list
+        hops = read_hops(args.scan_hops) if args.scan_hops else []
+        if args.scan_hops and not args.chain_report:
+            raise CheckError("a scan hop list needs the chain report of the layout that the change starts from")
+        added = check_hops(netlist, chains, hops, args.scan_hops)
+        if args.scan_hops:
+            print(f"spare flops taken into the chains: {len(hops)}, from {args.scan_hops}")
 
         if args.chain_report:
             report = read_chain_report(args.chain_report, BENCH_CHAINS)
-            for chain, (stages, _) in enumerate(chains):
+            for chain, (stages, inversion) in enumerate(chains):
                 length, first, last = report[chain]
-                if (length, first, last) != (len(stages), stages[0].lstrip("\\"), stages[-1].lstrip("\\")):
+                if (length + added[chain], first, last) != (len(stages), plain(stages[0]), plain(stages[-1])):
                     raise CheckError(f"chain {chain}: the netlist gives {len(stages)} stages from {stages[0]} to "
-                                     f"{stages[-1]}, the chain report {length} from {first} to {last}")
-            print(f"chain report {args.chain_report} agrees on every chain")
+                                     f"{stages[-1]}, the chain report {length} from {first} to {last}"
+                                     + (f" and {added[chain]} hops" if added[chain] else ""))
+                if added[chain]:
+                    print(f"chain {chain}: {len(stages)} stages ({length} in the chain report, {added[chain]} spare "
+                          f"stitched in), now {'inverting' if inversion else 'not inverting'}")
+            print(f"chain report {args.chain_report}" + (f" and hop list {args.scan_hops}" if args.scan_hops else "")
+                  + (" agree" if args.scan_hops else " agrees") + " on every chain")
 
         # stimulus and expected scan outputs
         longest = max(len(stages) for stages, _ in chains)

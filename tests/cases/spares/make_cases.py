@@ -35,11 +35,30 @@ CASES = {
     "low_share": ("1,300 inverters, so the spares make 0.69% of the cells", "fault: spare share 0.69%"),
     "truncated": ("the file ends halfway through the tie net, inside the NETS section",
                   "FAIL spares: cannot run: "),
+    "changed": ("a change takes spare_00_nand2 and stitches spare_00_flop into a chain, group 1 stays whole",
+                "PASS spares: groups 2, cells 18, share 1.36%, 2 taken and 16 free"),
+    "used_open_output": ("the change's spare_00_nand2 drives nothing", "fault: used spare_00_nand2: output Y is open"),
+    "used_clock_tied": ("the change's spare_00_flop keeps CLK on its tie net",
+                        "fault: used spare_00_flop: CLK is on spare_00_tie, not on a clock net"),
+    "used_clock_data": ("the change's spare_00_flop takes CLK from inverter logic_4",
+                        "fault: used spare_00_flop: CLK is on logic_4_out, which no clock port"),
+    "used_enable_tied": ("the change's spare_00_flop takes SI from the chain and keeps SE tied",
+                         "fault: used spare_00_flop: SI is on chain_hop and SE is on spare_00_tie, not on the scan_en"),
+    "used_foreign_tie": ("the change's spare_00_nand2 takes B from the tie net of group 1",
+                         "fault: used spare_00_nand2: input B is on spare_01_tie, the tie net of group 1"),
+    "unlisted_used": ("the change's list leaves out spare_00_nand2",
+                      "fault: spare_00_nand2 is connected and the change does not list it"),
+    "listed_free": ("the change's list also names spare_01_inv0, which is still wholly tied",
+                    "fault: used spare_01_inv0: listed as taken and still wholly tied"),
 }
+# cases of a changed layout, each with the change's list of the spares it takes
+CHANGED = ["changed", "used_open_output", "used_clock_tied", "used_clock_data", "used_enable_tied",
+           "used_foreign_tie", "unlisted_used", "listed_free"]
 
 
 def write_case(path, case):
-    logic_count = 1300 if case == "low_share" else 700
+    changed = case in CHANGED
+    logic_count = 1300 if case in ["low_share"] + CHANGED else 700
     components = []
     nets = []
 
@@ -71,6 +90,11 @@ def write_case(path, case):
     nets.append(("spare_00_tie", [("spare_00_tielo", "L")] + tie_loads))
     if case == "scan_flop":
         nets.append(("chain_net", [("chain_flop", "QN"), ("spare_00_flop", "SI")]))
+    ports = []
+    used = []
+    if changed:
+        used = write_change(case, components, nets)
+        ports = [("core_clk", "INPUT"), ("scan_en", "INPUT")]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN spares_{case} ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
@@ -83,6 +107,11 @@ def write_case(path, case):
         orientation = "FS" if (y // ROW_HEIGHT) % 2 == 0 else "N"
         lines.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orientation} ;")
     lines.append("END COMPONENTS")
+    if ports:
+        lines.append(f"PINS {len(ports)} ;")
+        for name, direction in ports:
+            lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL ;")
+        lines.append("END PINS")
     lines.append(f"NETS {len(nets)} ;")
     for name, connections in nets:
         pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
@@ -94,6 +123,74 @@ def write_case(path, case):
         lines[-1] = lines[-1][:len(lines[-1]) // 2]
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
+    if used:
+        centres = {name: (x + WIDTHS[master] / 2, y + ROW_HEIGHT / 2) for name, master, x, y in components}
+        masters = {name: master for name, master, _, _ in components}
+        with open(path[:-len(".def")] + ".used", "w") as stream:
+            for label, name in used:
+                x, y = centres[name]
+                stream.write(f"{label}\t{name}\t{name.split('_')[1]}\t{masters[name]}\t{x / DBU:.2f}\t"
+                             f"{y / DBU:.2f}\n")
+
+
+def unhook(nets, name, pin):
+    for _, connections in nets:
+        if (name, pin) in connections:
+            connections.remove((name, pin))
+
+
+# A second group at the west edge, left whole, and the change on group 0: the NAND2 takes A from inverter logic_1,
+# keeps B tied and drives D of the spare flop, which is clocked from core_clk through a buffer and stitched between
+# chain_flop and chain_next.
+def write_change(case, components, nets):
+    x = 1080
+    y = 9990
+    tie_loads = []
+    for kind, master, inputs, _ in GROUP:
+        name = f"spare_01_{kind}"
+        components.append((name, master, x, y))
+        x += WIDTHS[master]
+        tie_loads.extend((name, pin) for pin in inputs)
+    nets.append(("spare_01_tie", [("spare_01_tielo", "L")] + tie_loads))
+    components.append(("chain_next", "SDFHx1_ASAP7_75t_L", 12000, 10800))
+    components.append(("clock_buffer", "BUFx2_ASAP7_75t_L", 11000, 10800))
+
+    nets.append(("core_clk", [("PIN", "core_clk"), ("clock_buffer", "A")]))
+    nets.append(("clock_leaf", [("clock_buffer", "Y"), ("chain_flop", "CLK"), ("chain_next", "CLK")]))
+    nets.append(("scan_en", [("PIN", "scan_en"), ("chain_flop", "SE"), ("chain_next", "SE")]))
+    nets.append(("logic_1_out", [("logic_1", "Y")]))
+    nets.append(("logic_4_out", [("logic_4", "Y"), ("logic_5", "A")]))
+    nets.append(("chain_hop", [("chain_flop", "QN")]))
+    nets.append(("eco_flop", [("spare_00_flop", "QN"), ("chain_next", "SI")]))
+    nets.append(("eco_gate", [("spare_00_nand2", "Y")]))
+    byname = dict(nets)
+
+    def move(name, pin, net):
+        unhook(nets, name, pin)
+        byname[net].append((name, pin))
+
+    move("spare_00_nand2", "A", "logic_1_out")
+    if case == "used_foreign_tie":
+        move("spare_00_nand2", "B", "spare_01_tie")
+    if case == "used_open_output":
+        unhook(nets, "spare_00_nand2", "Y")
+    else:
+        move("spare_00_flop", "D", "eco_gate")
+    if case == "used_clock_data":
+        move("spare_00_flop", "CLK", "logic_4_out")
+    elif case != "used_clock_tied":
+        move("spare_00_flop", "CLK", "clock_leaf")
+    move("spare_00_flop", "SI", "chain_hop")
+    if case != "used_enable_tied":
+        move("spare_00_flop", "SE", "scan_en")
+    nets[:] = [(name, connections) for name, connections in nets if connections]
+
+    used = [("gate", "spare_00_nand2"), ("flop", "spare_00_flop")]
+    if case == "unlisted_used":
+        used = used[1:]
+    if case == "listed_free":
+        used.append(("idle", "spare_01_inv0"))
+    return used
 
 
 def main():
@@ -102,6 +199,8 @@ def main():
     args = parser.parse_args()
     with open(os.path.join(args.out, "expected.txt"), "w") as stream:
         for case, (text, line) in CASES.items():
+            if os.path.exists(os.path.join(args.out, f"{case}.used")):
+                os.remove(os.path.join(args.out, f"{case}.used"))
             write_case(os.path.join(args.out, f"{case}.def"), case)
             stream.write(f"{case} {line}\n")
             print(f"{case}.def: {text}")
