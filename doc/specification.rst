@@ -412,7 +412,9 @@ gets an LVT BUFx2 beside its driving flip-flop and another every 80 um, so that 
 on top of its functional load. No chain ends on the first stage of a synchronizer.
 
 The spare flip-flops (see `Spare cells`_) are inserted after the first stitch and have no place in a chain. The
-restitch along the tree, the chain checks and the shift test leave them out by name.
+restitch along the tree leaves them out by name. The chain checks and the shift test count a spare flip-flop as a
+chain stage once it is connected, so a change that stitches one in lengthens its chain by one stage and inverts its
+polarity.
 
 Hold repair
 -----------
@@ -735,8 +737,9 @@ lie beyond reach. Every standard cell must lie within 30 um of a group, measured
 cell's centre to the nearest group's centre, because a metal-only change routes in x and y. The supply pins of the
 new cells are connected at once. The spare cells and their tie nets are dont-touch, so design, timing and hold
 repair leave them alone, and they are FIRM once legalized, from the clock tree stage on, so later detailed
-placement leaves them in place. Fill takes only empty sites. The scan stitch steps, the RVT step and the chain
-checks skip the spares by name.
+placement leaves them in place. Fill takes only empty sites. The scan stitch steps and the RVT step skip the
+spares by name. The chain, clock and spare checks tell a free spare from a used one by its connections: a free
+spare has every input on its group's tie net and its output open.
 
 ``make check-spares`` holds a placed or final layout to the limits below. The share counts the spare cells against
 the placed standard cells, the spares included and taps, fill, decap and the spares' tie cells left out.
@@ -755,6 +758,11 @@ the placed standard cells, the spares included and taps, fill, decap and the spa
      - 30 um
    * - distance of a group's cell from the group's centre
      - 10 um
+
+On a changed layout the check takes the change's list of the spares it uses. Each used spare must drive a load and
+have every input on a signal net or on its own group's tie net, a used flip-flop must be clocked and on the
+scan-enable tree, and every other spare must be free. The check reports the reach of the groups left whole, for
+which no limit is set.
 
 Timing budgets
 --------------
