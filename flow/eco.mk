@@ -106,8 +106,9 @@ eco-stock-finish: $(BANK_LEF)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(FLOW) do-6_report elapsed do-gds
 
-# the time of each stage, of its last run
-eco: $(ECO_FINAL_DB) $(ECO_DESIGN_JSON)
+# the changed layout, with the patched copy's design description and synthesized netlist that its sign-off reads,
+# and the time of each stage, of its last run
+eco: $(ECO_FINAL_DB) $(ECO_DESIGN_JSON) eco-synth
 	@for stage in $(ECO_STAGES); do printf '%-14s %s\n' $$stage "$$(tail -n 1 $(ECO_REPORTS)/$$stage.time)"; done \
 	  | tee $(ECO_REPORTS)/eco_times.txt
 
