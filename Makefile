@@ -194,18 +194,7 @@ $(GROUTE_DB): $(PLACE_DB) $(STAMPS)/groute.sha256
 	  --lef-dir $(PLATFORM_DIR)/lef --adjustment $(ROUTING_ADJUSTMENT) --output $(IMAGES)/groute_congestion.png
 
 # the layout picture of the documents, from the final layout, in a few colours to keep it small
-.PHONY: layout-picture change-picture
-# the metal-only change's new nets and taken spares, over the width of the block that they span
-change-picture: $(ECO_FINAL_DB)
-	mkdir -p $(ECO_FLOW_BUILD)/images
-	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_FLOW_BUILD)/images/change.png IMAGE_WIDTH=1600 \
-	  IMAGE_AREA="0 0 $$(awk -F'\t' '$$5 > x {x = $$5} END {print int(x) + 15}' $(ECO_WORK)/spares_used.txt) 85.32" \
-	  CHANGE_NETS="eco_*" CHANGE_CELLS="$$(cut -f2 $(ECO_WORK)/spares_used.txt | tr '\n' ' ')" $(LAYOUT_ENV) \
-	  $(VIEWER_CMD) flow/save_change_image.tcl > $(ECO_FLOW_BUILD)/images/change_picture.log 2>&1 \
-	  || { tail -20 $(ECO_FLOW_BUILD)/images/change_picture.log; exit 1; }
-	python3 scripts/png_palette.py $(ECO_FLOW_BUILD)/images/change.png doc/change.png --colours 32
-	ls -l doc/change.png
-
+.PHONY: layout-picture
 layout-picture: $(CHECK_DB)
 	mkdir -p $(CHECK_BUILD)/images
 	DEF_FILE=$(CHECK_RESULTS)/6_final.def IMAGE=$(CHECK_BUILD)/images/layout.png IMAGE_WIDTH=1600 $(LAYOUT_ENV) \
