@@ -310,8 +310,48 @@ Open for release 2.0:
   behind it, while ``equiv`` proves the final netlist equal to the synthesized one and the equivalence checker
   proves it equal to the RTL (``make equivalence-final``). It stands in ``signoff/pending`` as a fault of the
   command.
-- ``make check-views`` fails on the shift mode at FF, whose hand-off constraints read hold 10.27 ps with the
-  hand-off netlist against the sign-off's 8.18 ps: the timer checks the scan flip-flops' D pins in shift mode when it
-  reads the final database but not when it reads the netlist.
+- ``make check-views`` failed on the shift mode at FF, whose hand-off constraints read hold 10.27 ps against the
+  sign-off's 8.18 ps. The cause, found for release 2.1, is the kit's clock-gate Liberty: with SE held at 1 the open
+  timer passes no rising edge through a gate. The check now reads the Liberty as the sign-off does.
 - Power outside the macros keeps 0.7% of its limit.
 - The static drop takes a share of 1.6% from the top, against release 1.x's 1.5%.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change on the release 2.0 layout: ``ERROR`` bit 2 ``TILE_ABANDONED`` and ``ID`` version
+0x03 from 15 spare cells of six groups (run record Release 2.1, run ``release-2.1``). No cell was added, removed,
+resized or moved, fill included. The changed nets, 15 new and 25 with new pins, were routed again with 5 of their
+neighbours, and M2 to M7 with V1 to V6 change. Closure took one fix: the new flop's output drove 55 um to ``ERROR``
+on its own and broke the 160 ps slew limit at SS, so a spare buffer of its group drives that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup at SS, hold at FF
+     - +69.7 ps, +8.2 ps
+     - +70.9 ps, +8.0 ps
+   * - Shift setup at SS
+     - +333.3 ps
+     - +324.4 ps
+   * - Power outside the macros, limit
+     - 26.32 mW, 26.5 mW
+     - 26.33 mW, 26.5 mW
+   * - Static drop
+     - 1.50%
+     - 1.50%
+   * - Nets rerouted, cells changed
+     - none
+     - 45 (goal at most 230), 0
+
+Open for release 2.1:
+
+- The sign-off's ``rtl`` check of the release 2.0 layout stays open as a fault of the command. Its flip-flop and
+  cones equal those of a layout that passed, and only its scan input differs (run record Release 2.1).
+- The register-file corner of the block now lies 50.6 um from the nearest whole spare group, against 26.6 um before.
+- A short scan hop would need a spare buffer written into the table by hand. The stage times every connected pin and
+  fails below the hold margin, but pads nothing itself.
+

@@ -6,10 +6,25 @@ Rockslide-MXC (``mxc``) is a hardened, flat ASAP7 block that quantizes BF16 acti
 cluster's vector unit, along the block's north edge, and its tensor engine, along the south edge, and the DMA
 engine and the APB fabric reach it from the west. The east edge has no pins.
 
-The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.0,
-the 1.25 GHz speed grade, and section `Release 2.0`_ says what it changes for a top. Measured figures name their
-run, and those of release 2.0 come from its release run ``release-2.0`` (commit 2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and
+The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.1,
+a metal-only change on release 2.0, the 1.25 GHz speed grade, and sections `Release 2.1`_ and `Release 2.0`_ say
+what they change for a top. Measured figures name their run. Those of release 2.1 come from its release run
+``release-2.1``, and those of release 2.0 from ``release-2.0`` (commit 2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and
 the budgets and the physical design in the Rockslide-MXC design specification.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``ERROR`` bit 2 ``TILE_ABANDONED``, set together with ``ROW_FRAMING`` when a row with ``vu_first``
+is taken inside a tile and abandons it, and ``ID`` reads 0x4D58_4303 (interface, section Registers). Release 2.0
+reads 0x4D58_4302, and software that finds that version ignores bit 2, which reads 0 there. Nothing else at the
+ports or in the registers changes, and throughput and latency are release 2.0's.
+
+The change is made in metal on the release 2.0 layout, from its spare cells, so the outline, pins, pin order, cells
+and their places, fill and the base layers are release 2.0's, and only wires and vias on M2 to M7 differ. In run
+``release-2.1`` the LEF view's pins were identical to release 2.0's (``make compare-pins``). The hand-off views of
+release 2.1 (GDS, netlist, SPEF, timing models and constraints) come from the changed layout (``make views
+LAYOUT=eco``), and a top takes them together in place of release 2.0's.
 
 Release 2.0
 -----------

@@ -311,6 +311,76 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 44,951 placed
      - 7,125.4
+   * - ``eco-frozen``
+     - 3dc7dc1
+     - release 2.1 change, sign-off ``frozen`` alone, no exception
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 44,951 placed
+     - 7,125.4
+   * - ``eco-lt``
+     - 3dc7dc1
+     - release 2.1 change, sign-off logic and timing checks
+     - met, stopped before its report
+     - 0
+     - met
+     - 0
+     - 0
+     - 44,951 placed
+     - 7,125.4
+   * - ``eco-el``
+     - 7ccf473
+     - release 2.1 change with the buffer of V1, sign-off ``electrical``, ``slack``
+     - met, stopped before its report
+     - 0
+     - met
+     - 0
+     - 0
+     - 44,951 placed
+     - 7,125.4
+   * - ``tb21-bench``, ``tb21-on-r20``, ``tb21-mutants``
+     - 409a4e9 and the patches of 7ccf473
+     - patched bench on the patched RTL and on the release 2.0 RTL, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``eco-rec``
+     - 7ccf473
+     - release 2.1 change, whole sign-off, recorded
+     - +70.9
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 44,951 placed
+     - 7,125.4
+   * - ``release-2.1-a``
+     - 5bd505d
+     - release 2.0 and the change, stopped: the change's synthesized netlist not built
+     - +70.9
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 44,951 placed
+     - 7,125.4
+   * - ``release-2.1``
+     - d883260
+     - release 2.0 and the change, sign-off, own checks, views of the change
+     - +70.9
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 44,951 placed
+     - 7,125.4
 
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
@@ -330,4 +400,9 @@ the sign-off did not run on them), and ``release-1.1`` in ``release-1.1.rst``. `
 ``eco-record`` are recorded in ``scale-rule-eco.rst`` and ``release-1.2`` in ``release-1.2.rst``; the figures of
 the last two rows are those of the changed layout. Their figures are the sign-off command's unless marked
 as the flow's. ``grade-a``, ``grade-b``, ``grade-b-rtl`` and ``nospare-rtl`` are recorded in
-``speed-grade.rst`` and ``release-2.0`` in ``release-2.0.rst``.
+``speed-grade.rst`` and ``release-2.0`` in ``release-2.0.rst``. The runs of release 2.1, from ``eco-frozen`` on, are
+recorded in ``release-2.1.rst``, with the figures of the changed layout. ``eco-lt`` ran on the change before the
+buffer of review row V1 and failed ``electrical``; ``eco-frozen``, ``eco-lt`` and ``eco-el`` ran on the working tree
+of the commit named, whose table of connections each one's layout matches. The ``tb21`` runs were made by the
+bench's author in a worktree of 409a4e9 with the three patches. ``release-2.1-a`` is the first start of the release
+run, whose change's verdict could not be reached.
