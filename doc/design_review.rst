@@ -406,7 +406,7 @@ connections was written. Run ``release-2.1`` is the release run of the change.
      - low
      - The 198 um net from ``running`` to group 07 has only INVx1 and BUFx2 spares to drive it. One inverter
        driving 66 um reaches 150 ps of slew at SS.
-     - Three buffers (groups 28, 22 and 13) split it into runs of 14 to 80 um.
+     - Three buffers (groups 28, 22 and 13) split it into runs of 14 to 81 um.
      - sign-off ``electrical`` and ``slack`` on run ``release-2.1``
    * - V3
      - low
@@ -471,8 +471,9 @@ connections was written. Run ``release-2.1`` is the release run of the change.
    * - V13
      - low
      - With groups 01, 02, 07, 13, 22 and 28 used, the register file's corner lies about 43 um from the nearest
-       whole group, against the 27 um reach of release 2.0.
-     - None for release 2.1. The spare check reports the reach of the groups left whole.
+       whole group by the reader's estimate from group centres, against the 27 um reach of release 2.0.
+     - None for release 2.1. The spare check reports the reach of the groups left whole: 50.61 um to the farthest
+       standard cell in run ``release-2.1``.
      - ``make check-spares`` on run ``release-2.1``
    * - M1
      - high
