@@ -386,17 +386,11 @@ input-registers: $(FINAL_DB)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_BUILD := $(FLOW_BUILD)/ci
 
-.PHONY: ci ci-eco ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
+.PHONY: ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
-	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory ci-flow
-
-# the same on the metal-only change's patched copy, which needs no layout
-ci-eco: eco-tree
-	cd $(ECO_TREE) && python3 -m pytest -q tests
-	signoff run signoff/mxc_eco.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/mxc_eco
 
 # the flow through global and detailed placement, with the checks that CI holds it to; legality and keep-outs are
 # judged on the legal placement
@@ -560,15 +554,12 @@ own-checks: $(CHECK_DB)
 	  eco-equivalence eco-equivalence-bad,equivalence-final) || status=1; \
 	exit $$status
 
-# the whole sign-off from the committed files: the release 2.0 layout and the metal-only change on it, the sign-off
-# command's configuration of each and the project's own checks on each layout. SIGNOFF_FLAGS=--record writes the
-# runs' figures to runs/signoff.csv, which later runs are compared with.
+# the whole sign-off from the committed files: the layout, the sign-off command's configuration of it and the
+# project's own checks. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are
+# compared with.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DB) eco
+signoff: $(FINAL_DB)
 	status=0; \
 	signoff run signoff/mxc.toml -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks LAYOUT=base || status=1; \
-	signoff run signoff/mxc_eco.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/eco || status=1; \
-	$(MAKE) --no-print-directory own-checks LAYOUT=eco || status=1; \
 	exit $$status

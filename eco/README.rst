@@ -5,33 +5,27 @@ A change to a signed-off layout is made on that layout's final database, so that
 layout that was signed off. The RTL, model, testbench and case changes are patches in ``eco/patches``, which
 ``make eco`` applies with ``patch -p1`` in name order to a copy of the tree under ``build/eco/tree``. The copy is
 synthesized with the frozen synthesis script for the change's sign-off, and the stages of ``flow/eco.mk`` change the
-start's final database. The change has a sign-off configuration of its own (``signoff/mxc_eco.toml``) with the locked
-limits, a ``[frozen]`` table against the start's final DEF and the change's own goals.
+start's final database. The change has a sign-off configuration of its own with the locked limits, a ``[frozen]``
+table against the start's final DEF and the change's own goals.
 
-Release 2.1
------------
+No change is open. The start is the release 2.2 layout, the main flow's final database.
 
-Release 2.1 is a metal-only change on the release 2.0 layout. It adds ``ERROR`` bit 2 ``TILE_ABANDONED`` and ``ID``
-version 0x03, as the Rockslide-MXC interface describes them.
+Starting a change
+-----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
+A metal-only change on the release 2.2 layout is started as follows.
 
-   * - File
-     - Change
-   * - ``patches/10-rtl.patch``
-     - input stage: register ``tile_abandoned`` (``row_framing_error && running``, cleared by the core reset) beside
-       ``row_framing_error``; register file: ``ERROR`` bit 2, its write 1 to clear and read-back, ``ID`` 0x4D58_4303
-   * - ``patches/20-model.patch``
-     - the reference model's ``ID``, bit 2 and the separate clear of each bit, and its tests
-   * - ``patches/30-tb.patch``
-     - the testbench's register model and the runs of the new bit
-   * - ``tile_abandoned.tcl``
-     - the change's connections, written by hand from the patched RTL: the nets that it reads, found from register
-       names of the release 2.0 netlist, and each new gate or flip-flop on the nearest free spare of its kind
-
-The generated vectors in ``tests/cases`` are the same with the patched model, so no case file changes.
+1. Write the RTL, model, testbench and case changes as patches in ``eco/patches``, numbered in the order they apply
+   (``10-rtl.patch``, ``20-model.patch``, ``30-tb.patch``).
+2. Write the change's connection table in ``eco/`` by hand from the patched RTL: the nets that it reads, found from
+   register names of the release 2.2 netlist, and each new gate or flip-flop on the nearest free spare of its kind.
+   Name it on make's command line or in ``flow/eco.mk`` as ``ECO_CONNECTIONS``, and the spare input that the failing
+   equivalence copy moves as ``ECO_BAD_PIN``.
+3. Write the change's sign-off configuration in ``signoff/``, which includes the locked limits and reads the patched
+   copy's design description (``build/eco/design.json``) and the changed layout, with a ``[frozen]`` table that
+   keeps ports, pins, pin order, outline, placement, base layers and clock tree against the start's final DEF.
+4. Add the configuration's run and ``own-checks LAYOUT=eco`` to ``make signoff``, and the patched copy's sign-off
+   checks that need no layout to ``make ci``.
 
 The metal-only stages keep every cell of the start where it is, with its master, and leave fill alone:
 
@@ -54,5 +48,22 @@ fails below it, since a short hop could only be padded with a spare buffer writt
 ``make eco-equivalence-bad`` shows that proof failing on a copy with one of the change's connections moved to a wrong
 net. ``make eco-report`` counts the cells and nets that differ from the start by name.
 
-Release 1.2 (the ``CONFIG`` register and scale rule 1) was made on the release 1.1 layout with placement and repair
-stages, at commit d2ad340. Its patches have since been applied to the main tree.
+Earlier changes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.2
+     - d2ad340
+     - the ``CONFIG`` register and scale rule 1, on the release 1.1 layout with placement and repair stages
+   * - 2.1
+     - d883260
+     - ``ERROR`` bit 2 ``TILE_ABANDONED`` and ``ID`` version 0x03, metal-only on the release 2.0 layout, with the
+       connection table ``eco/tile_abandoned.tcl`` and the configuration ``signoff/mxc_eco.toml`` of that commit
+
+The patches of both have since been applied to the main tree, and each release still builds from its commit.

@@ -43,8 +43,11 @@ eco-synth: $(ECO_TREE)/design.json
 	$(MAKE) --no-print-directory -C $(ECO_TREE) synth FLOW_BUILD=$(ECO_FLOW_BUILD)
 
 # metal-only stages on the start's final database: the spares connected by the change's table, then the changed
-# nets routed again, each in one router session with its database saved
-ECO_CONNECTIONS := eco/tile_abandoned.tcl
+# nets routed again, each in one router session with its database saved. No change is open, so a change names its
+# table, and the spare input that its failing equivalence copy moves, on make's command line or here.
+ECO_CONNECTIONS ?=
+ECO_BAD_PIN ?=
+eco_open = $(if $(ECO_CONNECTIONS),,$(error no change is open: name its connection table as ECO_CONNECTIONS))
 flow_setting = $(strip $(shell sed -n 's/^export $(1) = //p' flow/config.mk))
 ECO_LAYOUT = $(LAYOUT_EXE) -no_init -exit -threads $(ECO_THREADS)
 ECO_SETTINGS = $(ECO_THREADS) $(abspath $(START_DB)) \
@@ -73,6 +76,7 @@ $(ECO_STAMPS)/connect.sha256: FORCE
 	  $(ECO_SETTINGS),$(LAYOUT_VERSION))
 
 $(ECO_DB_1): $(START_DB) $(ECO_STAMPS)/connect.sha256
+	$(eco_open)
 	$(call eco_stage,eco_1_connect,ECO_START_DB=$(START_DB) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_DB=$@)
 
 # stage 2: the changed nets unwired and routed again, incrementally; no cell is placed, moved or added
@@ -167,10 +171,10 @@ $(ECO_CHECKS)/6_final.v: $(ECO_FINAL_DB)
 eco-equivalence: $(ECO_CHECKS)/6_final.v eco-synth
 	$(call ECO_EQUIVALENCE,$<,$(ECO_CHECKS)/equivalence)
 
-# the same proof on a copy in which the read-back gate takes the new tile_abandoned flop's output in place of the
-# ERROR bit 2 flop's, which must fail
-ECO_BAD_PIN ?= spare_01_aoi22 B1 eco_abandoned
+# the same proof on a copy with one spare input moved onto another net (ECO_BAD_PIN: instance, pin, net), which must
+# fail
 eco-equivalence-bad: $(ECO_CHECKS)/6_final.v eco-synth
+	$(if $(ECO_BAD_PIN),,$(error name the moved spare input as ECO_BAD_PIN))
 	python3 scripts/netlist_edit.py --netlist $< --move $(ECO_BAD_PIN) --output $(ECO_CHECKS)/6_final_bad.v
 	status=0; ( $(call ECO_EQUIVALENCE,$(ECO_CHECKS)/6_final_bad.v,$(ECO_CHECKS)/equivalence-bad) ) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "FAIL eco equivalence: the bad copy ended with $$status, not 1 (not equivalent)"; \

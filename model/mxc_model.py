@@ -3,7 +3,7 @@ import struct
 BLOCK = 32
 SLOTS = 32
 BEATS = 17
-ID_VALUE = 0x4D584302
+ID_VALUE = 0x4D584303
 
 ADDR_ID = 0x000
 ADDR_STATUS = 0x004
@@ -16,6 +16,7 @@ ADDR_CONFIG = 0x024
 
 ERROR_ROW_FRAMING = 1 << 0
 ERROR_FILL_FRAMING = 1 << 1
+ERROR_TILE_ABANDONED = 1 << 2
 CONFIG_SCALE_RULE = 1 << 0
 
 MASK32 = (1 << 32) - 1
@@ -425,6 +426,7 @@ class RowFraming:
         self.rule = 0
         self.rows = []
         self.error = False
+        self.abandoned = False
 
     def take(self, data, first=False, slot=0, rule=0):
         # returns (forwarded, row index, completed tile or None, error set by this row); a tile keeps the rule of
@@ -433,6 +435,7 @@ class RowFraming:
         if first:
             if self.state == "inside":
                 error = True
+                self.abandoned = True
             self.state = "inside"
             self.slot = slot
             self.rule = rule
@@ -468,6 +471,7 @@ class Mxc:
         self.stash = Stash()
         self.link = RowFraming()
         self.core_in_reset = False
+        self.apb_in_reset = False
         self.config = 0
         self.forward = []
 
@@ -482,14 +486,25 @@ class Mxc:
             self.core_reset()
         self.core_in_reset = asserted
 
+    def hold_apb_reset(self, asserted):
+        # the core registers live in the core domain and keep their values
+        self.apb_in_reset = asserted
+
     def _check_running(self):
         if self.core_in_reset:
             raise RuntimeError("no port takes a transfer during a core reset")
 
+    def _check_apb_running(self):
+        if self.apb_in_reset:
+            raise RuntimeError("no apb transfer completes during an apb reset")
+
     # vector unit and forward output
 
-    def vu_row(self, data, first=False, slot=0):
+    def vu_row(self, data, first=False, slot=0, error_clear=0):
+        # error_clear is a write 1 to clear of ERROR in the core cycle in which this row sets its error bits, so it
+        # is applied first and the row's bits win
         self._check_running()
+        self._clear_error(error_clear)
         forwarded, index, tile, _ = self.link.take(data, first, slot, self.config & CONFIG_SCALE_RULE)
         output = None
         if forwarded:
@@ -529,10 +544,21 @@ class Mxc:
             bits |= ERROR_ROW_FRAMING
         if self.stash.fill_error:
             bits |= ERROR_FILL_FRAMING
+        if self.link.abandoned:
+            bits |= ERROR_TILE_ABANDONED
         return bits
+
+    def _clear_error(self, data):
+        if data & ERROR_ROW_FRAMING:
+            self.link.error = False
+        if data & ERROR_FILL_FRAMING:
+            self.stash.fill_error = False
+        if data & ERROR_TILE_ABANDONED:
+            self.link.abandoned = False
 
     def apb_read(self, address):
         # returns (read data, pslverr)
+        self._check_apb_running()
         address = self._decode(address)
         if address == ADDR_ID:
             return ID_VALUE, False
@@ -556,6 +582,7 @@ class Mxc:
 
     def apb_write(self, address, data):
         # returns pslverr
+        self._check_apb_running()
         address = self._decode(address)
         data &= MASK32
         if address in (ADDR_ID, ADDR_STATUS):
@@ -567,10 +594,7 @@ class Mxc:
         if address == ADDR_SLOT_VALID:
             self.stash.clear_valid(data)
         elif address == ADDR_ERROR:
-            if data & ERROR_ROW_FRAMING:
-                self.link.error = False
-            if data & ERROR_FILL_FRAMING:
-                self.stash.fill_error = False
+            self._clear_error(data)
         elif address == ADDR_CONFIG:
             self.config = data & CONFIG_SCALE_RULE
         return False

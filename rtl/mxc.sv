@@ -68,6 +68,7 @@ module mxc #(
   logic                row_last;
   logic                row_rule;
   logic                row_framing_error;
+  logic                tile_abandoned;
   logic                scale_rule;
 
   logic                copy_valid;
@@ -178,7 +179,8 @@ module mxc #(
     .copy_last         (copy_last),
     .copy_slot         (copy_slot),
     .copy_rule         (copy_rule),
-    .row_framing_error (row_framing_error)
+    .row_framing_error (row_framing_error),
+    .tile_abandoned    (tile_abandoned)
   );
 
   mxc_row_quant u_row_quant (
@@ -426,6 +428,7 @@ module mxc #(
     .apb_pslverr        (apb_pslverr),
     .row_framing_error  (row_framing_error),
     .fill_framing_error (fill_framing_error),
+    .tile_abandoned     (tile_abandoned),
     .tile_start         (tile_start),
     .tile_done          (tile_done),
     .tile_slot          (tile_slot),

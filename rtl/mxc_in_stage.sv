@@ -26,7 +26,8 @@ module mxc_in_stage (
   output logic [4:0]   copy_slot,
   output logic         copy_rule,
 
-  output logic         row_framing_error
+  output logic         row_framing_error,
+  output logic         tile_abandoned
 );
 
   localparam int GROUPS = 4;
@@ -178,6 +179,16 @@ module mxc_in_stage (
       row_framing_error <= 1'b0;
     end else begin
       row_framing_error <= pin_move && framing_error;
+    end
+  end
+
+  // with row_framing_error set, running is 1 for a vu_first row taken inside a tile and 0 for a row discarded
+  // between tiles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_abandoned <= 1'b0;
+    end else begin
+      tile_abandoned <= row_framing_error && running;
     end
   end
 

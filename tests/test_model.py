@@ -19,6 +19,7 @@ from mxc_model import (
     ADDR_TILE_COUNT,
     ERROR_FILL_FRAMING,
     ERROR_ROW_FRAMING,
+    ERROR_TILE_ABANDONED,
     ID_VALUE,
     Mxc,
     Stash,
@@ -471,7 +472,7 @@ def test_row_framing_first_inside_tile():
     assert block.error_bits() == 0
     tile = numbered_tile(4)
     outputs = block.vu_tile(tile, slot=6)
-    assert block.error_bits() == ERROR_ROW_FRAMING
+    assert block.error_bits() == ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED
     assert len(block.forward) == 32 + 10 + 32
     assert not any(last for _, _, last in block.forward[32:42])
     assert outputs == quantize_tile_forward(tile)
@@ -480,13 +481,69 @@ def test_row_framing_first_inside_tile():
     assert block.bwd_read(5, 0) == quantize_tile_backward(kept)[0]
 
 
+def start_partial_tile(block, rows, slot=0, seed=10):
+    partial = numbered_tile(seed)
+    for r in range(rows):
+        block.vu_row(partial[r], first=(r == 0), slot=slot)
+
+
+@pytest.mark.parametrize("rows", [1, 10, 31])
+def test_tile_abandoned_inside_tile(rows):
+    block = Mxc()
+    block.vu_tile(numbered_tile(11), slot=2)
+    start_partial_tile(block, rows, slot=3)
+    assert block.error_bits() == 0
+    tile = numbered_tile(12)
+    assert block.vu_row(tile[0], first=True, slot=4) == quantize_tile_forward(tile)[0]
+    assert block.apb_read(ADDR_ERROR) == (ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED, False)
+    for row in tile[1:]:
+        block.vu_row(row)
+    assert block.apb_read(ADDR_ERROR) == (ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED, False)
+    assert len(block.forward) == 32 + rows + 32
+    assert block.stash.tile_count == 2
+    assert not block.stash.is_valid(3)
+    assert block.stash.is_valid(4)
+
+
+def test_tile_abandoned_not_set_between_tiles():
+    block = Mxc()
+    block.vu_tile(numbered_tile(13), slot=0)
+    assert block.vu_row(numbered_tile(14)[0]) is None
+    assert block.apb_read(ADDR_ERROR) == (ERROR_ROW_FRAMING, False)
+    assert block.vu_row(numbered_tile(14)[1], first=True, slot=1) is not None
+    assert block.error_bits() == ERROR_ROW_FRAMING
+
+
+def test_tile_abandoned_not_set_while_waiting():
+    block = Mxc()
+    start_partial_tile(block, 7)
+    block.hold_core_reset(True)
+    block.hold_core_reset(False)
+    tile = numbered_tile(15)
+    assert block.vu_row(tile[1]) is None
+    assert block.error_bits() == 0
+    block.vu_tile(tile, slot=9)
+    assert block.apb_read(ADDR_ERROR) == (0, False)
+    assert block.stash.is_valid(9)
+
+
+def test_tile_abandoned_with_earlier_stray_row():
+    block = Mxc()
+    block.vu_tile(numbered_tile(16), slot=0)
+    block.vu_row(0)
+    assert block.error_bits() == ERROR_ROW_FRAMING
+    start_partial_tile(block, 4)
+    block.vu_row(0, first=True)
+    assert block.apb_read(ADDR_ERROR) == (ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED, False)
+
+
 # registers
 
 def test_register_map():
     block = Mxc()
-    assert ID_VALUE == 0x4D584302
-    assert block.apb_read(ADDR_ID) == (0x4D584302, False)
-    assert block.apb_read(ADDR_ID + 3) == (0x4D584302, False)
+    assert ID_VALUE == 0x4D584303
+    assert block.apb_read(ADDR_ID) == (0x4D584303, False)
+    assert block.apb_read(ADDR_ID + 3) == (0x4D584303, False)
     assert block.apb_read(ADDR_STATUS) == (1, False)
     assert block.apb_read(ADDR_CONFIG) == (0, False)
     for address in (0x008, 0x00C, 0x028, 0x100, 0xFFC):
@@ -518,6 +575,68 @@ def test_write_one_to_clear():
     assert block.apb_read(ADDR_SPILL_COUNT) == (1, False)
 
 
+def error_bits_set(block):
+    block.vu_tile(numbered_tile(17), slot=0)
+    start_partial_tile(block, 5)
+    block.vu_row(0, first=True)
+    block.fill_beat(0, first=True)
+    block.fill_beat(0, first=True)
+    assert block.apb_read(ADDR_ERROR) == (0x7, False)
+
+
+@pytest.mark.parametrize("clear", [ERROR_ROW_FRAMING, ERROR_FILL_FRAMING, ERROR_TILE_ABANDONED,
+                                   ERROR_ROW_FRAMING | ERROR_FILL_FRAMING])
+def test_error_bits_clear_alone(clear):
+    block = Mxc()
+    error_bits_set(block)
+    assert block.apb_write(ADDR_ERROR, clear) is False
+    assert block.apb_read(ADDR_ERROR) == (0x7 & ~clear, False)
+    block.apb_write(ADDR_ERROR, 0xFFFFFFF8)
+    assert block.apb_read(ADDR_ERROR) == (0x7 & ~clear, False)
+    block.apb_write(ADDR_ERROR, 0x7)
+    assert block.apb_read(ADDR_ERROR) == (0, False)
+
+
+def test_tile_abandoned_sets_again_after_clear():
+    block = Mxc()
+    start_partial_tile(block, 3)
+    block.vu_row(0, first=True)
+    block.apb_write(ADDR_ERROR, ERROR_TILE_ABANDONED)
+    assert block.error_bits() == ERROR_ROW_FRAMING
+    block.vu_row(0)
+    block.vu_row(0, first=True)
+    assert block.error_bits() == ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED
+
+
+def test_error_set_wins_over_clear_in_the_same_cycle():
+    block = Mxc()
+    error_bits_set(block)
+    block.vu_row(0, first=True, error_clear=0x7)
+    assert block.error_bits() == ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED
+    for _ in range(31):
+        block.vu_row(0)
+    block.vu_row(0, error_clear=ERROR_ROW_FRAMING | ERROR_TILE_ABANDONED)
+    assert block.error_bits() == ERROR_ROW_FRAMING
+
+
+def test_tile_abandoned_resets():
+    block = Mxc()
+    error_bits_set(block)
+    block.hold_apb_reset(True)
+    with pytest.raises(RuntimeError):
+        block.apb_read(ADDR_ERROR)
+    with pytest.raises(RuntimeError):
+        block.apb_write(ADDR_ERROR, 0x7)
+    block.hold_apb_reset(False)
+    assert block.apb_read(ADDR_ERROR) == (0x7, False)
+    assert block.apb_read(ADDR_ID) == (0x4D584303, False)
+    block.hold_core_reset(True)
+    assert block.apb_read(ADDR_ERROR) == (0, True)
+    assert block.apb_read(ADDR_ID) == (0x4D584303, False)
+    block.hold_core_reset(False)
+    assert block.apb_read(ADDR_ERROR) == (0, False)
+
+
 def test_core_reset():
     block = Mxc()
     tile = numbered_tile(9)
@@ -526,7 +645,7 @@ def test_core_reset():
     block.spill(3)
     block.hold_core_reset(True)
     assert block.apb_read(ADDR_STATUS) == (0, False)
-    assert block.apb_read(ADDR_ID) == (0x4D584302, False)
+    assert block.apb_read(ADDR_ID) == (0x4D584303, False)
     assert block.apb_read(ADDR_SLOT_VALID) == (0, True)
     assert block.apb_write(ADDR_SLOT_VALID, 1) is True
     with pytest.raises(RuntimeError):
