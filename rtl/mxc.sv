@@ -418,6 +418,7 @@ module mxc #(
     .apb_rst            (apb_rst),
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .scan_en            (scan_en),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),

@@ -4,6 +4,7 @@ module mxc_apb_regs (
   input  logic        apb_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -72,6 +73,9 @@ module mxc_apb_regs (
   logic [31:0] tile_count;
   logic [31:0] fill_count;
   logic [31:0] spill_count;
+  logic        tile_count_clk;
+  logic        fill_count_clk;
+  logic        spill_count_clk;
   logic [31:0] slot_set;
   logic [31:0] slot_clear;
   logic [2:0]  error_clear;
@@ -290,20 +294,57 @@ module mxc_apb_regs (
     if (core_rst) begin
       slot_valid <= 32'd0;
       error <= 3'b000;
-      tile_count <= 32'd0;
-      fill_count <= 32'd0;
-      spill_count <= 32'd0;
       scale_rule <= 1'b0;
     end else begin
       slot_valid <= (slot_valid & ~slot_clear) | slot_set;
       error <= (error & ~error_clear) | {tile_abandoned, fill_framing_seen, row_framing_seen};
-      tile_count <= tile_count + {31'd0, tile_done_seen};
-      fill_count <= fill_count + {31'd0, fill_done_seen};
-      spill_count <= spill_count + {31'd0, spill_done_seen};
       if (write && (hold_index == INDEX_CONFIG)) begin
         scale_rule <= hold_wdata[0];
       end
     end
+  end
+
+  // event counters, each clocked only on its event and in reset
+  mxc_clock_gate u_tile_count_gate (
+    .clk         (core_clk),
+    .enable      (tile_done_seen || core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (tile_count_clk)
+  );
+
+  always_ff @(posedge tile_count_clk) begin
+    if (core_rst)
+      tile_count <= 32'd0;
+    else
+      tile_count <= tile_count + {31'd0, tile_done_seen};
+  end
+
+  mxc_clock_gate u_fill_count_gate (
+    .clk         (core_clk),
+    .enable      (fill_done_seen || core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (fill_count_clk)
+  );
+
+  always_ff @(posedge fill_count_clk) begin
+    if (core_rst)
+      fill_count <= 32'd0;
+    else
+      fill_count <= fill_count + {31'd0, fill_done_seen};
+  end
+
+  mxc_clock_gate u_spill_count_gate (
+    .clk         (core_clk),
+    .enable      (spill_done_seen || core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (spill_count_clk)
+  );
+
+  always_ff @(posedge spill_count_clk) begin
+    if (core_rst)
+      spill_count <= 32'd0;
+    else
+      spill_count <= spill_count + {31'd0, spill_done_seen};
   end
 
 endmodule

@@ -43,6 +43,7 @@ module mxc_bwd_read (
   logic         fetch_miss;
   logic [3:0]   fetch_col;
   logic         capture_clk;
+  logic         response_clk;
   logic [511:0] capture_words;
   logic [63:0]  capture_scales;
   logic         select_valid;
@@ -201,7 +202,16 @@ module mxc_bwd_read (
       bwd_rsp_valid <= unskew_valid && !rst;
   end
 
-  always_ff @(posedge clk) begin
+  // The codes and scale hold between responses, so they keep their load condition under the gate. The valid
+  // stays ungated, since it must fall the cycle after a lone response.
+  mxc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (unskew_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (unskew_valid) begin
       bwd_rsp_codes <= response_codes;
       bwd_rsp_scale <= unskew_scale;

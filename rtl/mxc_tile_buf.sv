@@ -89,9 +89,22 @@ module mxc_tile_buf #(
     scale_half_2 <= scale_half_1;
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_load_2) begin
-      scales[scale_half_2] <= column_scales;
+  // each half's scales clocked only when that half's scales land, once a tile
+  for (genvar h = 0; h < 2; h++) begin : scale_gate
+    logic scale_load;
+    logic scale_clk;
+
+    assign scale_load = (scale_load_2 && (scale_half_2 == 1'(h))) || rst;
+
+    mxc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (scale_load),
+      .test_enable (scan_en),
+      .gated_clk   (scale_clk)
+    );
+
+    always_ff @(posedge scale_clk) begin
+      scales[h] <= column_scales;
     end
   end
 

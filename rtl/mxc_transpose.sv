@@ -30,6 +30,7 @@ module mxc_transpose (
   logic [127:0] staging [8];
   logic [7:0]   slice_clk;
   logic         hold_clk;
+  logic         pair_clk;
   logic [511:0] hold;
   logic         pair_first;
   logic         pair_second;
@@ -117,12 +118,18 @@ module mxc_transpose (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_end) begin
-      pair_group <= row_group;
-      pair_slot <= cq_slot;
-      pair_scales <= cq_scales[64*row_group +: 64];
-    end
+  // group, slot and scales of a pair, clocked once a group
+  mxc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (group_end || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_group <= row_group;
+    pair_slot <= cq_slot;
+    pair_scales <= cq_scales[64*row_group +: 64];
   end
 
   // bank writes
