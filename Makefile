@@ -386,7 +386,7 @@ input-registers: $(FINAL_DB)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_BUILD := $(FLOW_BUILD)/ci
 
-.PHONY: ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
+.PHONY: power-report ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
@@ -521,6 +521,14 @@ hold-buffers: $(CHECK_DB)
 POWER_RUN ?= $(SIGNOFF_OUT)
 power-split:
 	python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json
+
+# the same run's power by unit, by class (clock network, flip-flops, logic, hold cells, spares) and by flavour, with
+# the register groups of highest power and the clock gates that serve them
+power-report:
+	mkdir -p $(LAYOUT_REPORTS)
+	python3 scripts/power_report.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	  --netlist $(CHECK_RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef --lef $(BANK_LEF) --clock core_clk --clock pclk \
+	  --output $(LAYOUT_REPORTS)/power_report.txt
 
 scan-shift: $(CHECK_DB)
 	python3 scripts/scan_shift.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
