@@ -10,18 +10,31 @@ synth = "$flow/results/asap7/mxc/base/1_2_yosys.v"
 def = "$flow/results/asap7/mxc/base/6_final.def"
 gds = "$flow/results/asap7/mxc/base/6_final.gds"
 
-# release 2.0: power outside the macros on the workload, release 1.2's 23.35 mW at 1.125 GHz scaled to 1.25 GHz with
-# room for the faster grade's repair
+# release 2.2: power outside the macros on the workload at TT, 4% below release 2.1's 26.33 mW
 [[goal]]
 figure = "outside_macro_power_mw"
 value = "power_mw - macro_power_mw"
-max = 26.5
+max = 25.3
 
-# coverage of the RTL by the bench, at least release 1.2's (lines 99.73%, branches 99.33%)
+# setup at SS in each mode, 5% of the 800 ps period, so that power recovery spends only the margin above it
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.040
+
+# static drop on each rail, the worst of VDD and VSS, which leaves the top its 1.0% of the 2.5% limit
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.35
+
+# coverage of the RTL by the bench, at least release 2.1's (lines 99.73%, branches 99.338%)
 [[goal]]
 figure = "lines_percent"
 min = 99.73
 
 [[goal]]
 figure = "branches_percent"
-min = 99.33
+min = 99.337
