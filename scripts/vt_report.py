@@ -7,6 +7,7 @@ import sys
 
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PHYSICAL = {"TAPCELL": "taps", "FILLER": "fill", "DECAP": "decap"}
+SYNC_STAGE = re.compile(r"sync_stage(\d)\b")
 
 
 def read_lef_sizes(lef_dirs):
@@ -31,6 +32,7 @@ def read_components(path):
     dbu = None
     die = None
     components = []
+    names = []
     declared = None
     section = False
     statement = []
@@ -55,12 +57,13 @@ def read_components(path):
                 if statement[-1] == ";":
                     placed = any(word in ("PLACED", "FIXED", "COVER") for word in statement)
                     components.append((statement[2], placed))
+                    names.append((statement[1].replace("\\", ""), statement[2]))
                     statement = []
     if dbu is None or die is None or not components:
         raise ValueError(f"{path} has no units, die area or components")
     if section or len(components) != declared:
         raise ValueError(f"{path} declares {declared} components and ends its list after {len(components)}")
-    return dbu, die, components
+    return dbu, die, components, names
 
 
 def read_outline(path):
@@ -85,6 +88,11 @@ def kind_of(master, macros):
     if not match or match.group(1) not in FLAVOURS:
         raise ValueError(f"cell {master} has no Vt flavour of the kit")
     return FLAVOURS[match.group(1)]
+
+
+def flavour_of(master):
+    match = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+    return FLAVOURS.get(match.group(1), match.group(1)) if match else "none"
 
 
 def tally(components, sizes, macros):
@@ -120,7 +128,7 @@ def main():
     failures = []
 
     # cells by Vt flavour at the final stage
-    dbu, die, components = read_components(arguments.final_def)
+    dbu, die, components, names = read_components(arguments.final_def)
     counts, areas, unplaced = tally(components, sizes, macros)
     logic = sum(counts.get(flavour, 0) for flavour in FLAVOURS.values())
     if logic == 0:
@@ -138,6 +146,20 @@ def main():
         failures.append(f"{unplaced} cells of the final layout are not placed")
     if slvt_pct > arguments.slvt_max_pct:
         failures.append(f"SLVT {slvt_pct:.1f}% of cells, limit {arguments.slvt_max_pct:.1f}%")
+
+    # The settling stages of every synchronizer stay LVT, which no recovery swap may take to a slower flavour. The
+    # reset synchronizers' third stage drives the reset tree and is listed with its flavour.
+    stages = [(name, master) for name, master in names if SYNC_STAGE.search(name)]
+    if not stages:
+        failures.append("no synchronizer stage found in the final layout")
+    for name, master in sorted(stages):
+        flavour = flavour_of(master)
+        settling = SYNC_STAGE.search(name).group(1) in ("1", "2")
+        print(f"synchronizer {name} {master} {flavour}{'' if settling else ', output stage'}")
+        if settling and flavour != "LVT":
+            failures.append(f"synchronizer stage {name} is {flavour}, not LVT")
+        elif flavour == "RVT":
+            failures.append(f"synchronizer stage {name} is RVT")
 
     # die, and utilization of the core by the cells and macros, taps, fill and decap left out
     die_width = (die[2] - die[0]) / dbu
