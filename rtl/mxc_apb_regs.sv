@@ -319,6 +319,10 @@ module mxc_apb_regs (
       tile_count <= tile_count + {31'd0, tile_done_seen};
   end
 
+  tile_count_held: assert property (@(posedge core_clk)
+    !u_tile_count_gate.enable |-> (!core_rst || tile_count === 32'd0) && (core_rst || !tile_done_seen))
+  else $error("%m: tile counter would change with the gate closed");
+
   mxc_clock_gate u_fill_count_gate (
     .clk         (core_clk),
     .enable      (fill_done_seen || core_rst),
@@ -333,6 +337,10 @@ module mxc_apb_regs (
       fill_count <= fill_count + {31'd0, fill_done_seen};
   end
 
+  fill_count_held: assert property (@(posedge core_clk)
+    !u_fill_count_gate.enable |-> (!core_rst || fill_count === 32'd0) && (core_rst || !fill_done_seen))
+  else $error("%m: fill counter would change with the gate closed");
+
   mxc_clock_gate u_spill_count_gate (
     .clk         (core_clk),
     .enable      (spill_done_seen || core_rst),
@@ -346,5 +354,9 @@ module mxc_apb_regs (
     else
       spill_count <= spill_count + {31'd0, spill_done_seen};
   end
+
+  spill_count_held: assert property (@(posedge core_clk)
+    !u_spill_count_gate.enable |-> (!core_rst || spill_count === 32'd0) && (core_rst || !spill_done_seen))
+  else $error("%m: spill counter would change with the gate closed");
 
 endmodule

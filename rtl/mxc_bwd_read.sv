@@ -218,4 +218,8 @@ module mxc_bwd_read (
     end
   end
 
+  response_held: assert property (@(posedge clk)
+    !u_response_gate.enable |-> !unskew_valid || {response_codes, unskew_scale} === {bwd_rsp_codes, bwd_rsp_scale})
+  else $error("%m: backward response would change with the gate closed");
+
 endmodule

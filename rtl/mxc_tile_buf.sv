@@ -91,8 +91,9 @@ module mxc_tile_buf #(
 
   // each half's scales clocked only when that half's scales land, once a tile
   for (genvar h = 0; h < 2; h++) begin : scale_gate
-    logic scale_load;
-    logic scale_clk;
+    logic         scale_load;
+    logic         scale_clk;
+    logic [255:0] half_scales;
 
     assign scale_load = (scale_load_2 && (scale_half_2 == 1'(h))) || rst;
 
@@ -104,8 +105,14 @@ module mxc_tile_buf #(
     );
 
     always_ff @(posedge scale_clk) begin
-      scales[h] <= column_scales;
+      half_scales <= column_scales;
     end
+
+    assign scales[h] = half_scales;
+
+    scales_held: assert property (@(posedge clk)
+      !u_gate.enable |-> !(scale_load_2 && (scale_half_2 == 1'(h))) || column_scales === half_scales)
+    else $error("%m: column scales of half %0d would change with the gate closed", h);
   end
 
   // reread engine

@@ -132,6 +132,11 @@ module mxc_transpose (
     pair_scales <= cq_scales[64*row_group +: 64];
   end
 
+  pair_held: assert property (@(posedge clk)
+    !u_pair_gate.enable |-> !group_end
+      || {row_group, cq_slot, cq_scales[64*row_group +: 64]} === {pair_group, pair_slot, pair_scales})
+  else $error("%m: pair group, slot and scales would change with the gate closed");
+
   // bank writes
   assign pair_next = group_end || pair_first;
   assign pair_valid = pair_first || pair_second;
