@@ -35,3 +35,10 @@ EXTRACT_CMD = $(EXTRACT_EXE) -no_init -no_splash -exit -threads $(THREADS)
 # own timer read one internal path of the release 1.1 layout 0.79 ps apart from the sign-off's, over the 0.5 ps bar
 HANDOFF_TIMER_EXE := sta
 HANDOFF_TIMER_CMD = $(HANDOFF_TIMER_EXE) -no_init -no_splash -exit
+
+# gate-level bench run with a SAIF dump of the design's activity, for the stage power estimate; the script fills in
+# the braces, and the built bench lands in {build}
+SIM_ACTIVITY = $(SIM_EXE) verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal \
+  -Wno-lint -Wno-style --x-initial unique --x-assign unique --Mdir {build} -o bench -j {threads} --top-module {top} \
+  -f {files}
+SIM_ACTIVITY_RUN = {build}/bench {plusargs}
