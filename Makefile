@@ -522,6 +522,54 @@ POWER_RUN ?= $(SIGNOFF_OUT)
 power-split:
 	python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json
 
+# Power outside the macros of a layout stage at TT, by class, with the workload's activity from a bench run of the
+# synthesized netlist, whose register and port names every stage keeps. Cells that later stages add take the
+# activity of their drivers. POWER_ACTIVITY names a SAIF file to use in place of the bench run. Every stage is
+# estimated from its placement by default, the kind of parasitics that the factors below were taken at;
+# POWER_PARASITICS=global_routing or a SPEF file can be given instead, and is then left uncalibrated.
+POWER_STAGE ?= 4_cts
+POWER_RESULTS ?= $(RESULTS)
+POWER_NETLIST ?= $(NETLIST)
+POWER_WORK ?= build/power
+POWER_ACTIVITY ?=
+POWER_DB = $(POWER_RESULTS)/$(POWER_STAGE).odb
+POWER_PARASITICS ?= placement
+POWER_CLOCK_TREE = $(if $(filter 3_% 5_0_%,$(POWER_STAGE)),0,1)
+POWER_BENCH_INPUTS = $(DESIGN_JSON) $(sort $(wildcard tb/*.sv tests/cases/*.hex sim/*.sv)) scripts/power_activity.py \
+  scripts/netlist_sim.py
+# each class's estimate over the sign-off's figure on the release 2.1 final layout
+POWER_FACTORS_placement := clock 1.031 flop 1.006 logic 1.036 hold 1.022
+POWER_MIN_ANNOTATED_SHARE := 0.6
+POWER_MAX_UNSOURCED_PINS := 100
+POWER_LINES = "^class \|^clock \|^flop \|^logic \|^hold \|^timer groups\|^stage power\|^calibrated\|^without a source"
+
+.PHONY: stage-power
+stage-power:
+	@mkdir -p $(POWER_WORK)
+	@test -f $(POWER_DB) || { echo "FAIL stage power: no database $(POWER_DB)"; exit 1; }
+	@set -e; activity='$(POWER_ACTIVITY)'; \
+	if [ -z "$$activity" ]; then \
+	  test -f $(POWER_NETLIST) || { echo "FAIL stage power: no netlist $(POWER_NETLIST)"; exit 1; }; \
+	  cmp -s $(POWER_NETLIST) $(POWER_RESULTS)/1_2_yosys.v || cmp -s $(POWER_NETLIST) $(POWER_RESULTS)/$(POWER_STAGE).v \
+	    || { echo "FAIL stage power: $(POWER_NETLIST) is neither the netlist that $(POWER_RESULTS) was laid out from" \
+	      "nor that of $(POWER_STAGE)"; exit 1; }; \
+	  sum=$$(cat $(POWER_NETLIST) $(POWER_BENCH_INPUTS) | sha256sum | cut -c1-12); \
+	  activity=$(POWER_WORK)/activity-$$sum/$(TOP).saif; \
+	  if [ ! -s $$activity ]; then \
+	    python3 scripts/power_activity.py --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --build '$(SIM_ACTIVITY)' \
+	      --run '$(SIM_ACTIVITY_RUN)' --threads $(THREADS) --work $(POWER_WORK)/activity-$$sum --output $$activity; \
+	  else echo "activity: $$activity, from an earlier run of $(POWER_NETLIST)"; fi; \
+	fi; \
+	log=$(POWER_WORK)/$(POWER_STAGE)_$(notdir $(POWER_PARASITICS)).log; \
+	DATABASE=$(POWER_DB) ACTIVITY=$$activity ACTIVITY_SCOPE=power_dump/bench/dut SDC_FILE=$(SYNTH_SDC) \
+	  CLOCK_TREE_BUILT=$(POWER_CLOCK_TREE) PARASITICS=$(POWER_PARASITICS) \
+	  POWER_FACTORS='$(POWER_FACTORS_$(POWER_PARASITICS))' MIN_ANNOTATED_SHARE=$(POWER_MIN_ANNOTATED_SHARE) \
+	  MAX_UNSOURCED_PINS=$(POWER_MAX_UNSOURCED_PINS) $(LAYOUT_ENV) $(LAYOUT_CMD) flow/stage_power.tcl > $$log 2>&1 \
+	  || { grep -v "STA-1212" $$log | tail -5; echo "FAIL stage power: the power run failed, log in $$log"; exit 1; }; \
+	grep -q "^stage power: clock network" $$log || { echo "FAIL stage power: no power line in $$log"; exit 1; }; \
+	echo "$(POWER_STAGE) of $(POWER_RESULTS), parasitics $(POWER_PARASITICS), log in $$log"; \
+	grep $(POWER_LINES) $$log
+
 # the same run's power by unit, by class (clock network, flip-flops, logic, hold cells, spares) and by flavour, with
 # the register groups of highest power and the clock gates that serve them
 power-report:
