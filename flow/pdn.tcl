@@ -21,6 +21,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The scale bank draws about four times the grid's design density. Its own grid halves the M6 pitch over it and puts
+# two M7 straps of each net over it in place of one. The core M6 is cut at its halo, so these M7 straps alone feed
+# its M6, and both layers stop 2.2 um short of its pin edge.
+define_pdn_grid -name scale_bank -voltage_domains CORE -macro -instances u_stash.u_scale_bank.u_macro -halo 0.5
+add_pdn_stripe -grid scale_bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid scale_bank -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.64
+add_pdn_connect -grid scale_bank -layers {M4 M5}
+add_pdn_connect -grid scale_bank -layers {M5 M6}
+add_pdn_connect -grid scale_bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid scale_bank -layers {M7 M8} -cut_pitch 0.078
+
 # upright macros: their M4 stripes run east-west and meet the M5 straps
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo 0.5 -default
 add_pdn_connect -grid upright_macros -layers {M4 M5}
