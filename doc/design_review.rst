@@ -503,3 +503,131 @@ connections was written. Run ``release-2.1`` is the release run of the change.
      - (plan) The change uses several groups, so a check that every group is whole would fail on it.
      - The check counts used and free spares and measures the reach of the groups left whole.
      - ``make check-spares`` on both layouts of run ``release-2.1``
+
+Release 2.2 respin
+------------------
+
+The plan's section for release 2.2 was read once against the requirements before the recovery was designed, which
+gave rows R1 to R7, and the plan was fixed for each of them. A second reader, who had no part in the recovery, then
+read the requirements, the change request, the plan's section with rows R1 to R7, the specification's clock tree,
+clock gating, power grid and spare cell sections and the working RTL against the release 2.1 layout's sign-off
+data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layout or simulation. Run
+``release-2.2`` is the release run of the respin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - The block's drop is measured with its M9 straps held at the supply, and the top's share ends at the straps,
+       fed at points up to 20 um apart, so the drop along a strap between feed points is in neither share.
+     - The top feeds each strap at most 10 um apart and takes that segment's drop into its own 1.0%. The
+       integration notes state both, with the figure derived in the specification (corrected by V7).
+     - integration notes, section Power and static drop
+   * - R2
+     - medium
+     - An enable of "the advance signal or reset" misses a flop that changes for another reason: a backward-read tag
+       that a landing tile clears gets no edge, and a lone response leaves ``bwd_rsp_valid`` high a second cycle.
+     - Each enable is the OR of every condition that changes its group, and reset. The backward-read tags and
+       ``bwd_rsp_valid`` stay ungated. Each new gate has an assertion beside it that its group would keep its value
+       whenever the enable is low.
+     - every bench run with the assertions; run ``gate-checks-bad``, one copy a removed term, each failing
+   * - R3
+     - medium
+     - The plan's clock paragraph still prescribed the 2-4-8 tap trunk, which run ``clock-structure`` measured at
+       371 ps insertion, 81 ps skew and port registers 56 ps off the mean.
+     - The plan gives the tree as built, which the respin keeps with its cells and settings.
+     - clock report of run ``release-2.2``
+   * - R4
+     - low
+     - Clock buffers leave little room for power: insertion 281.9 ps against 300, and a shift of the mean insertion
+       by more than the 8 ps of FF hold margin shows as boundary hold at a top that keeps its balance.
+     - The tree keeps its structure and cells. The integration notes give release 2.2's mean insertion at SS and FF
+       beside release 2.0's.
+     - clock report of run ``release-2.2``; integration notes, section Release 2.2
+   * - R5
+     - low
+     - Slack-driven Vt recovery would pick the synchronizer stages first, and RVT lengthens their settling time.
+     - The respin makes no Vt or size swap for power. ``make vt-report`` lists every synchronizer stage and fails
+       where a settling stage is not LVT.
+     - ``make vt-report`` on run ``release-2.2``, seen to fail on a copy with one stage in RVT
+   * - R6
+     - low
+     - The bench checks a set winning over a clear in the same cycle only against ``ROW_FRAMING``.
+     - None in release 2.2: the bench is locked for the respin, and the gap stays listed.
+     - listed in the README and the testbench's notes
+   * - R7
+     - low
+     - A mutant that holds a new gate's enable at 1 changes no output and cannot be caught.
+     - Run ``r7-enable-high`` held each new enable at 1 in a copy. The response gate and the three counter gates
+       change no output (the locked bench passes), and are listed as equivalent at the ports. The scale and pair
+       gates clock registers without a load condition, so an enable held at 1 changes the outputs, and the locked
+       bench catches both.
+     - run ``r7-enable-high``; the README's list of equivalent mutants
+   * - V1
+     - medium
+     - The estimated gains (about 1.2 mW) leave 0.15 to 0.19 mW over the 1.03 mW needed, less than a rebuilt tree
+       has moved power before (0.37 mW on the clock network between runs ``grade-a`` and ``grade-b``).
+     - The gated layout was measured at every stage with the workload's activity (``make stage-power``) and by the
+       sign-off before routing was judged: 24.45 mW outside the macros in run ``gates-1``, 0.85 mW under the goal,
+       so no second source was needed.
+     - runs ``gates-1``, ``gates-2`` and ``release-2.2``, goal ``outside_macro_power_mw``
+   * - V2
+     - medium
+     - The scale and pair registers take their data unconditionally under the gate, so an assertion that D equals
+       Q whenever the enable is low fails on correct RTL, and one on the gated clock can never fail.
+     - Each assertion compares, at every edge of the ungated clock with the enable low, the value that the group
+       must take by its load, clear or count condition with its present value, not the flip-flops' D pins.
+     - every bench run; run ``gate-checks-bad``
+   * - V3
+     - low
+     - In groups without a reset value (scales, pair, response codes) the reset term of the enable changes no flop
+       that anything reads, so its removal cannot be seen.
+     - The term is kept, as the rule asks. The failing copies remove the load term there, and the reset term only
+       in the counters. A mutant that drops the reset term of one of those groups is equivalent at the ports.
+     - run ``gate-checks-bad``; the README's list of equivalent mutants
+   * - V4
+     - medium
+     - A Vt or size swap of a clock gate or leaf buffer moves its branch by 7 to 21 ps, enough to break FF hold
+       (+8.0 ps) or the 30 ps port-register offset.
+     - The respin makes no Vt or size swap for power. The tree is built with the release 2.0 settings and cells.
+     - clock report and hold at FF in both modes, run ``release-2.2``
+   * - V5
+     - medium
+     - The scale bank takes its macro grid from the grid of every upright macro, so extra straps there would also
+       cover the four tile buffers, where M6 signals already take 19.5% of the tracks against 2.7% over the bank.
+     - The scale bank has a macro grid of its own, selected by instance name. The tile buffers keep theirs.
+     - the grid in ``flow/pdn.tcl``; global route and router violations of run ``release-2.2``
+   * - V6
+     - low
+     - The bank's 138 signal pins are on M4 along its west edge, and the strip beside it uses about a quarter of
+       its M5 and M4 tracks, so an M5 strap pair at half pitch would stand in the halo over the pins.
+     - No strap is added on M5, and none over the west 2.2 um of the bank; the bank is strengthened on M6 and M7.
+     - zero router violations and DRC on run ``release-2.2``
+   * - V7
+     - medium
+     - The specification's grid table gave the M5 and M9 straps twice their built pitch for each net and V5 four
+       cuts for two, and the plan's strap-segment figure rested on the wrong M9 pitch: about 50 uA per um of strap,
+       not 102, so 0.022% at 10 um and 0.09% at 20 um, not 0.05% and 0.18%.
+     - The table, its sum and the strap-segment figure are derived again from the built grid in the
+       specification (section Power grid), and the integration notes give the corrected figure.
+     - specification, section Power grid; integration notes, section Power and static drop
+   * - V8
+     - low
+     - The analysis draws the bank's whole current at its centre, so moving one strap onto that point would close the
+       gap without feeding the macro any better.
+     - No strap is moved. The change adds straps of the same pitch and offsets over the bank, and the record gives the
+       drop at the bank by layer before and after.
+     - run record Release 2.2, section Static drop
+   * - V9
+     - low
+     - The integration notes count 61 clock gates for the shift-mode reading of the kit's clock-gate Liberty; the
+       respin adds seven, with about 850 registers more behind gates.
+     - The notes give the respin's count of 68 gates.
+     - integration notes, section Hand-off views; ``make check-views`` on run ``release-2.2``

@@ -331,11 +331,9 @@ either end takes three spans. A smaller buffer in the trunk cost 48 ps at SS, wh
 offered. The builder balances the branches to a skew target of 25 ps and estimates the clock wires with the
 resistance of M5.
 
-Large register groups (input pipeline, row quantizer stages, staging buffer, DMA registers) are gated by their
-advance signals through ``mxc_clock_gate``, an ICGx1 whose test enable is ``scan_en``. Each gate's enable is the
-advance signal or the synchronized reset, so that a reset under back pressure still reaches the gated valid bits.
-Before the tree is built the gates are sized to ICGx4 in SLVT, which saves the gated branches one level of buffers,
-and the builder would otherwise delay every ungated branch to match.
+Register groups are gated through ``mxc_clock_gate``, an ICGx1 whose test enable is ``scan_en``, as the clock
+gating section below lists them. Before the tree is built the gates are sized to ICGx4 in SLVT, which saves the
+gated branches one level of buffers, and the builder would otherwise delay every ungated branch to match.
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder puts macros on a tree
 of their own, which clocked them about 70 ps before the registers around them. Each SRAM then gets a BUFx12f of its
@@ -370,6 +368,89 @@ the one built.
      - 60 ps
    * - clock slew at every pin of the tree, every corner
      - 70 ps
+
+Clock gating
+------------
+
+A gate's enable is the OR of every condition that changes any flip-flop of its group (a load, a clear, an
+invalidate, a valid bit that must fall, a write 1 to clear) and the synchronized reset of its clock, so that a
+reset under back pressure still reaches the gated bits. A flip-flop that changes for a reason that the enable does
+not carry stays outside the gate. Two such registers are kept ungated: the backward-read tags, which a landing tile
+clears, and ``bwd_rsp_valid``, which has no ready and must fall in the cycle after a lone response. In shift mode
+``scan_en`` opens every gate, so every chain shifts on the ungated clock's edges. No gate is inside the
+column-tracker loop, whose amax, compare, clear and select stay on the ungated leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - Module
+     - Group
+     - Enable
+     - Since
+   * - ``mxc_in_stage``
+     - input pins of each row group
+     - ``vu_ready``
+     - release 1.0
+   * - ``mxc_in_stage``
+     - row heads, skid entries of each row group
+     - the head or skid load, or reset
+     - release 1.0
+   * - ``mxc_row_quant``
+     - stage 1 to 3 data and maxima of each group
+     - the stage's load, or reset
+     - release 1.0
+   * - ``mxc_row_quant``
+     - output skid entries
+     - a push into that entry
+     - release 1.0
+   * - ``mxc_tile_buf``
+     - read data
+     - a macro read in the previous cycle
+     - release 1.0
+   * - ``mxc_col_quant``
+     - low half of a row at 16 lanes, codes, scales
+     - the first part read, the row done, the tile start
+     - release 1.0
+   * - ``mxc_transpose``
+     - staging slices, second-write holding register
+     - the slice's row, the pair's first write, or reset
+     - release 1.0
+   * - ``mxc_bwd_read``
+     - bank read capture
+     - a fetch that missed the capture, or reset
+     - release 1.0
+   * - ``mxc_dma_port``
+     - spill entry quarters, spill output, fill port, fill entries
+     - the quarter's write, a spill load with the head full, ``dma_fill_ready``, a store into the entry, or reset
+     - release 1.0
+   * - ``mxc_tile_buf``
+     - column scales of each half (256 each)
+     - that half's scale load, or reset
+     - release 2.2
+   * - ``mxc_bwd_read``
+     - response codes and scale (136)
+     - a response presented (``unskew_valid``), or reset
+     - release 2.2
+   * - ``mxc_transpose``
+     - pair group, slot and scales (71)
+     - the end of a group of rows, or reset
+     - release 2.2
+   * - ``mxc_apb_regs``
+     - tile, fill and spill counters (32 each)
+     - the counter's event, or reset
+     - release 2.2
+
+The release 1.0 gates without a reset term clock data-only groups, which hold no reset value and which a valid
+bit outside the group qualifies. The release 2.2 gates follow the power report of the release 2.1 layout, where these groups were the largest that
+were clocked on every edge while the workload changes them rarely. An idle ungated SDFHx1 draws about 1.45 uW on the
+workload at TT, and a gated one 0.03 to 0.3 uW. Each half of the column scales loads once in 64 cycles, a pair
+ends once in eight column-quantizer rows, the counters count once a tile or less, and the response register loads
+in about a third of the cycles. The response register keeps its load condition under the gate, so its codes hold
+between responses as before. Each release 2.2 gate has an assertion beside it in the RTL, which every testbench run
+simulates, that every flip-flop of its group would keep its value at each edge of the ungated clock where the
+enable is low. A bench file may not bind into the design under the sign-off's rules, so the assertions stand in the
+RTL, where synthesis ignores them.
 
 Transition limits
 -----------------
@@ -764,6 +845,13 @@ have every input on a signal net or on its own group's tie net, a used flip-flop
 scan-enable tree, and every other spare must be free. The check reports the reach of the groups left whole, for
 which no limit is set.
 
+A metal-only change on the release 2.2 layout starts from the main flow's final database, which ``make final``
+rebuilds from this tree. Its RTL, model and testbench changes are patches in ``eco/patches``, applied to a copy of
+the tree, and its connections are a table written by hand from the patched RTL, which names each net by register
+names of the release 2.2 netlist and takes the nearest free spare of each kind. The change has its own sign-off
+configuration with the locked limits and a frozen table against the release 2.2 final DEF (ports, pins, pin order,
+outline, placement, base layers and clock tree). The engineering changes notes list the steps and the stages.
+
 Timing budgets
 --------------
 
@@ -980,26 +1068,26 @@ of the table, which gave 64.2 mW of macro power and a worst drop of 1.50% (10.5 
      - horizontal
      - 0.018
      - 0.54
-     - 0.94
+     - 0.23
    * - V2 to V4 stacks
      -
      - one cut each
      - at each M5 strap
-     - 1.15
+     - 0.58
    * - M5
      - vertical
      - 0.12
-     - 10.8
-     - 2.60
+     - 5.4
+     - 1.30
    * - V5
      -
-     - 4 cuts
+     - 2 cuts
      -
      - 1.47
    * - M6
      - horizontal
      - 0.288
-     - 10.8, and 5.4 over the turned banks
+     - 10.8, and 5.4 over the turned banks and the scale bank
      - 0.89
    * - V6
      -
@@ -1010,7 +1098,7 @@ of the table, which gave 64.2 mW of macro power and a worst drop of 1.50% (10.5 
      - vertical
      - 0.544
      - 10.8
-     - 0.78
+     - 0.77
    * - V7
      -
      - cut pitch 0.078
@@ -1020,30 +1108,32 @@ of the table, which gave 64.2 mW of macro power and a worst drop of 1.50% (10.5 
      - horizontal
      - 1.6
      - 13.5
-     - 1.32
+     - 0.33
    * - V8
      -
      - cut pitch 0.114
      -
-     - 0.05
+     - 0.03
    * - M9, supply pins
      - vertical
      - 1.6
-     - 27.0
+     - 13.5
      - held at the supply
    * - all
      -
      -
      -
-     - 9.5 (1.35%)
+     - 5.9 (0.84%)
 
 Each strap is taken as a line loaded evenly and fed at the straps above it, with a worst drop of J p L^2 / 8,
 where J is the current density, p the strap's own pitch and L the pitch of the straps that feed it. Each via level
 is taken at the cuts of one crossing. The resistances are those that sign-off uses, 1.268, 0.832, 0.463, 0.380
 and 0.401 ohm per square for M1, M2, M5, M6 and M7 to M9, and 17.2, 11.8, 8.2 and 6.3 ohm per cut for V1 to V3,
-V4 and V5, V6 and V7, and V8. The sum of the worst points is 9.5 mV at the design point and 6.4 mV at the 67 mW
-estimate, which leaves nearly half of the 17.5 mV for current crowding at the macro edges and in the clock tree's
-band. M7 and M8 carry most of the current along the strip, and doubling either pitch adds about 4 mV.
+V4 and V5, V6 and V7, and V8. The pitches are those of the layout, where the table up to release 2.1 gave the M5
+and M9 straps twice their pitch for each net and V5 four cuts. The sum of the worst points is 5.9 mV at the design
+point and 3.9 mV at the 67 mW estimate, which leaves about two thirds of the 17.5 mV for current crowding at the
+macro edges and in the clock tree's band. M6 to M8 carry most of the current along the strip: doubling the M7
+pitch adds about 3.7 mV and doubling the M8 pitch about 2.7 mV.
 
 The upright macros (tile buffer and scale bank) connect their horizontal M4 stripes to the M5 straps that cross
 them, at least one for each net on every macro. The turned stash banks have vertical M4 stripes, parallel to M5, so
@@ -1051,6 +1141,29 @@ their macro grid connects M4 to M6 straps through stacked V4 and V5 vias. Over e
 each net are 5.4 um apart, within the 8 um that puts at least two of them across every 16.72 um bank. Every
 connection from M6 upward, in the macro grids too, has an explicit cut pitch that meets the via spacing rules. M8
 and M9, which have no resistance in the platform, get 0.401 ohm per square for the flow's own drop analysis.
+
+The scale bank draws 4.65 mW in the sign-off's analysis, its Liberty power of 3.53 mW and the estimate of 1.12 mW,
+or 18.4 uA/um2 over its 361 um2, 4.3 times the design point. The analysis draws a macro's current at its centre,
+where every M4 stripe of a net meets, so most of it reaches the grid through the central M5 strap. With the core
+grid over it (two M6 straps and one M7 strap of each net), the worst drop of the block was at the bank, 10.5 mV
+(1.50%) on VDD and 9.6 mV on VSS in run ``release-2.1``. Of the 10.5 mV, the M5 strap took 2.2, M6 2.3, M7 1.8 and
+M8 0.8 mV, and the M4 stripes and V4 vias, which the grid cannot change without straps at the pin edge, 2.4 mV.
+Release 2.2 gives the bank a macro grid of its own, by instance name. Over it the M6 straps of each net are 5.4 um
+apart (four of each net), and two M7 straps of each net, 10.8 um apart and 2.64 um inside its west edge, replace
+the core's one. The core M6 stops at the bank's halo, so the bank's M6 is fed by these M7 straps alone, and no new
+strap lies over the west 2.2 um of the bank, where its M4 pins are. Feeding M5 every 5.4 um instead of every
+10.8 um quarters that strap's drop (2.2 to about 0.6 mV) and halves the current in each V5 crossing, the second M7
+strap halves the current in each M6 and M7 strap (2.3 to 1.2 and 1.8 to 0.9 mV), and both VDD M7 straps land within
+1.3 um of an M9 strap, which shortens the M8 path (0.8 to 0.25 mV). Halving the M6 pitch alone would leave the bank
+at about 1.28%, since its M6 straps would still reach M7 through one strap. Over the bank the change takes about
+24 of the 337 M6 tracks and 20 of the 261 M7 tracks, where signals used 2.7% of the M6 tracks in release 2.1, and
+none on M5. The grid elsewhere, the tile buffers' macro grid included, is unchanged.
+
+The top feeds each of the block's M9 straps at points at most 10 um apart. The block's own drop is measured, as the
+sign-off does, with the straps held at the supply along their length, and the drop along a strap between two feed
+points belongs to the top. At the release 2.1 power of 90.5 mW (129 mA on each rail), each of the 31 straps of a
+net draws about 50 uA for each um of its 83.2 um, and at 0.25 ohm/um (0.401 ohm per square over 1.6 um) a strap fed
+at points L apart drops 50 uA/um x 0.25 ohm/um x L^2 / 8, 0.16 mV (0.022%) at 10 um and 0.63 mV (0.09%) at 20 um.
 
 Measured figures
 ----------------
