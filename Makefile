@@ -386,7 +386,7 @@ input-registers: $(FINAL_DB)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_BUILD := $(FLOW_BUILD)/ci
 
-.PHONY: power-report ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
+.PHONY: power-report track-usage ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
@@ -577,6 +577,15 @@ power-report:
 	python3 scripts/power_report.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
 	  --netlist $(CHECK_RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef --lef $(BANK_LEF) --clock core_clk --clock pclk \
 	  --output $(LAYOUT_REPORTS)/power_report.txt
+
+# signal wire over the scale bank, the pin edge west of it and the crossbar zone (zone 3 of the floorplan), against
+# an earlier release's final DEF
+REFERENCE_DEF ?=
+track-usage:
+	@test -n "$(REFERENCE_DEF)" || { echo "track-usage: set REFERENCE_DEF to the final DEF to compare with"; exit 1; }
+	python3 scripts/track_usage.py --def reference=$(REFERENCE_DEF) --def this=$(CHECK_RESULTS)/6_final.def \
+	  --box "scale bank=166.52,1.08,183.24,22.68" --box "bank pins=164.5,1.08,168.7,22.68" \
+	  --box "crossbar=182.2,0,214.2,85.32"
 
 scan-shift: $(CHECK_DB)
 	python3 scripts/scan_shift.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
