@@ -355,3 +355,48 @@ Open for release 2.1:
 - A short scan hop would need a spare buffer written into the table by hand. The stage times every connected pin and
   fails below the hold margin, but pads nothing itself.
 
+
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the 1.25 GHz grade with release 2.1's function, from synthesis, in release 2.0's
+outline, pins and macros (run record Release 2.2, run ``release-2.2``). Two budgets were recovered. A power report of
+release 2.1 by unit, class and register group showed the column scales of the tile buffer (512 flip-flops, 0.75 mW),
+the backward response register, the transpose's pair registers and the register file's counters clocked on every
+edge while the workload changes them rarely. Seven clock gates on them took 1.01 mW from the flip-flops and 0.61 mW
+from the clock network. The drop map showed the scale bank's whole current carried by one M7 strap of each net and
+two M6 straps, and a macro grid of the bank's own, with twice the M6 straps and two M7 straps of each net, took the
+bank from 10.5 to 5.9 mV. The layout closed at the first attempt with both changes. No Vt or size swap was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Setup at SS, hold at FF
+     - +70.9 ps, +8.0 ps
+     - +83.6 ps, +9.8 ps
+   * - Shift setup at SS
+     - +324.4 ps
+     - +381.5 ps
+   * - Power outside the macros, goal
+     - 26.33 mW, 26.5 mW
+     - 24.72 mW, 25.3 mW
+   * - Static drop, goal
+     - 1.50%, 2.5%
+     - 1.04%, 1.35%
+   * - Clock insertion at SS, skew
+     - 281.9 ps, 15.4 ps
+     - 288.8 ps, 20.2 ps
+   * - Hold cells, SLVT share
+     - 4,054, 10.2%
+     - 3,459, 11.2%
+
+Open for release 2.2:
+
+- The sign-off's ``rtl`` check stays open as a fault of the command, read a third time on the release 2.2 netlist:
+  its one unpaired register differs from the passing run ``gates-2`` only by a pair of inverters in its D cone.
+- Mutant 18 still survives the sign-off's mutant check, which leaves out the RTL's assertion that catches it.
+- The clock-gate assertions show that each gate opens for every change of its group, not that it stays closed
+  otherwise.

@@ -6,11 +6,29 @@ Rockslide-MXC (``mxc``) is a hardened, flat ASAP7 block that quantizes BF16 acti
 cluster's vector unit, along the block's north edge, and its tensor engine, along the south edge, and the DMA
 engine and the APB fabric reach it from the west. The east edge has no pins.
 
-The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.1,
-a metal-only change on release 2.0, the 1.25 GHz speed grade, and sections `Release 2.1`_ and `Release 2.0`_ say
-what they change for a top. Measured figures name their run. Those of release 2.1 come from its release run
-``release-2.1``, and those of release 2.0 from ``release-2.0`` (commit 2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and
-the budgets and the physical design in the Rockslide-MXC design specification.
+The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.2,
+a new layout of the 1.25 GHz speed grade with release 2.1's function, and sections `Release 2.2`_ to `Release 2.0`_
+say what each changes for a top. Measured figures name their run. Those of release 2.2 come from its release run
+``release-2.2``, those of release 2.1 from ``release-2.1`` and those of release 2.0 from ``release-2.0`` (commit
+2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical
+design in the Rockslide-MXC design specification.
+
+Release 2.2
+-----------
+
+Release 2.2 has release 2.1's function, so ``ID`` reads 0x4D58_4303 and ``ERROR`` bit 2 is ``TILE_ABANDONED``, and
+its clock, modes, port budgets, throughput and latency are release 2.0's. The layout inside is new, from synthesis,
+with seven more clock gates and a stronger grid over the scale bank. The outline, pin sides, pin order and macros
+are release 2.0's, and in run ``release-2.2`` the LEF view is byte for byte release 2.0's, with its 1,460 pins
+identical (``make compare-pins``), so a top's floorplan takes it unchanged. The hand-off views come from the
+release 2.2 layout (``make views``), and a top takes its GDS, netlist, SPEF, timing models and constraints together
+in place of release 2.1's, since the cells inside differ.
+
+Each instance draws 24.7 mW outside the macros on the workload at TT, 1.6 mW less than release 2.1, and the block's
+static drop is 1.04% at most, so the top has its 1.0% of the 2.5% limit back (section Power and static drop). The
+mean clock insertion to the registers is 261.2 ps at SS and 176.2 ps at FF, against 255.5 and 175.9 ps in release
+2.0, so a top balanced to release 2.0's insertion sees the block's registers 5.7 ps later at SS and 0.3 ps later at
+FF.
 
 Release 2.1
 -----------
@@ -84,8 +102,9 @@ Read with ``mxc.v`` and ``mxc.spef`` and without the helper, each file is to giv
 hold slack of its mode and corner within 0.5 ps in the open timer (``make check-views``). The check reads the kit's
 Liberty as the sign-off does, with the clock gates' falling-arc condition ``(ENA) + (!ENA * SE)`` taken out. With
 the kit's files as they are, the open timer passes no rising edge through a clock gate whose SE is held at 1, so in
-shift mode the registers behind the 61 gates go untimed: on the release 2.0 views the shift mode at FF then read
-hold 10.27 ps against the sign-off's 8.18 ps, and about 18,900 hold checks were missing. A top that times the
+shift mode the registers behind the 68 gates go untimed: on the release 2.0 views the shift mode at FF then read
+hold 10.27 ps against the sign-off's 8.18 ps, and about 18,900 hold checks were missing, with 61 gates at the
+time. A top that times the
 shift mode in the open timer needs the same copy of the Liberty.
 
 .. list-table::
@@ -214,8 +233,9 @@ with ``vu_first`` and fill beats until one with ``dma_fill_first``. An APB reset
 Rockslide-MXC interface, section Clocks and resets, states this behaviour in full.
 
 The clock tree inside the block is built from the ``core_clk`` pin, and its mean insertion to the registers is
-255.5 ps at SS and 175.9 ps at FF in the sign-off of run ``release-2.0``. The port budgets below count from that mean,
-so the top must balance the neighbours' clocks to it rather than to the pin.
+261.2 ps at SS and 176.2 ps at FF in the sign-off of run ``release-2.2`` (255.5 and 175.9 ps in ``release-2.0``).
+The port budgets below count from that mean, so the top must balance the neighbours' clocks to it rather than to
+the pin.
 
 Timing at the boundary
 ----------------------
@@ -264,12 +284,12 @@ budgets). Both must come from a register in the neighbour and stay within their 
 Timing models
 -------------
 
-The tables below are release 2.0's at 800 ps. Setup and hold of an input are the requirements at the block's pins, so
+The tables below are release 2.2's at 800 ps. Setup and hold of an input are the requirements at the block's pins, so
 a negative setup means that data may arrive after the clock edge at the pin. Clock-to-output counts from the clock
 edge at the pin. Each margin is the worst over the group against its budget, counted from the mean arrival.
 
-Written by ``scripts/port_timing.tcl`` (``make port-timing``) from the views of run ``release-2.0``. Each model is the
-only cell of a top, timed at its own corner, and every budget counts from the mean clock arrival at the block's
+Written by ``scripts/port_timing.tcl`` (``make port-timing``) from the views of run ``release-2.2``. Each model is
+the only cell of a top, timed at its own corner, and every budget counts from the mean clock arrival at the block's
 registers, read from the final layout with its SPEF and without derates.
 
 .. list-table::
@@ -279,11 +299,11 @@ registers, read from the final layout with its SPEF and without derates.
      - SS (ps)
      - FF (ps)
    * - ``core_clk``
-     - 255.2
-     - 175.7
+     - 260.9
+     - 176.0
    * - ``pclk``
-     - 51.3
-     - 33.7
+     - 52.1
+     - 34.1
 
 Inputs:
 
@@ -300,87 +320,87 @@ Inputs:
    * - vector unit (``vu_*``)
      - 400
      - SS
-     - -12.1
-     - 170.9
-     - 120.2
-     - 61.0
+     - 0.8
+     - 162.6
+     - 113.6
+     - 62.8
    * -
      -
      - FF
-     - -58.5
-     - 136.8
-     - 248.3
-     - 20.0
+     - -53.2
+     - 133.9
+     - 248.4
+     - 18.1
    * - forward codes (``fwd_ready``)
      - 445
      - SS
-     - -37.6
-     - 183.9
-     - 98.8
-     - 47.8
+     - -41.8
+     - 174.7
+     - 105.0
+     - 54.4
    * -
      -
      - FF
-     - -47.4
-     - 137.1
-     - 191.7
-     - 20.4
+     - -45.7
+     - 137.9
+     - 193.4
+     - 16.2
    * - backward read (``bwd_*``)
      - 445
      - SS
-     - -32.3
-     - 132.1
-     - 93.1
-     - 99.6
+     - -33.4
+     - 150.2
+     - 101.1
+     - 76.8
    * -
      -
      - FF
-     - -69.7
-     - 127.5
-     - 214.1
-     - 30.0
+     - -65.3
+     - 126.0
+     - 215.1
+     - 26.8
    * - spill (``dma_spill_*``)
      - 480
      - SS
-     - -68.9
-     - 170.3
-     - 96.3
-     - 60.6
+     - -62.3
+     - 178.5
+     - 93.0
+     - 46.0
    * -
      -
      - FF
-     - -67.2
-     - 141.3
-     - 177.1
-     - 16.3
+     - -61.6
+     - 135.9
+     - 176.7
+     - 15.8
    * - fill (``dma_fill_*``)
      - 480
      - SS
-     - -50.1
-     - 170.5
-     - 77.3
-     - 63.1
+     - -60.9
+     - 179.5
+     - 94.2
+     - 46.7
    * -
      -
      - FF
-     - -79.5
-     - 146.2
-     - 188.5
-     - 12.1
+     - -79.3
+     - 140.3
+     - 192.8
+     - 12.3
    * - APB (``apb_*``)
      - 2500
      - SS
-     - 83.1
-     - 12.4
-     - 2329.5
-     - 34.4
+     - 79.5
+     - 9.3
+     - 2339.1
+     - 38.3
    * -
      -
      - FF
-     - 31.6
-     - 14.5
-     - 2403.2
-     - 12.8
+     - 28.2
+     - 11.6
+     - 2406.2
+     - 15.8
 
 Outputs:
 
@@ -397,86 +417,86 @@ Outputs:
    * - vector unit (``vu_ready``)
      - 400
      - SS
-     - 466.5
-     - 393.2
-     - 144.3
-     - 120.9
+     - 473.7
+     - 401.9
+     - 130.2
+     - 136.0
    * -
      -
      - FF
-     - 278.1
-     - 239.2
-     - 259.2
-     - 48.8
+     - 289.9
+     - 250.4
+     - 241.9
+     - 65.6
    * - forward codes (``fwd_*``)
      - 445
      - SS
-     - 473.3
-     - 331.0
-     - 92.5
-     - 58.6
+     - 447.1
+     - 325.0
+     - 111.8
+     - 59.2
    * -
      -
      - FF
-     - 287.6
-     - 215.3
-     - 204.7
-     - 24.9
+     - 280.8
+     - 212.1
+     - 206.0
+     - 27.3
    * - backward read (``bwd_*``)
      - 445
      - SS
-     - 454.4
-     - 348.2
-     - 111.4
-     - 75.8
+     - 445.7
+     - 339.9
+     - 113.2
+     - 74.0
    * -
      -
      - FF
-     - 277.6
-     - 222.7
-     - 214.8
-     - 32.3
+     - 266.8
+     - 210.1
+     - 220.0
+     - 25.3
    * - spill (``dma_spill_*``)
      - 480
      - SS
-     - 436.3
-     - 338.4
-     - 94.5
-     - 66.1
+     - 427.6
+     - 337.3
+     - 96.4
+     - 71.4
    * -
      -
      - FF
-     - 269.3
-     - 216.3
-     - 188.0
-     - 25.9
+     - 258.3
+     - 210.6
+     - 193.5
+     - 25.8
    * - fill (``dma_fill_ready``)
      - 480
      - SS
-     - 426.9
-     - 363.1
-     - 104.0
-     - 90.8
+     - 420.4
+     - 359.7
+     - 103.5
+     - 93.9
    * -
      -
      - FF
-     - 271.9
-     - 233.1
-     - 185.5
-     - 42.7
+     - 264.3
+     - 227.8
+     - 187.5
+     - 42.9
    * - APB (``apb_*``)
      - 2500
      - SS
-     - 256.0
-     - 172.1
-     - 2261.1
-     - 113.9
+     - 252.0
+     - 171.4
+     - 2265.3
+     - 113.0
    * -
      -
      - FF
-     - 132.4
+     - 133.9
      - 95.3
-     - 2370.0
+     - 2368.6
      - 54.0
 
 The model writer applies the constraints' derates to the input checks but left them out of every clock-to-output
@@ -490,13 +510,13 @@ rebuilt from its column at 0 ps and the change of that input's setup slack measu
 ``make port-timing`` then compares each model with flat timing of ``mxc.v`` and ``mxc.spef`` at its corner, port by
 port, and fails where a model is optimistic by more than 1 ps or pessimistic by more than 10 ps:
 
-Written by ``scripts/model_flat.tcl`` (``make model-flat``) from the views of run ``release-2.0``. Each model is the
+Written by ``scripts/model_flat.tcl`` (``make model-flat``) from the views of run ``release-2.2``. Each model is the
 only cell of a top and is compared with flat timing of the hand-off netlist and SPEF at its corner, with the
-constraints' derates, under the same clocks at the clock ports, an input transition of 20 ps, the constraints' output
-load and no uncertainty. A difference is the model's figure less the flat one, counted positive where the model is
-pessimistic, and each cell gives the lowest and the highest over the group's ports, rise and fall. The bars are -1.0
-and +10.0 ps. The netlist leaves ``apb_paddr[0]``, ``apb_paddr[1]`` unconnected, so these have no timing in either
-view and are counted but not compared.
+constraints' derates, under the same clocks at the clock ports, an input transition of 20 ps, the constraints'
+output load and no uncertainty. A difference is the model's figure less the flat one, counted positive where the
+model is pessimistic, and each cell gives the lowest and the highest over the group's ports, rise and fall. The bars
+are -1.0 and +10.0 ps. The netlist leaves ``apb_paddr[0]``, ``apb_paddr[1]`` unconnected, so these have no timing in
+either view and are counted but not compared.
 
 Inputs:
 
@@ -638,50 +658,50 @@ Outputs:
    * - vector unit
      - 1
      - SS
-     - 0.2
-     - 0.4
+     - 0.5
+     - 0.5
      - 0.1
      - 0.1
    * -
      -
      - FF
      - 0.2
-     - 0.2
+     - 0.4
+     - 0.0
      - 0.1
-     - 0.2
    * - forward codes
      - 138
      - SS
-     - -0.2
-     - 0.4
      - 0.0
-     - 0.5
+     - 0.6
+     - 0.0
+     - 0.4
    * -
      -
      - FF
      - 0.1
      - 0.4
      - 0.0
-     - 0.2
+     - 0.3
    * - backward read
      - 138
      - SS
-     - -0.2
-     - 0.3
      - 0.1
-     - 0.5
+     - 0.6
+     - 0.0
+     - 0.4
    * -
      -
      - FF
-     - 0.1
+     - 0.0
      - 0.4
      - 0.0
      - 0.3
    * - spill
      - 259
      - SS
-     - -0.1
-     - 0.4
+     - 0.0
+     - 0.6
      - 0.0
      - 0.4
    * -
@@ -695,37 +715,37 @@ Outputs:
      - 1
      - SS
      - 0.3
-     - 0.3
+     - 0.5
      - 0.1
-     - 0.1
+     - 0.2
    * -
      -
      - FF
-     - 0.4
-     - 0.4
+     - 0.2
+     - 0.3
      - 0.1
-     - 0.1
+     - 0.2
    * - APB
      - 34
      - SS
-     - -0.4
+     - -0.2
      - 0.1
-     - 0.1
-     - 0.4
+     - 0.0
+     - 0.3
    * -
      -
      - FF
      - -0.1
      - 0.1
      - 0.0
-     - 0.1
+     - 0.2
    * - scan
      - 16
      - SS
-     - 0.0
-     - 0.4
      - 0.1
-     - 0.4
+     - 0.6
+     - 0.0
+     - 0.3
    * -
      -
      - FF
@@ -739,9 +759,9 @@ Scan
 
 The block has 16 scan chains of SDFH flip-flops, stitched along the clock tree so that neighbours share a leaf.
 Chains 0 to 14 hold the ``core_clk`` flip-flops, within 5% of each other, and chain 15 holds the ``pclk``
-flip-flops, so no chain mixes clocks and no lockup latch is needed. Release 2.0 has 724 to 726 flip-flops on each
-core chain and 122 on chain 15 (run ``release-2.0``). The spare flip-flops are in no chain. Both ends of every core chain lie in the
-western third of the strip. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Shift holds ``scan_en`` and
+flip-flops, so no chain mixes clocks and no lockup latch is needed. Release 2.2 has 724 to 726 flip-flops on each
+core chain and 122 on chain 15 (run ``release-2.2``). The spare flip-flops are in no chain. Both ends of every core
+chain lie in the western third of the strip. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Shift holds ``scan_en`` and
 ``scan_mode`` at 1, which bypasses the reset synchronizers so that both resets act from their pins, and runs both
 clocks at 200 MHz. SDFH has only an inverted output, so each chain inverts at every stage, and a chain of odd length
 returns its input inverted. In function mode both are 0. Capture is not constrained or tested by the project. The
@@ -750,19 +770,25 @@ flip-flops of the two reset synchronizers are kept out of the chains.
 Power and static drop
 ---------------------
 
-Each instance draws 90.5 mW at TT on the bench's sustained workload at 1.25 GHz, 26.3 mW of it outside the macros,
-in run ``release-2.0``. The macros' 64.2 mW are estimates, since the macros have no power views. Each counts at its
-Liberty power plus 4.45 mW for a tile-buffer macro, 3.34 mW for a stash bank and 1.12 mW for the scale bank, the
-estimates of the design specification (section Power grid) scaled with the access rate to 1.25 GHz. A top's drop
-analysis should take the macros the same way. The 48 instances together draw 4.34 W.
+Each instance draws 88.9 mW at TT on the bench's sustained workload at 1.25 GHz, 24.7 mW of it outside the macros,
+in run ``release-2.2`` (release 2.1: 90.5 and 26.3 mW). The macros' 64.1 mW are estimates, since the macros have no
+power views. Each counts at its Liberty power plus 4.45 mW for a tile-buffer macro, 3.34 mW for a stash bank and
+1.12 mW for the scale bank, the estimates of the design specification (section Power grid) scaled with the access
+rate to 1.25 GHz. A top's drop analysis should take the macros the same way. The 48 instances together draw 4.27 W.
 
 The limit on static drop, 2.5% of the supply on each rail, is shared between the levels, since their drops add.
-Release 2.0 takes 1.6% (11.2 mV) of it for the block and leaves the top 0.9% (6.3 mV at 0.70 V), where releases 1.0
-to 1.2 took 1.5% and left 1.0% (7 mV). The block's own drop, measured from its M9 straps held at the supply over
-their whole length, is 1.50% (10.5 mV) on VDD and 1.37% on VSS at that power in run ``release-2.0``, worst at the scale
-bank. The top's grid, from the bumps to the block's M9 straps, must keep within its 0.9%. It must feed every M9
-strap along its length, with connections at most about 20 um apart, since a strap fed at one end alone would add
-several tens of millivolts.
+Release 2.2 takes 1.5% (10.5 mV at 0.70 V) of it for the block and leaves the top 1.0% (7 mV), as releases 1.0 to
+1.2 did. Releases 2.0 and 2.1 took 1.6% and left the top 0.9%. The block's own drop, measured as the sign-off
+measures it, from its M9 straps held at the supply along their whole length, is 0.98% (6.9 mV) on VDD, worst at a
+tile-buffer macro, and 1.04% (7.3 mV) on VSS, worst at a leaf clock buffer, in run ``release-2.2``. In release 2.1 it
+was 1.50% and 1.37%, worst at the scale bank, whose grid release 2.2 strengthens.
+
+The top's grid, from the bumps to the block's M9 straps, must keep within its 1.0%, and it must feed each of the
+block's M9 straps at points at most 10 um apart along its length. The drop along a strap between two feed points is
+the top's, since the block's figure holds the straps at the supply: at the block's power each strap draws about
+50 uA per um of its length, and at 0.25 ohm/um it drops 0.16 mV (0.022%) between feed points 10 um apart and
+0.63 mV (0.09%) at 20 um (design specification, section Power grid). A strap fed at one end alone would add several
+tens of millivolts.
 
 Placing the instances
 ---------------------
@@ -794,7 +820,7 @@ Known weaknesses
 - Paths into and out of the SRAMs, and the macros' share of the power and the static drop, are estimates, since the
   kit's macros have typical-only timing views and no power views.
 - The stash banks were laid out against a changed abstract (section Stash-bank memory layout).
-- Hold at FF has 8.2 ps of margin inside the block in run ``release-2.0``. No top of this block has been timed flat,
+- Hold at FF has 9.8 ps of margin inside the block in run ``release-2.2``. No top of this block has been timed flat,
   so a top should time hold across the boundary with the block's netlist and SPEF.
 - One mutant of the sign-off's draw (the scale-bank enable stuck at 1) survives. A proof shows that it changes no
   handshake or status output and no data output while its valid is high, and assertions in the RTL catch it in

@@ -441,16 +441,16 @@ column-tracker loop, whose amax, compare, clear and select stay on the ungated l
      - the counter's event, or reset
      - release 2.2
 
-The release 1.0 gates without a reset term clock data-only groups, which hold no reset value and which a valid
-bit outside the group qualifies. The release 2.2 gates follow the power report of the release 2.1 layout, where these groups were the largest that
-were clocked on every edge while the workload changes them rarely. An idle ungated SDFHx1 draws about 1.45 uW on the
-workload at TT, and a gated one 0.03 to 0.3 uW. Each half of the column scales loads once in 64 cycles, a pair
-ends once in eight column-quantizer rows, the counters count once a tile or less, and the response register loads
-in about a third of the cycles. The response register keeps its load condition under the gate, so its codes hold
-between responses as before. Each release 2.2 gate has an assertion beside it in the RTL, which every testbench run
-simulates, that every flip-flop of its group would keep its value at each edge of the ungated clock where the
-enable is low. A bench file may not bind into the design under the sign-off's rules, so the assertions stand in the
-RTL, where synthesis ignores them.
+The release 1.0 gates without a reset term clock data-only groups, which hold no reset value and which a valid bit
+outside the group qualifies. The release 2.2 gates follow the power report of the release 2.1 layout, where these
+groups were the largest that were clocked on every edge while the workload changes them rarely. An idle ungated
+SDFHx1 draws about 1.45 uW on the workload at TT, and a gated one 0.03 to 0.3 uW. Each half of the column scales
+loads once in 64 cycles, a pair ends once in eight column-quantizer rows, the counters count once a tile or less,
+and the response register loads in about a third of the cycles. The response register keeps its load condition under
+the gate, so its codes hold between responses as before. Each release 2.2 gate has an assertion beside it in the
+RTL, which every testbench run simulates, that every flip-flop of its group would keep its value at each edge of the
+ungated clock where the enable is low. A bench file may not bind into the design under the sign-off's rules, so the
+assertions stand in the RTL, where synthesis ignores them.
 
 Transition limits
 -----------------
@@ -1180,34 +1180,34 @@ macros' typical-only timing views and are estimates.
      - Measured, run
    * - synthesized and placed cells
      - 34,000 and 48,000
-     - 31,578 synthesized, 44,951 placed with 460 spare and tie cells (``release-2.0``)
+     - 30,575 synthesized, 43,115 placed with 460 spare and tie cells (``release-2.2``)
    * - outline at 53%
      - 407.38 x 82.08 um core
-     - 412.99 x 83.16 um core, frozen at RTL freeze, 53.2% at the floorplan and 56.3% placed (``release-2.0``)
+     - 412.99 x 83.16 um core, frozen at RTL freeze, 52.9% at the floorplan and 55.9% placed (``release-2.2``)
    * - turned bank pins reachable on M5
      - all
      - all 1,068, once the banks sit on M4 and M5 track crossings (``first-route``)
    * - tracker loop setup slack, SS
      - about 370 ps
-     - +152.7 ps at 800 ps on extracted parasitics (``release-2.0``)
+     - +144.4 ps at 800 ps on extracted parasitics (``release-2.2``)
    * - clock insertion, skew, port-register offset at SS
      - 300 ps, 30 ps, 30 ps
-     - 281.8 ps, 15.4 ps, 10.4 ps (``release-2.0``)
+     - 288.8 ps, 20.2 ps, 14.2 ps (``release-2.2``)
    * - SLVT share
      - at most 28%
-     - 10.2% (``release-2.0``)
+     - 11.2% (``release-2.2``)
    * - power on the workload, TT
      - 67 mW
-     - 90.5 mW, 64.2 mW of it the macros' Liberty power and estimates, 26.3 mW outside them (``release-2.0``)
+     - 88.9 mW, 64.1 mW of it the macros' Liberty power and estimates, 24.7 mW outside them (``release-2.2``)
    * - static drop, each rail
-     - 0.9%
-     - 1.50% on VDD, 1.37% on VSS (``release-2.0``)
+     - 0.6% at the 67 mW estimate
+     - 0.98% on VDD, 1.04% on VSS (``release-2.2``)
    * - scan chain length
      - about 530 flip-flops
-     - 724 to 726 on the core chains, 122 on the ``pclk`` chain (``release-2.0``)
+     - 724 to 726 on the core chains, 122 on the ``pclk`` chain (``release-2.2``)
    * - spare groups, share of the placed cells, worst reach
      - at least 40, about 1%, 30 um
-     - 46 groups, 414 spare cells, 0.92% of the placed cells (1.05% after placement), 26.6 um (``release-2.0``)
+     - 46 groups, 414 spare cells, 0.96% of the placed cells, 26.9 um (``release-2.2``)
 
 Timing across levels
 --------------------

@@ -381,6 +381,106 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 44,951 placed
      - 7,125.4
+   * - ``rebuild-2.1``
+     - d883260
+     - release 2.1 rebuilt in a fresh clone, both final DEFs equal to ``release-2.1``'s
+     - +70.9
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 44,951 placed
+     - 7,125.4
+   * - ``gates-1``
+     - ef2eca0
+     - whole sign-off; ``rtl`` failed on a memory of two write clocks
+     - +78.5
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0
+     - 43,131 placed
+     - 6,962.5
+   * - ``gate-checks-bind``
+     - ef2eca0 and a bench bind file
+     - design and bench; ``design`` failed on the bind
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``r7-enable-high``
+     - ef2eca0, six copies
+     - bench with each new enable held at 1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``gate-checks-bad``
+     - 184aadb, seven copies
+     - bench with one enable term removed, all failing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``m18-by-hand``
+     - 184aadb, one copy
+     - bench with mutant 18 applied, failing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``gates-2``
+     - 184aadb
+     - whole sign-off; the drop goal and the record failed
+     - +75.4
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0
+     - 42,527 placed
+     - 6,960.6
+   * - ``ir-1``
+     - dee6361 and the scale bank's grid
+     - layout and the sign-off's ``ir`` alone, 0.99% and 0.97%
+     - +77.9 (flow)
+     - 0
+     - +3.9 at FF (flow)
+     - 0
+     - 0
+     - 43,842 placed
+     - 7,056.3
+   * - ``record-2.2``
+     - 0fb7747
+     - whole sign-off, recorded; ``rtl`` open
+     - +83.6
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0
+     - 43,115 placed
+     - 6,984.7
+   * - ``release-2.2``
+     - b51928d
+     - release 2.2, sign-off under the release bars (``rtl`` failed, a fault of the command), own checks, views
+     - +83.6
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0
+     - 43,115 placed
+     - 6,984.7
 
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
@@ -406,3 +506,9 @@ buffer of review row V1 and failed ``electrical``; ``eco-frozen``, ``eco-lt`` an
 of the commit named, whose table of connections each one's layout matches. The ``tb21`` runs were made by the
 bench's author in a worktree of 409a4e9 with the three patches. ``release-2.1-a`` is the first start of the release
 run, whose change's verdict could not be reached.
+
+The runs of release 2.2 are recorded in ``release-2.2.rst``. ``gate-checks-bind`` ran in a worktree of ef2eca0 with
+the bind file, and ``ir-1`` in a worktree of dee6361 with only the grid changed, whose figures marked as the flow's
+come from its final report. The copies of ``r7-enable-high``, ``gate-checks-bad`` and
+``m18-by-hand`` ran the design and bench checks alone.
+
