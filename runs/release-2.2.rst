@@ -342,7 +342,7 @@ stages, hold buffers, the scan shift of all 16 chains, the reset state, the spar
 equivalence with the RTL. The views' four constraint files give the sign-off's worst setup and hold to 0.01 ps
 (``make check-views``), port timing and the models against flat timing pass, and the LEF is byte for byte release
 2.0's (``eaae6f34...``), with 1,460 pins identical. CI (``.ci/run`` in a fresh clone with an empty home folder)
-passed in 327 s at b51928d.
+passed in 327 s at b51928d, and in 337 s at 7c33116, the commit of these records.
 
 Failed or unchecked
 -------------------
