@@ -591,7 +591,8 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
        that anything reads, so its removal cannot be seen.
      - The term is kept, as the rule asks. The failing copies remove the load term there, and the reset term only
        in the counters. A mutant that drops the reset term of one of those groups is equivalent at the ports.
-     - run ``gate-checks-bad``; the README's list of equivalent mutants
+     - runs ``gate-checks-bad`` and ``gate-reset-terms`` (each reset term removed, every run passing); the
+       README's list of equivalent mutants
    * - V4
      - medium
      - A Vt or size swap of a clock gate or leaf buffer moves its branch by 7 to 21 ps, enough to break FF hold

@@ -431,6 +431,16 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - not run
      - not run
      - not run
+   * - ``gate-reset-terms``
+     - 1bce454, three copies
+     - bench with the reset term of the scale, pair or response gate removed, all passing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ``m18-by-hand``
      - 184aadb, one copy
      - bench with mutant 18 applied, failing
@@ -509,6 +519,6 @@ run, whose change's verdict could not be reached.
 
 The runs of release 2.2 are recorded in ``release-2.2.rst``. ``gate-checks-bind`` ran in a worktree of ef2eca0 with
 the bind file, and ``ir-1`` in a worktree of dee6361 with only the grid changed, whose figures marked as the flow's
-come from its final report. The copies of ``r7-enable-high``, ``gate-checks-bad`` and
-``m18-by-hand`` ran the design and bench checks alone.
+come from its final report. The copies of ``r7-enable-high``, ``gate-checks-bad``,
+``gate-reset-terms`` and ``m18-by-hand`` ran the design and bench checks alone.
 

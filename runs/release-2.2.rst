@@ -125,10 +125,13 @@ the assertion's message:
      - 12 of 12
 
 In run ``r7-enable-high`` each new enable was held at 1 in a copy. The response gate and the three counter gates
-then change no output and the locked bench passes, so those four mutants are equivalent at the ports. The scale and
-pair registers take their data without a load condition, so an enable held at 1 changes the outputs, and the
-locked bench fails (11 of 12 and 12 of 12 runs). Removing the reset term of the scale, pair or response gate changes
-no flop that anything reads, so those mutants are equivalent at the ports too.
+then change no output and the locked bench passes. Those groups keep their load condition or count under the gate,
+so no input can make the extra edges change them, and the four mutants are listed as equivalent at the ports. The
+scale and pair registers take their data without a load condition, so an enable held at 1 changes the outputs, and
+the locked bench fails (11 of 12 and 12 of 12 runs). Removing the reset term of the scale, pair or response gate
+changes no flop that anything reads, since their groups hold no reset value and the valid bits behind them are
+reset; in run ``gate-reset-terms`` a copy with each of the three terms removed passed every run, and those mutants
+are listed as equivalent at the ports too.
 
 Power at each stage
 -------------------
@@ -352,7 +355,8 @@ Failed or unchecked
 - The survivor of the mutant check is mutant 18, the scale bank enable stuck at 1, as in every release. The RTL's
   assertion ``scale_enable_used`` fails all twelve runs on a copy with it applied by hand (run ``m18-by-hand``), but
   the sign-off's mutant check leaves assertions out, and the mutant changes the spill data while its valid is low
-  after a reset, so it is not equivalent at the ports.
+  after a reset, which the interface leaves free, so it is not equivalent at the ports and no port test can rightly
+  catch it.
 - The bench checks a set winning over a clear in the same cycle only against ``ROW_FRAMING``; the bench is locked.
 - The clock-gate assertions check that a gate opens for every change of its group, not that it stays closed
   otherwise.
