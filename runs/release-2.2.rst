@@ -260,6 +260,28 @@ every one shifts on the final netlist (``make scan-shift``), the gated groups in
 Before and after
 ----------------
 
+Power outside the macros by unit and class, from ``make power-report`` on the sign-off files of runs
+``release-2.1`` and ``release-2.2``, in mW. The column trackers are ``u_col_tracker``, the tree's buffers and gates
+are the clock tree, and the totals include the spare cells (0.004 mW in release 2.1):
+
+.. code-block:: text
+
+   unit            release 2.1: clock  flops  logic   hold  total   release 2.2: clock  flops  logic   hold  total
+   clock tree                   5.863  0.000  0.000  0.000  5.863                5.246  0.000  0.000  0.000  5.246
+   u_row_quant                  0.000  3.890  1.914  0.002  5.805                0.000  3.883  1.968  0.053  5.904
+   u_tile_buf                   0.000  1.858  1.272  0.148  3.279                0.000  1.143  1.220  0.276  2.639
+   u_in_stage                   0.000  2.409  0.587  0.206  3.202                0.000  2.418  0.556  0.197  3.171
+   u_col_tracker                0.000  2.026  0.989  0.006  3.022                0.000  2.066  0.927  0.017  3.010
+   u_bwd_read                   0.000  0.696  0.753  0.020  1.470                0.000  0.580  0.758  0.004  1.342
+   u_transpose                  0.000  0.612  0.694  0.015  1.321                0.000  0.523  0.619  0.001  1.142
+   u_dma_port                   0.000  0.642  0.358  0.046  1.045                0.000  0.640  0.314  0.112  1.066
+   u_col_quant                  0.000  0.247  0.573  0.001  0.820                0.000  0.253  0.583  0.003  0.840
+   u_apb_regs                   0.000  0.309  0.014  0.000  0.323                0.000  0.172  0.011  0.000  0.183
+   ports and the rest           0.000  0.026  0.148  0.000  0.178                0.000  0.026  0.151  0.000  0.177
+
+The tile buffer, backward read, transpose and register file lose 0.72, 0.12, 0.09 and 0.14 mW of flip-flop power,
+and the clock tree 0.62 mW. The other units move by less than 0.1 mW, which the new placement and repair explain.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
