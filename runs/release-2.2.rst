@@ -192,8 +192,22 @@ Commit 0fb7747 gives the bank a macro grid of its own by instance name (design s
 M6 straps of each net every 5.4 um instead of 10.8, and two M7 straps of each net instead of one, nothing on M5 and
 nothing over the west 2.2 um of the bank, where its pins are. No strap was moved. Of the variants compared on the
 release 2.1 layout, halving the M6 pitch alone left the bank at 1.28%, and three M7 straps with the core's M6 at
-1.20%. With the change the bank itself reads 5.9 mV (0.85%) on VDD and 6.4 mV (0.91%) on VSS, and the block's worst
-drop moves elsewhere:
+1.20%. With the change the bank itself reads 5.9 mV (0.85%) on VDD and 6.4 mV (0.91%) on VSS. By layer, from the
+same analysis, with the powers of run ``ir-1`` (mV at the bank):
+
+.. code-block:: text
+
+   segment      VDD before  VDD after  VSS before  VSS after
+   M4 and V4          2.42       2.06        2.53       2.26
+   M5                 2.24       0.76        2.22       0.81
+   V5                 0.59       0.35        0.62       0.39
+   M6                 2.34       1.18        1.97       0.94
+   V6                 0.25       0.21        0.28       0.23
+   M7                 1.80       0.92        1.20       0.98
+   V7, M8, V8         0.88       0.44        0.79       0.75
+   total             10.52       5.93        9.61       6.37
+
+The sign-off's worst points, from which the block's figure is taken, move away from the bank:
 
 .. code-block:: text
 
