@@ -5,11 +5,28 @@ DESIGN_JSON ?= design.json
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# The level: mxc, the block in its 5:1 strip, or mxc_tall, the derivative in a 3:1 outline. Both lay out the same
+# synthesized netlist, whose module and abstract keep the name mxc; each level has its own build folder, sign-off
+# configuration and view file names. flow/config.mk reads the level's outline and abstracts from flow/LEVEL.mk.
+LEVEL ?= mxc
+ifeq ($(LEVEL),mxc)
 FLOW_BUILD ?= build/flow
+LEVEL_SIGNOFF_OUT := build/signoff/full
+else ifeq ($(LEVEL),mxc_tall)
+FLOW_BUILD ?= build/flow-tall
+LEVEL_SIGNOFF_OUT := build/signoff/tall
+else
+$(error LEVEL must be mxc or mxc_tall, not $(LEVEL))
+endif
+LEVELS := mxc mxc_tall
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+VIEW_NAME := $(LEVEL)
+SYNTH_BUILD ?= build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_128x64
 
-SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/results/asap7/$(TOP)/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/$(TOP)/base
@@ -26,13 +43,15 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # A stage's stamp holds one sha256 over the contents of its inputs, its settings and the tools' versions, and is
 # written only when that sum changes. A stage therefore runs again when what it reads changes, and not when the
 # checkout is laid anew with new file times. Results within the build folder follow each other by time as usual.
+# The work files carry the build folder's name, since both levels' builds check the shared synthesis stamp.
+STAMP_WORK = $@.$(notdir $(FLOW_BUILD))
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.inputs
-@{ $(3); } > $@.tools
-@{ cat $@.inputs $@.tools; echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
-@rm $@.inputs $@.tools
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+@sha256sum $(1) > $(STAMP_WORK).inputs
+@{ $(3); } > $(STAMP_WORK).tools
+@{ cat $(STAMP_WORK).inputs $(STAMP_WORK).tools; echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $(STAMP_WORK).new
+@rm $(STAMP_WORK).inputs $(STAMP_WORK).tools
+@if cmp -s $(STAMP_WORK).new $@; then rm $(STAMP_WORK).new; else mv $(STAMP_WORK).new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -48,23 +67,23 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildc
   $(SYNTH_SCRIPT)
 
 # the plan's lane count, and a count of cells at 16 lanes for the record, which the layout does not use
-SYNTH16_DIR := $(FLOW_BUILD)/synth16
+SYNTH16_DIR := $(SYNTH_BUILD)/synth16
 NETLIST16 := $(SYNTH16_DIR)/$(TOP).v
 
 .PHONY: synth synth16
 synth: $(NETLIST)
 synth16: $(NETLIST16)
 
-$(STAMPS)/synth.sha256: FORCE
+$(SYNTH_BUILD)/stamps/synth.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_CMD) $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_MACROS) $(FLOW_THREADS),$(SYNTH_VERSION))
 
-$(STAMPS)/synth16.sha256: FORCE
+$(SYNTH_BUILD)/stamps/synth16.sha256: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_CMD) LANES=16 $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_MACROS) $(FLOW_THREADS),$(SYNTH_VERSION))
 
-$(NETLIST): $(STAMPS)/synth.sha256
+$(NETLIST): $(SYNTH_BUILD)/stamps/synth.sha256
 	$(MAKE) --no-print-directory run-synthesis SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_PARAMETERS=
 
-$(NETLIST16): $(STAMPS)/synth16.sha256
+$(NETLIST16): $(SYNTH_BUILD)/stamps/synth16.sha256
 	$(MAKE) --no-print-directory run-synthesis SYNTH_OUT_DIR=$(SYNTH16_DIR) SYNTH_PARAMETERS=LANES=16
 
 .PHONY: run-synthesis
@@ -89,8 +108,8 @@ FLOW_SDC := $(RESULTS)/1_2_yosys.sdc
 FLOW_THREADS := 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_NET_LAYERS_HOOK=$(CLOCK_NET_LAYERS_HOOK)
-FLOW_SETTINGS = $(FLOW_THREADS) $(DONT_USE_CELLS) $(FLOW_HOME)
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' CLOCK_NET_LAYERS_HOOK=$(CLOCK_NET_LAYERS_HOOK) LEVEL=$(LEVEL)
+FLOW_SETTINGS = $(FLOW_THREADS) $(DONT_USE_CELLS) $(FLOW_HOME) $(LEVEL) $(TILE_ARRANGEMENT)
 STOCK_FLOW = $(FLOW_HOME)/Makefile $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.sh)) \
   $(FLOW_HOME)/scripts/variables.yaml $(PLATFORM_DIR)/config.mk $(sort $(wildcard $(PLATFORM_DIR)/*.tcl))
 WRITE_DEF = $(LAYOUT_CMD) flow/write_def.tcl
@@ -102,11 +121,16 @@ CTS_DB := $(RESULTS)/4_cts.odb
 ROUTE_DB := $(RESULTS)/5_route.odb
 FINAL_DB := $(RESULTS)/6_final.odb
 
-# the stash bank's abstract with its M4 obstruction and supply stripes held back from the pin edge
+# the stash bank's abstract: at mxc a copy with its M4 obstruction and supply stripes held back from the pin edge, at
+# mxc_tall the kit's own (flow/LEVEL.mk)
+ifeq ($(LEVEL),mxc)
 BANK_LEF := $(FLOW_BUILD)/lef/fakeram_256x128.lef
 $(BANK_LEF): $(PLATFORM_DIR)/lef/fakeram_256x128.lef scripts/macro_lef.py
 	mkdir -p $(@D)
 	python3 scripts/macro_lef.py $< $@ --layer M4 --clearance 0.12
+else
+BANK_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+endif
 
 # engineering changes on the final layout
 include flow/eco.mk
@@ -130,16 +154,16 @@ else ifeq ($(LAYOUT),base)
 CHECK_DB = $(FINAL_DB)
 CHECK_RESULTS = $(RESULTS)
 CHECK_BUILD = $(FLOW_BUILD)
-CHECK_WORK = build
+CHECK_WORK = $(if $(filter mxc,$(LEVEL)),build,$(FLOW_BUILD)/work)
 CHAIN_REPORT = $(FLOW_BUILD)/logs/asap7/$(TOP)/base/4_1_cts.log
 CHAIN_HOPS =
 SPARES_USED =
-SIGNOFF_OUT = build/signoff/full
+SIGNOFF_OUT = $(LEVEL_SIGNOFF_OUT)
 else
 $(error LAYOUT must be base or eco, not $(LAYOUT))
 endif
 
-FLOORPLAN_INPUTS = $(NETLIST) $(BANK_LEF) $(CONSTRAINTS) flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(BANK_LEF) $(CONSTRAINTS) flow/config.mk flow/$(LEVEL).mk flow/dont_use.tcl flow/zones.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/write_def.tcl $(STOCK_FLOW)
 PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl flow/read_slow_corner.tcl flow/report_timing.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/read_corners.tcl flow/report_stage.tcl \
@@ -455,7 +479,7 @@ equivalence: $(PLACE_DB)
 # is SIGNOFF PARTIAL, and any other verdict fails here
 early-signoff: $(PLACE_DB)
 	mkdir -p $(CI_BUILD)
-	signoff run signoff/mxc.toml --early $(RESULTS)/3_place.def > $(CI_BUILD)/early.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(RESULTS)/3_place.def > $(CI_BUILD)/early.log 2>&1; \
 	  status=$$?; tail -30 $(CI_BUILD)/early.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(CI_BUILD)/early.log | grep -q "^SIGNOFF PARTIAL "
 
@@ -530,7 +554,7 @@ power-split:
 POWER_STAGE ?= 4_cts
 POWER_RESULTS ?= $(RESULTS)
 POWER_NETLIST ?= $(NETLIST)
-POWER_WORK ?= build/power
+POWER_WORK ?= $(if $(filter mxc,$(LEVEL)),build/power,$(FLOW_BUILD)/power)
 POWER_ACTIVITY ?=
 POWER_DB = $(POWER_RESULTS)/$(POWER_STAGE).odb
 POWER_PARASITICS ?= placement
@@ -623,8 +647,15 @@ own-checks: $(CHECK_DB)
 # project's own checks. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are
 # compared with.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DB)
+.PHONY: signoff-level
+signoff: $(NETLIST)
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; exit $$status
+
+# one level's layout, sign-off and own checks
+signoff-level: $(FINAL_DB)
 	status=0; \
-	signoff run signoff/mxc.toml -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks LAYOUT=base || status=1; \
 	exit $$status

@@ -21,24 +21,49 @@ foreach name [macros_of fakeram7_64x256] {
   }
   set tile_macro($half,$part) $name
 }
-for {set part 0} {$part < 2} {incr part} {
-  set pair_west [expr {$zone4_west + $part * (2 * $tile_width + $tile_channel + $pair_gap)}]
-  place_macro -macro_name $tile_macro(0,$part) -location [list $pair_west $core_lly] -orientation R180
-  place_macro -macro_name $tile_macro(1,$part) \
-    -location [list [expr {$pair_west + $tile_width + $tile_channel}] $core_lly] -orientation MX
+if {$level eq "mxc" || $tile_arrangement eq "facing"} {
+  for {set part 0} {$part < 2} {incr part} {
+    set pair_west [expr {$zone4_west + $part * (2 * $tile_width + $tile_channel + $pair_gap)}]
+    place_macro -macro_name $tile_macro(0,$part) -location [list $pair_west $core_lly] -orientation R180
+    place_macro -macro_name $tile_macro(1,$part) \
+      -location [list [expr {$pair_west + $tile_width + $tile_channel}] $core_lly] -orientation MX
+  }
+} else {
+  # stacked: part 0 flush with the north edge upright (MY, R0), its read data pins at the bottom, and part 1 flush
+  # with the south edge upside down (R180, MX), its read data pins at the top, so that both pairs' read data leave
+  # their channels into the band between the pairs
+  set east_x [expr {$zone4_west + $tile_width + $tile_channel}]
+  set north_y [grid_below [expr {$core_ury - $tile_height}]]
+  place_macro -macro_name $tile_macro(0,0) -location [list $zone4_west $north_y] -orientation MY
+  place_macro -macro_name $tile_macro(1,0) -location [list $east_x $north_y] -orientation R0
+  place_macro -macro_name $tile_macro(0,1) -location [list $zone4_west $core_lly] -orientation R180
+  place_macro -macro_name $tile_macro(1,1) -location [list $east_x $core_lly] -orientation MX
 }
 
-# stash banks: each pair stacked at the north edge, pins of both banks on the channel between them
 set bank_macros [macros_of fakeram_256x128]
-for {set pair 0} {$pair < 2} {incr pair} {
-  set pair_west [expr {$zone2_west + $pair * ($bank_width + $pair_gap)}]
-  place_macro -macro_name [lindex $bank_macros [expr {2 * $pair}]] \
-    -location [list $pair_west $bank_stack_bottom] -orientation R270
-  place_macro -macro_name [lindex $bank_macros [expr {2 * $pair + 1}]] \
-    -location [list $pair_west [expr {$core_ury - $bank_height}]] -orientation R90
+if {$level eq "mxc"} {
+  # stash banks: each pair stacked at the north edge, pins of both banks on the channel between them
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_west [expr {$zone2_west + $pair * ($bank_width + $pair_gap)}]
+    place_macro -macro_name [lindex $bank_macros [expr {2 * $pair}]] \
+      -location [list $pair_west $bank_stack_bottom] -orientation R270
+    place_macro -macro_name [lindex $bank_macros [expr {2 * $pair + 1}]] \
+      -location [list $pair_west [expr {$core_ury - $bank_height}]] -orientation R90
+  }
+} else {
+  # stash banks upright, flush with the north edge: in each pair the west bank mirrored (MY) and the east one as
+  # drawn (R0), pins of both on the channel between them
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_west [expr {$zone2_west + $pair * ($bank_pair_width + $pair_gap)}]
+    place_macro -macro_name [lindex $bank_macros [expr {2 * $pair}]] -location [list $pair_west $bank_bottom] \
+      -orientation MY
+    place_macro -macro_name [lindex $bank_macros [expr {2 * $pair + 1}]] \
+      -location [list [expr {$pair_west + $bank_width + $bank_channel}] $bank_bottom] -orientation R0
+  }
 }
 
-# scale bank under the east stash pair, pins facing the backward read logic to the west
+# scale bank under the east stash pair (east of both pairs in the derivative), pins facing the backward read logic
+# to the west
 place_macro -macro_name [lindex [macros_of fakeram7_128x64] 0] \
   -location [list [expr {$zone2_east - $scale_width}] $core_lly] -orientation R0
 
@@ -66,9 +91,14 @@ foreach name [macros_of fakeram_256x128] {
   if {[$box yMin] + $shift_y < [$core_box yMin]} {
     set shift_y [lindex [track_offset M4 $pin_y y] 1]
   }
-  set shift_x [lindex [track_offset M5 $pin_x x] 0]
-  if {[$box xMin] + $shift_x < [$core_box xMin]} {
-    set shift_x [lindex [track_offset M5 $pin_x x] 1]
+  if {$level eq "mxc"} {
+    set shift_x [lindex [track_offset M5 $pin_x x] 0]
+    if {[$box xMin] + $shift_x < [$core_box xMin]} {
+      set shift_x [lindex [track_offset M5 $pin_x x] 1]
+    }
+  } else {
+    # upright, a pin is reached along its M4 track from the channel, and only its height needs to be on the grid
+    set shift_x 0
   }
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
@@ -91,9 +121,17 @@ proc soft_blockage {x1 y1 x2 y2} {
 }
 
 set mouth 4.0
-set channel_bottom [expr {$bank_stack_bottom + $bank_height}]
-set channel_top [expr {$channel_bottom + $bank_channel}]
-set pair_east [expr {$zone2_west + $bank_width}]
-soft_blockage $zone2_west $channel_bottom [expr {$zone2_west + $mouth}] $channel_top
-soft_blockage [expr {$pair_east - $mouth}] $channel_bottom [expr {$pair_east + $pair_gap + $mouth}] $channel_top
-soft_blockage [expr {$zone2_east - $mouth}] $channel_bottom $zone2_east $channel_top
+if {$level eq "mxc"} {
+  set channel_bottom [expr {$bank_stack_bottom + $bank_height}]
+  set channel_top [expr {$channel_bottom + $bank_channel}]
+  set pair_east [expr {$zone2_west + $bank_width}]
+  soft_blockage $zone2_west $channel_bottom [expr {$zone2_west + $mouth}] $channel_top
+  soft_blockage [expr {$pair_east - $mouth}] $channel_bottom [expr {$pair_east + $pair_gap + $mouth}] $channel_top
+  soft_blockage [expr {$zone2_east - $mouth}] $channel_bottom $zone2_east $channel_top
+} else {
+  # each upright pair's channel opens only to the south, at the top of the band of rows under the banks
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set channel_west [expr {$zone2_west + $pair * ($bank_pair_width + $pair_gap) + $bank_width}]
+    soft_blockage $channel_west $bank_bottom [expr {$channel_west + $bank_channel}] [expr {$bank_bottom + $mouth}]
+  }
+}

@@ -41,12 +41,13 @@ proc spread_pins {names layers edge from to} {
   }
 }
 
-# north: the vector unit link over zones 4 and 5, elements in order so that each tracker sits under its pins
+# north: the vector unit link over zones 4 and 5 only, never over the stash, elements in order so that each tracker
+# sits under its pins
 spread_pins [ports_like vu_valid vu_ready vu_first vu_slot* vu_data*] {M5} north $zone4_west [expr {$zone5_east - 1.0}]
 
 # south: the backward read port under the stash, the forward codes under the row quantizer
 spread_pins [ports_like bwd_req_valid bwd_req_ready bwd_req_slot* bwd_req_col* bwd_rsp_valid bwd_rsp_scale* \
-  bwd_rsp_codes*] {M5} south $zone2_west [expr {$zone2_east - $scale_width}]
+  bwd_rsp_codes*] {M5} south $zone2_west $bwd_field_east
 spread_pins [ports_like fwd_valid fwd_ready fwd_last fwd_scale* fwd_codes*] {M5} south $zone5_west \
   [expr {$zone5_east - 1.0}]
 

@@ -10,6 +10,13 @@ synth = "$flow/results/asap7/mxc/base/1_2_yosys.v"
 def = "$flow/results/asap7/mxc/base/6_final.def"
 gds = "$flow/results/asap7/mxc/base/6_final.gds"
 
+# the stash bank, turned R90 in the 5:1 strip, on the layout's copy of its abstract with the M4 obstruction and supply
+# stripes held back from the pin edge
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+lef = "$flow/lef/fakeram_256x128.lef"
+
 # release 2.2: power outside the macros on the workload at TT, 4% below release 2.1's 26.33 mW
 [[goal]]
 figure = "outside_macro_power_mw"

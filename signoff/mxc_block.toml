@@ -10,15 +10,11 @@ sdc = ["constraints/mxc_func.sdc"]
 name = "shift"
 sdc = ["constraints/mxc_shift.sdc"]
 
-# kit macros, simulated by the project's own models: the kit ships an empty stub or a model that ORs writes
+# kit macros, simulated by the project's own models: the kit ships an empty stub or a model that ORs writes. The
+# stash bank's entry stands in each level's configuration, since its abstract differs between the levels.
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-lef = "$flow/lef/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,0 +1,20 @@
+# the level mxc_tall: the derivative in a 3:1 outline (flow/config.mk includes this file for LEVEL=mxc_tall)
+
+# The stash banks stand upright and read the kit's abstract as it is: a pin is reached along its M4 track from the
+# channel, and no via to M5 needs to stand on it.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+# floorplan: 325.728 x 108.540 um, the core 1.08 um inside on every side: 394 rows (197 row pairs) of 0.27 um and 749
+# steps of eight 0.054 um sites, 35,354.5 um2 within the frozen strip's 35,420.8 um2, aspect 3.001 and 52.9% starting
+# utilization. It is set here, never derived from a netlist.
+export DIE_AREA = 0 0 325.728 108.540
+export CORE_AREA = 1.080 1.080 324.648 107.460
+
+# the tile buffer's arrangement (flow/zones.tcl): facing or stacked
+export TILE_ARRANGEMENT ?= facing
+
+# Without a halo here, the macro placement step keeps the placer 10 um off every macro (the flow's MACRO_PLACE_HALO)
+# when it expects crowded wiring, as it does in this outline: that closes the stash channels and the west zone's rows
+# beside the banks. Cells keep off the macros by the rows' own halo (MACRO_ROWS_HALO_X and _Y) instead.
+export MACRO_PLACE_HALO = 0 0
