@@ -201,7 +201,7 @@ $(PLACE_DB): $(FLOORPLAN_DB) $(STAMPS)/place.sha256
 
 # trial global route of the placement, its layout picture and a map of its congestion
 ROUTING_ADJUSTMENT := 0.25
-GROUTE_INPUTS = flow/global_route.tcl flow/save_image.tcl scripts/congestion_map.py
+GROUTE_INPUTS = flow/global_route.tcl scripts/zone_paths.tcl flow/save_image.tcl scripts/congestion_map.py
 
 $(STAMPS)/groute.sha256: FORCE
 	$(call stamp,$(GROUTE_INPUTS),$(ROUTING_ADJUSTMENT) $(FLOW_THREADS),$(LAYOUT_VERSION) && $(VIEWER_VERSION))
@@ -209,7 +209,7 @@ $(STAMPS)/groute.sha256: FORCE
 $(GROUTE_DB): $(PLACE_DB) $(STAMPS)/groute.sha256
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) $(LAYOUT_ENV) \
 	  $(LAYOUT_CMD) flow/global_route.tcl > $(REPORTS)/5_0_groute.log 2>&1 || { tail -20 $(REPORTS)/5_0_groute.log; exit 1; }
-	grep "GRT-9010\|GRT-9011\|^worst slack\|^tns" $(REPORTS)/5_0_groute.log
+	grep "GRT-9010\|GRT-9011\|^worst slack\|^tns\|^zone path" $(REPORTS)/5_0_groute.log
 	grep -A12 "^Layer .*Resource .*Demand" $(REPORTS)/5_0_groute.log | tail -12
 	mkdir -p $(IMAGES)
 	DEF_FILE=$(RESULTS)/5_0_groute.def IMAGE=$(IMAGES)/groute.png $(LAYOUT_ENV) $(VIEWER_CMD) flow/save_image.tcl \

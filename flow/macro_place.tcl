@@ -51,14 +51,17 @@ if {$level eq "mxc"} {
       -location [list $pair_west [expr {$core_ury - $bank_height}]] -orientation R90
   }
 } else {
-  # stash banks upright, flush with the north edge: in each pair the west bank mirrored (MY) and the east one as
-  # drawn (R0), pins of both on the channel between them
+  # Stash banks upright, flush with the north edge, pins of both banks of a pair on the channel between them: the
+  # west bank turned R180, the east one mirrored (MX). Upside down, a bank has its write data, address, enables and
+  # clock in the lower half of its pin edge, near the channel's mouth, and its read data, whose paths have the most
+  # slack, deep in the channel. The other way up (MY and R0) the trial route of both tile buffer arrangements took
+  # the fill and transpose paths to the write data 130 to 220 ps past their placement estimate.
   for {set pair 0} {$pair < 2} {incr pair} {
     set pair_west [expr {$zone2_west + $pair * ($bank_pair_width + $pair_gap)}]
     place_macro -macro_name [lindex $bank_macros [expr {2 * $pair}]] -location [list $pair_west $bank_bottom] \
-      -orientation MY
+      -orientation R180
     place_macro -macro_name [lindex $bank_macros [expr {2 * $pair + 1}]] \
-      -location [list [expr {$pair_west + $bank_width + $bank_channel}] $bank_bottom] -orientation R0
+      -location [list [expr {$pair_west + $bank_width + $bank_channel}] $bank_bottom] -orientation MX
   }
 }
 

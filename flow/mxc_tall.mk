@@ -11,7 +11,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)
 export DIE_AREA = 0 0 325.728 108.540
 export CORE_AREA = 1.080 1.080 324.648 107.460
 
-# the tile buffer's arrangement (flow/zones.tcl): facing or stacked
+# The tile buffer's arrangement (flow/zones.tcl): facing pairs side by side flush with the south edge, with the
+# transpose and column quantizer in the band above them, or stacked pairs. On a trial placement and global route of
+# each (runs tall-trial-facing and tall-trial-stacked, scripts/zone_paths.tcl), facing pairs had the better worst
+# path in nine of the twelve classes that cross the zones, +35.6 ps against -0.1 ps over all, and 169 gcell edges over
+# their adjusted capacity against 244; stacked pairs left the middle of the wide zone 3 nearly empty and ran the tile
+# buffer's traffic over the north pair. The stacked arrangement stays selectable for the record.
 export TILE_ARRANGEMENT ?= facing
 
 # Without a halo here, the macro placement step keeps the placer 10 um off every macro (the flow's MACRO_PLACE_HALO)

@@ -32,6 +32,16 @@ add_pdn_connect -grid scale_bank -layers {M5 M6}
 add_pdn_connect -grid scale_bank -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid scale_bank -layers {M7 M8} -cut_pitch 0.078
 
+# The derivative's stash banks stand upright, so their M4 stripes run east-west as the tile buffer's do. Their own grid
+# (the level mxc_tall alone) halves the M5 pitch over them, which doubles the M4 to M5 vias that feed each stripe, and
+# takes the straps up to the core's M6. M6, the one horizontal layer that crosses the stash, keeps the core pitch.
+if {$::env(LEVEL) eq "mxc_tall"} {
+  define_pdn_grid -name stash_banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo 0.5
+  add_pdn_stripe -grid stash_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+  add_pdn_connect -grid stash_banks -layers {M4 M5}
+  add_pdn_connect -grid stash_banks -layers {M5 M6}
+}
+
 # upright macros: their M4 stripes run east-west and meet the M5 straps
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo 0.5 -default
 add_pdn_connect -grid upright_macros -layers {M4 M5}

@@ -61,7 +61,7 @@ if {$level eq "mxc"} {
   # the backward read port's pins lie under the stash banks, west of the scale bank
   set bwd_field_east [expr {$zone2_east - $scale_width}]
 } else {
-  # The derivative's banks stand upright (R0 or MY) at their full 84 um height, flush with the north edge, as two
+  # The derivative's banks stand upright (R180 or MX) at their full 84 um height, flush with the north edge, as two
   # facing pairs whose pins meet in a channel between them. The band of rows under them holds the backward read
   # response registers, over the backward read pins.
   set bank_width $bank_upright_width
