@@ -411,24 +411,59 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_BUILD := $(FLOW_BUILD)/ci
 
 .PHONY: power-report track-usage ci ci-flow check-floorplan equivalence early-signoff tracker-loop-slack clean-flow
+# The checks of the RTL and bench run once, since both levels share them; each level is then placed and checked.
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-spares-cases compare-pins-cases
+	$(MAKE) --no-print-directory ci-flow LEVEL=mxc
+	$(MAKE) --no-print-directory ci-flow LEVEL=mxc_tall
 
-# the flow through global and detailed placement, with the checks that CI holds it to; legality and keep-outs are
-# judged on the legal placement
+# The flow through global and detailed placement, with the checks that CI holds it to; legality and keep-outs are
+# judged on the legal placement. At mxc the placed pins, macros and supply grid must be release 2.2's, and the
+# comparison and the abstract check are each seen to fail on a bad copy; at mxc_tall the database must read the kit's
+# stash bank abstract.
+CI_LEVEL_CHECKS_mxc := compare-base compare-base-case check-bank-abstract check-bank-abstract-case
+CI_LEVEL_CHECKS_mxc_tall := check-bank-abstract
 ci-flow: $(PLACE_DB)
 	DATABASE=$(PLACE_DB) SDC_FILE=$(SYNTH_SDC) $(LAYOUT_ENV) $(LAYOUT_CMD) flow/ci_checks.tcl
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(RESULTS)/3_place.def CHAINS=16
-	$(MAKE) --no-print-directory check-spares-cases compare-pins-cases
+	$(MAKE) --no-print-directory check-floorplan-cases FLOORPLAN_DEF=$(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory $(CI_LEVEL_CHECKS_$(LEVEL))
 	$(MAKE) --no-print-directory check-spares DEF=$(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory equivalence early-signoff
 
+# the level's outline from flow/LEVEL.mk, the halos and routing layers from flow/config.mk. At mxc_tall the tile
+# buffer's arrangement is read from the layout unless TILE_ARRANGEMENT is given.
 CHAINS ?= 0
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level $(LEVEL) --config flow/$(LEVEL).mk \
+  --flow-config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef \
+  $(if $(and $(filter mxc_tall,$(LEVEL)),$(TILE_ARRANGEMENT)),--arrangement $(TILE_ARRANGEMENT))
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
-	  --lef-dir $(PLATFORM_DIR)/lef --chains $(CHAINS)
+	$(FLOORPLAN_CHECK) --def $(FLOORPLAN_DEF) --chains $(CHAINS)
+
+# The check on copies of the level's placed layout, each with one fault, that tests/cases/floorplan/make_cases.py
+# writes at run time, so that no full-size layout is committed. Each copy must give its line of expected.txt and the
+# exit status that goes with it: 1 for a FAIL line, 2 where the check cannot run, 0 for the plain copy.
+FLOORPLAN_CASES = $(CI_BUILD)/floorplan-cases
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	@test -f $(FLOORPLAN_DEF) || { echo "check-floorplan-cases: no placed layout $(FLOORPLAN_DEF)"; exit 1; }
+	rm -rf $(FLOORPLAN_CASES)
+	python3 tests/cases/floorplan/make_cases.py --level $(LEVEL) --def $(FLOORPLAN_DEF) --out $(FLOORPLAN_CASES)
+	status=0; count=0; while read -r level name line; do \
+	  [ "$$level" = "$(LEVEL)" ] || continue; \
+	  count=$$((count + 1)); layout=$(FLOORPLAN_CASES)/$$name.def; log=$(FLOORPLAN_CASES)/$$name.log; \
+	  if [ ! -f $$layout ]; then echo "FAIL  $$name: no layout $$layout"; status=1; continue; fi; \
+	  $(FLOORPLAN_CHECK) --def $$layout --chains 16 $$(cat $(FLOORPLAN_CASES)/$$name.args 2>/dev/null) > $$log 2>&1; \
+	  result=$$?; case "$$line" in FAIL*) wanted=1;; *"cannot run"*) wanted=2;; *) wanted=0;; esac; \
+	  if [ $$result -eq $$wanted ] && grep -qF -- "$$line" $$log; then echo "pass  $$name: $$line"; \
+	  else echo "FAIL  $$name: exit $$result, no line '$$line'"; grep "^FAIL\|cannot run" $$log | head -n 3; status=1; fi; \
+	done < tests/cases/floorplan/expected.txt; \
+	made=$$(ls $(FLOORPLAN_CASES)/*.def | wc -l); \
+	if [ $$count -ne $$made ]; then echo "FAIL  $$made layouts written, $$count with an expected line"; status=1; fi; \
+	exit $$status
 
 # spare groups of a placed or final layout: their count and mix, their share of the placed cells, their ties, and the
 # reach from every standard cell to the nearest group. On the change's layout the spares that its list names are
@@ -452,20 +487,75 @@ check-spares-cases:
 	  else echo "FAIL  $$case: no line '$$line'"; tail -n 3 $(CI_BUILD)/spare-cases/$$case.log; status=1; fi; \
 	done < tests/cases/spares/expected.txt; exit $$status
 
-# the hand-off abstract's pins against an earlier release's abstract, so that the top's floorplan takes either
+# The hand-off abstract's pins against an earlier release's abstract, so that the top's floorplan takes either.
+# ORDER=1 compares only the pins' names, direction, use, layers, sides and order along each edge, for a level whose
+# outline differs from the reference's.
+ORDER ?= 0
 compare-pins:
 	@test -n "$(REFERENCE_LEF)" || { echo "compare-pins: set REFERENCE_LEF to the abstract to compare with"; exit 1; }
-	python3 scripts/compare_lef_pins.py --lef $(VIEWS)/$(TOP).lef --reference $(REFERENCE_LEF)
+	python3 scripts/compare_lef_pins.py --lef $(VIEWS)/$(TOP).lef --reference $(REFERENCE_LEF) \
+	  $(if $(filter 1,$(ORDER)),--order)
 
 # the comparison on the small abstracts of tests/cases/lef_pins, each of which must give its line of expected.txt
+# against the reference and in the mode that the line names, and exit 0 only where that line is a PASS
 compare-pins-cases:
 	mkdir -p $(CI_BUILD)/pin-cases
-	status=0; while read -r case line; do \
+	status=0; while read -r case reference mode line; do \
 	  python3 scripts/compare_lef_pins.py --lef tests/cases/lef_pins/$$case.lef \
-	    --reference tests/cases/lef_pins/reference.lef > $(CI_BUILD)/pin-cases/$$case.log 2>&1; \
-	  if grep -qF -- "$$line" $(CI_BUILD)/pin-cases/$$case.log; then echo "pass  $$case: $$line"; \
-	  else echo "FAIL  $$case: no line '$$line'"; tail -n 3 $(CI_BUILD)/pin-cases/$$case.log; status=1; fi; \
+	    --reference tests/cases/lef_pins/$$reference.lef $$([ "$$mode" = order ] && echo --order) \
+	    > $(CI_BUILD)/pin-cases/$$case.log 2>&1; code=$$?; \
+	  case "$$line" in PASS*) want=0;; *) want=1;; esac; \
+	  if grep -qF -- "$$line" $(CI_BUILD)/pin-cases/$$case.log && [ $$code -eq $$want ]; then \
+	    echo "pass  $$case ($$mode): $$line"; \
+	  else echo "FAIL  $$case ($$mode): exit $$code, expected '$$line'"; tail -n 3 $(CI_BUILD)/pin-cases/$$case.log; \
+	    status=1; fi; \
 	done < tests/cases/lef_pins/expected.txt; exit $$status
+
+# The placed layout of the level mxc against that of release 2.2 (tests/cases/base_layout): pins, macros, outline,
+# rows, placement blockages and the supply grid. The derivative's flow shares the scripts of the released level, and
+# none of its changes may move the released layout.
+BASE_REFERENCE := tests/cases/base_layout/reference.txt
+BASE_CASE_PIN := dma_fill_ready
+BASE_CASE := $(CI_BUILD)/base-case
+.PHONY: compare-base compare-base-case
+compare-base: $(if $(filter mxc,$(LEVEL)),$(PLACE_DB))
+	@test "$(LEVEL)" = mxc || { echo "compare-base: the reference is the level mxc, not $(LEVEL)"; exit 1; }
+	python3 scripts/compare_base_layout.py --def $(RESULTS)/3_place.def --reference $(BASE_REFERENCE) --macros $(MACROS)
+
+# the comparison on a copy of the placed DEF with one pin 48 nm further east, which must fail naming that pin
+compare-base-case: $(if $(filter mxc,$(LEVEL)),$(PLACE_DB))
+	@test "$(LEVEL)" = mxc || { echo "compare-base-case: the reference is the level mxc, not $(LEVEL)"; exit 1; }
+	rm -rf $(BASE_CASE)
+	mkdir -p $(BASE_CASE)
+	python3 tests/cases/base_layout/move_pin.py --def $(RESULTS)/3_place.def --pin $(BASE_CASE_PIN) --dx 48 \
+	  --output $(BASE_CASE)/3_place.def
+	if python3 scripts/compare_base_layout.py --def $(BASE_CASE)/3_place.def --reference $(BASE_REFERENCE) \
+	  --macros $(MACROS) > $(BASE_CASE)/compare.log 2>&1; then \
+	  echo "FAIL compare-base case: a copy with pin $(BASE_CASE_PIN) moved passed"; exit 1; fi
+	grep "^difference: pin $(BASE_CASE_PIN): \|^FAIL base layout: " $(BASE_CASE)/compare.log
+	grep -q "^difference: pin $(BASE_CASE_PIN): " $(BASE_CASE)/compare.log
+
+# the stash bank's master in a level's database against the abstract that the level must read (BANK_LEF)
+BANK_MASTER := fakeram_256x128
+BANK_CHECK_DB ?= $(PLACE_DB)
+BANK_CHECK_LEF ?= $(BANK_LEF)
+BANK_CASE_LOG := $(CI_BUILD)/bank-abstract-case.log
+.PHONY: check-bank-abstract check-bank-abstract-case
+check-bank-abstract: $(BANK_CHECK_DB) $(BANK_CHECK_LEF)
+	DATABASE=$(BANK_CHECK_DB) BANK_LEF=$(BANK_CHECK_LEF) BANK_MASTER=$(BANK_MASTER) $(LAYOUT_CMD) \
+	  scripts/check_bank_abstract.tcl
+
+# the check on the database of the level mxc against the kit's abstract, which that level does not read, so it must
+# fail on the M4 obstruction
+check-bank-abstract-case: $(if $(filter mxc,$(LEVEL)),$(PLACE_DB))
+	@test "$(LEVEL)" = mxc || { echo "check-bank-abstract-case: the case reads the level mxc, not $(LEVEL)"; exit 1; }
+	mkdir -p $(CI_BUILD)
+	if DATABASE=$(PLACE_DB) BANK_LEF=$(PLATFORM_DIR)/lef/$(BANK_MASTER).lef BANK_MASTER=$(BANK_MASTER) $(LAYOUT_CMD) \
+	  scripts/check_bank_abstract.tcl > $(BANK_CASE_LOG) 2>&1; then \
+	  echo "FAIL check-bank-abstract case: the database of mxc passed against the kit's abstract"; exit 1; fi
+	grep "^bank abstract: \|^difference: obstruction \|^FAIL bank abstract: " $(BANK_CASE_LOG)
+	grep -q "^FAIL bank abstract: [0-9]* differences" $(BANK_CASE_LOG)
+	grep -q "^difference: obstruction M4 " $(BANK_CASE_LOG)
 
 # the placed netlist, scan chains stitched, against the RTL with scan held off and the scan outputs left out
 equivalence: $(PLACE_DB)
@@ -533,7 +623,7 @@ clock-routing-report: $(CHECK_DB)
 
 vt-report: $(CHECK_DB)
 	python3 scripts/vt_report.py --floorplan-def $(RESULTS)/2_floorplan.def --final-def $(CHECK_RESULTS)/6_final.def \
-	  --outline flow/config.mk --lef-dir $(PLATFORM_DIR)/lef --macros $(MACROS)
+	  --outline flow/$(LEVEL).mk --lef-dir $(PLATFORM_DIR)/lef --macros $(MACROS)
 
 # RVT hold buffers of the final netlist, by the class of pin that each chain serves, against the release's limits
 HOLD_BUFFER_LIMITS ?= --max-total 5000 --max-scan 500

@@ -7,15 +7,12 @@ import re
 import sys
 
 UTILIZATION_RANGE = (0.50, 0.62)
-ASPECT_RANGE = (4.5, 5.5)
 TURNED = {"W", "E", "FW", "FE"}
 UPRIGHT = {"N", "S", "FN", "FS"}
-ORIENTATIONS = {
-    "fakeram_256x128": TURNED,
-    "fakeram7_64x256": UPRIGHT,
-    "fakeram7_128x64": UPRIGHT,
-}
-MACRO_COUNT = {"fakeram_256x128": 4, "fakeram7_64x256": 4, "fakeram7_128x64": 1}
+BANK = "fakeram_256x128"
+TILE = "fakeram7_64x256"
+SCALE = "fakeram7_128x64"
+MACRO_COUNT = {BANK: 4, TILE: 4, SCALE: 1}
 PIN_SIDES = [
     (r"vu_", "north"),
     (r"fwd_", "south"),
@@ -27,12 +24,34 @@ PIN_SIDES = [
 ]
 SIGNAL_PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SUPPLY_PIN_LAYER = "M9"
-CHANNEL_RANGE = {"fakeram_256x128": (8.0, 12.0), "fakeram7_64x256": (12.0, 16.0)}
-
-# frozen at RTL freeze; the specification's die_area_um2 goal is 35,420.8 um2
-FROZEN_DIE = (0.0, 0.0, 415.152, 85.320)
-FROZEN_CORE = (1.080, 1.080, 414.072, 84.240)
+CHANNEL_RANGE = {BANK: (8.0, 12.0), TILE: (12.0, 16.0)}
 DIE_AREA_LIMIT = 35420.8
+
+# The mxc outline was frozen at RTL freeze, and the specification's die_area_um2 goal is 35,420.8 um2. The mxc_tall
+# outline holds 394 rows of 0.27 um within that area.
+LEVELS = {
+    "mxc": {
+        "name": "frozen",
+        "die": (0.0, 0.0, 415.152, 85.320),
+        "core": (1.080, 1.080, 414.072, 84.240),
+        "aspect": (4.5, 5.5),
+        "orientations": {BANK: TURNED, TILE: UPRIGHT, SCALE: UPRIGHT},
+    },
+    "mxc_tall": {
+        "name": "mxc_tall",
+        "die": (0.0, 0.0, 325.728, 108.540),
+        "core": (1.080, 1.080, 324.648, 107.460),
+        "aspect": (2.9, 3.1),
+        "rows": 394,
+        "orientations": {BANK: UPRIGHT, TILE: UPRIGHT, SCALE: UPRIGHT},
+        "bank_channels": 2,
+        "row_quantizer_width": 30.0,
+    },
+}
+ARRANGEMENTS = ("facing", "stacked")
+# place_macro puts a macro flush with the north edge on the 48 nm grid below it
+FLUSH = 0.048
+TOLERANCE = 0.0005
 
 
 def read_make_variables(path):
@@ -73,6 +92,8 @@ def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
     section = None
     statement = []
+    declared = {}
+    counted = {}
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -88,16 +109,24 @@ def read_def(path):
                 design["rows"].append(numbers)
             elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS") and len(words) > 1:
                 section = words[0]
+                declared[section] = int(words[1])
+                counted[section] = 0
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
             elif section:
                 statement.extend(words)
                 if statement[-1] == ";":
+                    counted[section] += statement[0] == "-"
                     store_statement(design, section, statement)
                     statement = []
     for key in ("dbu", "die"):
         if key not in design:
             raise ValueError(f"{path} has no {key}")
+    if section:
+        raise ValueError(f"{path} ends inside its {section} section")
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if counted.get(name) != declared.get(name):
+            raise ValueError(f"{path} declares {declared.get(name)} {name} and holds {counted.get(name)}")
     return design
 
 
@@ -234,28 +263,152 @@ def check_chains(design, pin_nets, scan, count, report):
     report.check(balanced, f"core chains balanced within 5%: {min(core or [0])} to {max(core or [0])} flops")
 
 
+def span_text(span):
+    return f"x {span[0]:.3f} to {span[1]:.3f}"
+
+
+def within(value, span):
+    return span[0] - TOLERANCE <= value <= span[1] + TOLERANCE
+
+
+def check_arrangement(boxes, core, given, report):
+    tiles = [box for master, box, _ in boxes.values() if master == TILE]
+    south = [box for box in tiles if abs(box[1] - core[1]) < FLUSH]
+    north = [box for box in tiles if abs(core[3] - box[3]) < FLUSH]
+    found = None
+    if len(tiles) == 4 and len(south) == 4:
+        found = "facing"
+    elif len(tiles) == 4 and len(south) == 2 and len(north) == 2 and \
+            sorted(round(box[0], 3) for box in south) == sorted(round(box[0], 3) for box in north):
+        found = "stacked"
+    if found is None:
+        report.check(False, f"tile buffer in neither arrangement: {len(south)} of {len(tiles)} macros flush with the "
+                            f"south edge, {len(north)} with the north edge")
+        return
+    source = "read from the layout" if given is None else f"{given} given"
+    report.check(given in (None, found), f"tile buffer in the {found} arrangement, {source}")
+    if found == "stacked":
+        band = min(box[1] for box in north) - max(box[3] for box in south)
+        print(f"info  the stacked tile pairs stand {band:.3f} um apart, a band that the channel check does not judge "
+              f"because their pins face east and west")
+
+
+def check_spacing(boxes, halo_x, halo_y, report):
+    close = 0
+    nearest = None
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        box = boxes[name][1]
+        for other in names[index + 1:]:
+            other_box = boxes[other][1]
+            gap_x = max(other_box[0] - box[2], box[0] - other_box[2])
+            gap_y = max(other_box[1] - box[3], box[1] - other_box[3])
+            margin, gap = max((gap_x - 2 * halo_x, gap_x), (gap_y - 2 * halo_y, gap_y))
+            close += margin < -TOLERANCE
+            if nearest is None or margin < nearest[0]:
+                nearest = (margin, gap, name, other)
+    text = f"{close} macro pairs closer than their {halo_x} x {halo_y} um halos allow"
+    if nearest:
+        distance = f"{nearest[1]:.2f} um apart" if nearest[1] >= 0 else "overlapping"
+        text += f", nearest {distance}: {nearest[2]} and {nearest[3]}"
+    report.check(not close, text)
+
+
+def check_bank_mouths(boxes, facing, blockages, dbu, wanted, report):
+    channels = set()
+    for name, (other, _, edge) in facing.items():
+        if boxes[name][0] != BANK or boxes[other][0] != BANK or edge not in ("east", "west"):
+            continue
+        box, other_box = boxes[name][1], boxes[other][1]
+        west, east = (box, other_box) if edge == "east" else (other_box, box)
+        channels.add((round(west[2], 4), round(east[0], 4), round(max(box[1], other_box[1]), 4)))
+    report.check(len(channels) == wanted, f"{len(channels)} of {wanted} stash bank channels between facing banks")
+    for west, east, mouth in sorted(channels):
+        covered = any(soft and rect[0] / dbu <= west + TOLERANCE and rect[2] / dbu >= east - TOLERANCE
+                      and rect[1] / dbu <= mouth + TOLERANCE and rect[3] / dbu > mouth + TOLERANCE
+                      for soft, rect in blockages)
+        report.check(covered, f"soft placement blockage at the south mouth of the stash bank channel "
+                              f"{span_text((west, east))}, y {mouth:.3f}")
+
+
+def check_pin_fields(design, boxes, core, quantizer_width, report):
+    dbu = design["dbu"]
+    banks = [box for master, box, _ in boxes.values() if master == BANK]
+    stash = [box for master, box, _ in boxes.values() if master in (BANK, SCALE)]
+    tiles = [box for master, box, _ in boxes.values() if master == TILE]
+    if not banks or not tiles:
+        report.check(False, "pin fields not judged: the layout lacks its stash banks or tile buffer macros")
+        return
+    bank_span = (min(box[0] for box in banks), max(box[2] for box in banks))
+    stash_zone = (min(box[0] for box in stash), max(box[2] for box in stash))
+    tile_zone = (min(box[0] for box in tiles), max(box[2] for box in tiles))
+    quantizer_zone = (core[2] - quantizer_width, core[2])
+    fields = {"north": [], "bwd": [], "fwd": [], "west": []}
+    for name, (layer, placed, use) in design["pins"].items():
+        if use in ("POWER", "GROUND") or placed is None:
+            continue
+        location = (placed[0] / dbu, placed[1] / dbu)
+        wanted = next((edge for pattern, edge in PIN_SIDES if re.match(pattern, name)), None)
+        if wanted in ("north", "west"):
+            fields[wanted].append((name, location))
+        elif name.startswith("bwd_"):
+            fields["bwd"].append((name, location))
+        elif name.startswith("fwd_"):
+            fields["fwd"].append((name, location))
+
+    def field_check(pins, inside, text):
+        outside = [name for name, location in pins if not inside(location)]
+        report.check(bool(pins) and not outside, f"{len(pins) - len(outside)} of {len(pins)} {text}"
+                     + (f": {outside[:5]}" if outside else ""))
+
+    field_check(fields["north"], lambda at: within(at[0], tile_zone) or within(at[0], quantizer_zone),
+                f"north pins over the tile buffer ({span_text(tile_zone)}) and row quantizer "
+                f"({span_text(quantizer_zone)}) zones")
+    field_check(fields["north"], lambda at: not within(at[0], stash_zone)
+                and not any(within(at[0], (box[0], box[2])) for box in banks),
+                f"north pins clear of the stash banks and their zone ({span_text(stash_zone)})")
+    field_check(fields["bwd"], lambda at: within(at[0], bank_span),
+                f"bwd pins under the stash banks ({span_text(bank_span)})")
+    field_check(fields["fwd"], lambda at: within(at[0], quantizer_zone),
+                f"fwd pins under the row quantizer zone ({span_text(quantizer_zone)})")
+    field_check(fields["west"], lambda at: within(at[1], (core[1], core[3])),
+                f"west pins within the core's height (y {core[1]:.3f} to {core[3]:.3f})")
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, help="the level's outline, flow/LEVEL.mk")
+    parser.add_argument("--flow-config", required=True, help="the flow's settings, flow/config.mk")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--arrangement", choices=ARRANGEMENTS,
+                        help="the mxc_tall tile buffer arrangement; read from the layout if not given")
     parser.add_argument("--chains", type=int, default=0, help="stitched scan chains to trace; 0 before stitching")
     arguments = parser.parse_args()
+    level = LEVELS[arguments.level]
+    tall = arguments.level == "mxc_tall"
+    if arguments.arrangement and not tall:
+        parser.error("only mxc_tall has a tile buffer arrangement")
 
-    config = read_make_variables(arguments.config)
+    outline = read_make_variables(arguments.config)
+    config = read_make_variables(arguments.flow_config)
+    halo_x = float(config["MACRO_ROWS_HALO_X"])
+    halo_y = float(config["MACRO_ROWS_HALO_Y"])
     sizes, pin_x = read_lef_sizes(arguments.lef_dir)
     design = read_def(arguments.def_file)
     dbu = design["dbu"]
     report = Report()
 
-    # frozen outline, in the settings and in the layout
+    # outline, in the settings and in the layout
+    label = level["name"]
     die = [value / dbu for value in design["die"]]
-    for name, frozen in (("DIE_AREA", FROZEN_DIE), ("CORE_AREA", FROZEN_CORE)):
-        setting = [float(word) for word in config.get(name, "").split()]
-        report.check(len(setting) == 4 and all(abs(a - b) < 0.0005 for a, b in zip(setting, frozen)),
-                     f"{name} setting {' '.join(f'{value:.3f}' for value in setting)} is the frozen outline's")
-    report.check(all(abs(a - b) < 0.0005 for a, b in zip(die, FROZEN_DIE)),
-                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is the frozen outline's")
+    for name, wanted in (("DIE_AREA", level["die"]), ("CORE_AREA", level["core"])):
+        setting = [float(word) for word in outline.get(name, "").split()]
+        report.check(len(setting) == 4 and all(abs(a - b) < TOLERANCE for a, b in zip(setting, wanted)),
+                     f"{name} setting {' '.join(f'{value:.3f}' for value in setting)} is the {label} outline's")
+    report.check(all(abs(a - b) < TOLERANCE for a, b in zip(die, level["die"])),
+                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is the {label} outline's")
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     report.check(die_area <= DIE_AREA_LIMIT, f"die area {die_area:.1f} um2, at most {DIE_AREA_LIMIT} um2")
     if not design["rows"]:
@@ -264,13 +417,20 @@ def main():
     row_pitch = min(b - a for a, b in zip(row_heights, row_heights[1:]))
     rows_box = (min(row[0] for row in design["rows"]) / dbu, row_heights[0] / dbu,
                 max(row[0] + row[2] * row[4] for row in design["rows"]) / dbu, (row_heights[-1] + row_pitch) / dbu)
-    report.check(all(abs(a - b) < 0.0005 for a, b in zip(rows_box, FROZEN_CORE)),
-                 f"rows span {' '.join(f'{value:.3f}' for value in rows_box)} um, the frozen core")
-    core = list(FROZEN_CORE)
+    report.check(all(abs(a - b) < TOLERANCE for a, b in zip(rows_box, level["core"])),
+                 f"rows span {' '.join(f'{value:.3f}' for value in rows_box)} um, the {label} core")
+    if "rows" in level:
+        report.check(len(row_heights) == level["rows"],
+                     f"{len(row_heights)} rows of {row_pitch / dbu:.3f} um, the outline's {level['rows']}")
+    core = list(level["core"])
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     aspect = core_width / core_height
-    report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.2f}")
+    low, high = level["aspect"]
+    report.check(low <= aspect <= high, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.2f}")
+    if tall:
+        die_aspect = (die[2] - die[0]) / (die[3] - die[1])
+        report.check(low <= die_aspect <= high, f"die aspect {die_aspect:.3f}, allowed {low} to {high}")
     cell_area = 0.0
     macro_area = 0.0
     unplaced = 0
@@ -280,7 +440,7 @@ def main():
         width, height = sizes[master]
         if placed is None:
             unplaced += 1
-        if master in ORIENTATIONS:
+        if master in MACRO_COUNT:
             macro_area += width * height
         else:
             cell_area += width * height
@@ -291,7 +451,8 @@ def main():
                  f"allowed {100 * UTILIZATION_RANGE[0]:.0f} to {100 * UTILIZATION_RANGE[1]:.0f}%")
 
     # macros: count, orientation, pin edges facing a channel or open core
-    macros = {name: (master, placed) for name, (master, placed) in design["components"].items() if master in ORIENTATIONS}
+    orientations = level["orientations"]
+    macros = {name: (master, placed) for name, (master, placed) in design["components"].items() if master in MACRO_COUNT}
     for master, count in MACRO_COUNT.items():
         found = sum(1 for kind, _ in macros.values() if kind == master)
         report.check(found == count, f"{found} of {count} {master} macros")
@@ -301,11 +462,11 @@ def main():
             report.check(False, f"macro {name} is placed")
             continue
         orientation = placed[2]
-        report.check(orientation in ORIENTATIONS[master], f"macro {name} ({master}) orientation {orientation}")
+        report.check(orientation in orientations[master], f"macro {name} ({master}) orientation {orientation}")
         boxes[name] = (master, macro_box(placed, sizes[master], dbu), orientation)
-    halo = float(config.get("MACRO_ROWS_HALO_X", "0"))
+    facings = {}
     for name, (master, box, orientation) in sorted(boxes.items()):
-        if orientation not in ORIENTATIONS[master]:
+        if orientation not in orientations[master]:
             continue
         edge = pin_edge(box, orientation, pin_x[master], sizes[master])
         facing = None
@@ -322,26 +483,36 @@ def main():
         if facing is None:
             report.check(True, f"macro {name} pins face open core ({edge})")
         else:
+            facings[name] = (facing[0], facing[1], edge)
             low, high = CHANNEL_RANGE.get(master, (0.0, 0.0))
             report.check(low <= facing[1] <= high,
                          f"macro {name} pins ({edge}) face {facing[0]} across a {facing[1]:.2f} um channel")
         inside = core[0] - 0.01 <= box[0] and box[2] <= core[2] + 0.01 and core[1] - 0.01 <= box[1] and box[3] <= core[3] + 0.01
         report.check(inside, f"macro {name} inside the core")
+    if tall:
+        check_arrangement(boxes, core, arguments.arrangement, report)
+        check_spacing(boxes, halo_x, halo_y, report)
 
     # keep-outs: no cell in a macro's halo, soft blockages at the channel mouths
-    intruders = 0
+    intruders = []
     for cell, (master, placed) in design["components"].items():
-        if master in ORIENTATIONS or placed is None:
+        if master in MACRO_COUNT or placed is None:
             continue
         width, height = sizes[master]
         x, y = placed[0] / dbu, placed[1] / dbu
         for _, box, _ in boxes.values():
-            if x < box[2] + halo and box[0] - halo < x + width and y < box[3] + halo and box[1] - halo < y + height:
-                intruders += 1
+            if x < box[2] + halo_x and box[0] - halo_x < x + width and \
+                    y < box[3] + halo_y and box[1] - halo_y < y + height:
+                intruders.append(cell)
                 break
-    report.check(intruders == 0, f"{intruders} cells inside the {halo} um keep-out around the macros")
-    soft = sum(1 for is_soft, _ in design["blockages"] if is_soft)
-    report.check(soft >= 3, f"{soft} soft placement blockages at the stash channel mouths")
+    halo_text = f"{halo_x}" if halo_x == halo_y else f"{halo_x} x {halo_y}"
+    report.check(not intruders, f"{len(intruders)} cells inside the {halo_text} um keep-out around the macros"
+                 + (f": {intruders[:3]}" if intruders else ""))
+    if tall:
+        check_bank_mouths(boxes, facings, design["blockages"], dbu, level["bank_channels"], report)
+    else:
+        soft = sum(1 for is_soft, _ in design["blockages"] if is_soft)
+        report.check(soft >= 3, f"{soft} soft placement blockages at the stash channel mouths")
 
     # pins: sides, layers, supply pins on the top layer
     unsided = []
@@ -368,6 +539,8 @@ def main():
     report.check(east == 0, f"{east} pins on the east edge")
     report.check(not wrong_layer, "signal pins on M4 to M7" + (f": {wrong_layer[:5]}" if wrong_layer else ""))
     report.check(supply_layers == {SUPPLY_PIN_LAYER}, f"supply pins on {sorted(supply_layers)}")
+    if tall:
+        check_pin_fields(design, boxes, core, level["row_quantizer_width"], report)
 
     # routing layers of the flow
     report.check(config.get("MIN_ROUTING_LAYER") == "M2" and config.get("MAX_ROUTING_LAYER") == "M7",
