@@ -95,7 +95,7 @@ run-synthesis:
 	  || { tail -40 $(SYNTH_OUT_DIR)/synth.log; exit 1; }
 	grep "^cells\|^registers\|^area\|^worst slack" $(SYNTH_OUT_DIR)/results.txt
 
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(MACROS)' DESIGN_NAME=$(TOP)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS='$(MACROS)' DESIGN_NAME=$(TOP) VIEW_NAME=$(VIEW_NAME)
 
 # The stock flow runs each stage unconditionally (its do- targets), since it would judge the project's hooks by
 # their file times; this file decides when a stage runs. The platform's list of cells that are not used is given on
@@ -217,15 +217,17 @@ $(GROUTE_DB): $(PLACE_DB) $(STAMPS)/groute.sha256
 	python3 scripts/congestion_map.py --def $(RESULTS)/5_0_groute.def --segments $(RESULTS)/5_0_groute.segments \
 	  --lef-dir $(PLATFORM_DIR)/lef --adjustment $(ROUTING_ADJUSTMENT) --output $(IMAGES)/groute_congestion.png
 
-# the layout picture of the documents, from the final layout, in a few colours to keep it small
+# the layout picture of the documents, from the final layout, in a few colours to keep it small: doc/layout.png of
+# the level mxc, doc/layout_tall.png of the derivative
+LAYOUT_PICTURE := $(if $(filter mxc,$(LEVEL)),doc/layout.png,doc/layout_tall.png)
 .PHONY: layout-picture
 layout-picture: $(CHECK_DB)
 	mkdir -p $(CHECK_BUILD)/images
 	DEF_FILE=$(CHECK_RESULTS)/6_final.def IMAGE=$(CHECK_BUILD)/images/layout.png IMAGE_WIDTH=1600 $(LAYOUT_ENV) \
 	  $(VIEWER_CMD) flow/save_image.tcl > $(CHECK_BUILD)/images/layout_picture.log 2>&1 \
 	  || { tail -20 $(CHECK_BUILD)/images/layout_picture.log; exit 1; }
-	python3 scripts/png_palette.py $(CHECK_BUILD)/images/layout.png doc/layout.png --colours 32
-	ls -l doc/layout.png
+	python3 scripts/png_palette.py $(CHECK_BUILD)/images/layout.png $(LAYOUT_PICTURE) --colours 32
+	ls -l $(LAYOUT_PICTURE)
 
 $(STAMPS)/cts.sha256: FORCE
 	$(call stamp,$(CTS_INPUTS),$(FLOW_SETTINGS),$(LAYOUT_VERSION))
@@ -268,11 +270,11 @@ VIEW_WORK = $(VIEWS)-work
 RUN_NAME ?= $(notdir $(CHECK_BUILD))
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
-VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib $(TOP).v $(TOP).spef \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME)_SS.lib $(VIEW_NAME)_FF.lib $(VIEW_NAME).v $(VIEW_NAME).spef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(mode)_$(corner).sdc))
 VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef)) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-VIEW_ENV = DATABASE=$(CHECK_DB) VIEW_SDC=$(VIEW_WORK)/$(TOP)_views.sdc VIEW_DIR=$(VIEWS) \
+VIEW_ENV = DATABASE=$(CHECK_DB) VIEW_SDC=$(VIEW_WORK)/$(VIEW_NAME)_views.sdc VIEW_DIR=$(VIEWS) \
   $(LAYOUT_ENV)
 
 # each mode's constraints as one file, with the project's sourced files written in place and the one named by leave
@@ -287,22 +289,22 @@ INLINE_SDC = awk -v leave=$(2) '$$1 == "source" && $$2 ~ /^constraints\// { \
 views: $(CHECK_DB)
 	rm -rf $(VIEWS) $(VIEW_WORK)
 	mkdir -p $(VIEWS) $(VIEW_WORK)
-	cp $(CHECK_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(CHECK_RESULTS)/6_final.v $(VIEWS)/$(TOP).v
-	VIEW_LEFS='$(VIEW_LEFS)' DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_OUT=$(VIEWS)/$(TOP).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	cp $(CHECK_RESULTS)/6_final.gds $(VIEWS)/$(VIEW_NAME).gds
+	cp $(CHECK_RESULTS)/6_final.v $(VIEWS)/$(VIEW_NAME).v
+	VIEW_LEFS='$(VIEW_LEFS)' DEF_FILE=$(CHECK_RESULTS)/6_final.def SPEF_OUT=$(VIEWS)/$(VIEW_NAME).spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(EXTRACT_CMD) flow/extract_views.tcl > $(VIEW_WORK)/extract.log 2>&1 || { tail -20 $(VIEW_WORK)/extract.log; exit 1; }
 	set -e; for mode in $(VIEW_MODES); do \
-	  $(call INLINE_SDC,constraints/mxc_$$mode.sdc,none,$(VIEW_WORK)/$(TOP)_$$mode.sdc); \
+	  $(call INLINE_SDC,constraints/mxc_$$mode.sdc,none,$(VIEW_WORK)/$(VIEW_NAME)_$$mode.sdc); \
 	  for corner in $(VIEW_CORNERS); do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner NETLIST=$(VIEWS)/$(TOP).v SPEF_FILE=$(VIEWS)/$(TOP).spef \
-	      INLINED_SDC=$(VIEW_WORK)/$(TOP)_$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc RUN_NAME=$(RUN_NAME) \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner NETLIST=$(VIEWS)/$(VIEW_NAME).v SPEF_FILE=$(VIEWS)/$(VIEW_NAME).spef \
+	      INLINED_SDC=$(VIEW_WORK)/$(VIEW_NAME)_$$mode.sdc SDC_OUT=$(VIEWS)/$(VIEW_NAME)_$${mode}_$$corner.sdc RUN_NAME=$(RUN_NAME) \
 	      SIGNOFF_SDC=$(SIGNOFF_OUT)/timing/$$mode/$$corner/effective.sdc \
 	      $(LAYOUT_ENV) $(LAYOUT_CMD) flow/write_handoff_sdc.tcl > $(VIEW_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(VIEW_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
 	    grep "^hand-off sdc" $(VIEW_WORK)/sdc_$${mode}_$$corner.log; \
 	  done; \
 	done
-	$(call INLINE_SDC,constraints/mxc_func.sdc,constraints/mxc_drive.sdc,$(VIEW_WORK)/$(TOP)_views.sdc)
+	$(call INLINE_SDC,constraints/mxc_func.sdc,constraints/mxc_drive.sdc,$(VIEW_WORK)/$(VIEW_NAME)_views.sdc)
 	VIEW_CORNER=SS $(VIEW_ENV) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEW_WORK)/views_ss.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/views_ss.log; exit 1; }
 	VIEW_CORNER=FF $(VIEW_ENV) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEW_WORK)/views_ff.log 2>&1 \
@@ -319,7 +321,7 @@ views: $(CHECK_DB)
 # each mode's constraints are timed with the netlist and parasitics against the sign-off run of the same layout
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 check-views:
-	$${PYTHON_EXE:?must name a Python with the klayout module} scripts/check_views.py --views $(VIEWS) --top $(TOP) \
+	$${PYTHON_EXE:?must name a Python with the klayout module} scripts/check_views.py --views $(VIEWS) --top $(TOP) --name $(VIEW_NAME) \
 	  --pins flow/pins.tcl --timer '$(LAYOUT_CMD)' --handoff-timer '$(HANDOFF_TIMER_CMD)' \
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --macros $(subst $(space),$(comma),$(MACROS)) \
 	  --signoff-report $(SIGNOFF_REPORT)
@@ -339,7 +341,7 @@ port-timing: $(VIEWS)/MANIFEST.txt
 	  PORT_TIMING_STEP=arrival CORNER=$$corner DATABASE=$(CHECK_DB) \
 	    $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/arrival_$$corner.log 2>&1 \
 	    || { tail -5 $(PORT_TIMING_DIR)/arrival_$$corner.log; exit 1; }; \
-	  PORT_TIMING_STEP=model CORNER=$$corner MODEL=$(VIEWS)/$(TOP)_$$corner.lib \
+	  PORT_TIMING_STEP=model CORNER=$$corner MODEL=$(VIEWS)/$(VIEW_NAME)_$$corner.lib \
 	    $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/model_$$corner.log 2>&1 \
 	    || { tail -5 $(PORT_TIMING_DIR)/model_$$corner.log; exit 1; }; \
 	done
@@ -360,7 +362,7 @@ model-flat: $(VIEWS)/MANIFEST.txt
 	for corner in SS FF; do \
 	  MODEL_FLAT_STEP=flat CORNER=$$corner $(MODEL_FLAT_ENV) $(LAYOUT_CMD) scripts/model_flat.tcl \
 	    > $(MODEL_FLAT_DIR)/flat_$$corner.log 2>&1 || { tail -5 $(MODEL_FLAT_DIR)/flat_$$corner.log; exit 1; }; \
-	  MODEL_FLAT_STEP=model CORNER=$$corner MODEL=$(MODEL_FLAT_MODELS)/$(TOP)_$$corner.lib $(MODEL_FLAT_ENV) \
+	  MODEL_FLAT_STEP=model CORNER=$$corner MODEL=$(MODEL_FLAT_MODELS)/$(VIEW_NAME)_$$corner.lib $(MODEL_FLAT_ENV) \
 	    $(LAYOUT_CMD) scripts/model_flat.tcl > $(MODEL_FLAT_DIR)/model_$$corner.log 2>&1 \
 	    || { tail -5 $(MODEL_FLAT_DIR)/model_$$corner.log; exit 1; }; \
 	done
@@ -373,8 +375,8 @@ MODEL_FLAT_CASE = $(CHECK_BUILD)/model-flat-case
 model-flat-case: $(VIEWS)/MANIFEST.txt
 	rm -rf $(MODEL_FLAT_CASE)
 	mkdir -p $(MODEL_FLAT_CASE)/models
-	cp $(VIEWS)/$(TOP)_FF.lib $(MODEL_FLAT_CASE)/models
-	python3 tests/cases/model_flat/shift_arc.py $(VIEWS)/$(TOP)_SS.lib $(MODEL_FLAT_CASE)/models/$(TOP)_SS.lib \
+	cp $(VIEWS)/$(VIEW_NAME)_FF.lib $(MODEL_FLAT_CASE)/models
+	python3 tests/cases/model_flat/shift_arc.py $(VIEWS)/$(VIEW_NAME)_SS.lib $(MODEL_FLAT_CASE)/models/$(VIEW_NAME)_SS.lib \
 	  --pin dma_fill_ready --early --shift 19
 	if $(MAKE) --no-print-directory model-flat MODEL_FLAT_DIR=$(MODEL_FLAT_CASE)/check \
 	  MODEL_FLAT_MODELS=$(MODEL_FLAT_CASE)/models > $(MODEL_FLAT_CASE)/check.log 2>&1; then \
@@ -493,7 +495,7 @@ check-spares-cases:
 ORDER ?= 0
 compare-pins:
 	@test -n "$(REFERENCE_LEF)" || { echo "compare-pins: set REFERENCE_LEF to the abstract to compare with"; exit 1; }
-	python3 scripts/compare_lef_pins.py --lef $(VIEWS)/$(TOP).lef --reference $(REFERENCE_LEF) \
+	python3 scripts/compare_lef_pins.py --lef $(VIEWS)/$(VIEW_NAME).lef --reference $(REFERENCE_LEF) \
 	  $(if $(filter 1,$(ORDER)),--order)
 
 # the comparison on the small abstracts of tests/cases/lef_pins, each of which must give its line of expected.txt
@@ -696,6 +698,7 @@ power-report:
 # an earlier release's final DEF
 REFERENCE_DEF ?=
 track-usage:
+	@test "$(LEVEL)" = mxc || { echo "track-usage: the boxes are the level mxc's floorplan, not $(LEVEL)'s"; exit 1; }
 	@test -n "$(REFERENCE_DEF)" || { echo "track-usage: set REFERENCE_DEF to the final DEF to compare with"; exit 1; }
 	python3 scripts/track_usage.py --def reference=$(REFERENCE_DEF) --def this=$(CHECK_RESULTS)/6_final.def \
 	  --box "scale bank=166.52,1.08,183.24,22.68" --box "bank pins=164.5,1.08,168.7,22.68" \

@@ -1,3 +1,8 @@
+# The trunk's columns and line are the 5:1 strip's, and its line would cross the derivative's upright stash banks.
+if {$::env(LEVEL) ne "mxc"} {
+  error "clock trunk: the trunk is laid out for the level mxc only, not $::env(LEVEL)"
+}
+
 # columns of the strip, one tap each, and the root at mid-strip
 set block [ord::get_db_block]
 set column_width 50.9

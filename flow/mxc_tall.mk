@@ -23,3 +23,8 @@ export TILE_ARRANGEMENT ?= facing
 # when it expects crowded wiring, as it does in this outline: that closes the stash channels and the west zone's rows
 # beside the banks. Cells keep off the macros by the rows' own halo (MACRO_ROWS_HALO_X and _Y) instead.
 export MACRO_PLACE_HALO = 0 0
+
+# The SRAM clock pins of the four upright banks and the scale bank all lie along the band under the banks, where the
+# SRAM buffers first chose one upper tree net for four of the five: with ten loads over 108 um, its slew reached
+# 73.7 ps at SS against the limit of 70 (flow/post_cts.tcl). At most two SRAM buffers share a net here.
+export SRAM_BUFFERS_PER_NET = 2

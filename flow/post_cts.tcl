@@ -104,6 +104,22 @@ proc partner_arrivals {inst_name} {
   return $arrivals
 }
 
+# SRAM buffers that already take their input from a net, the one being placed left out
+proc sram_buffers_on {net sram_buffers skip} {
+  set count 0
+  foreach entry $sram_buffers {
+    set name [lindex $entry 1]
+    if {$name ne $skip && [[[[ord::get_db_block] findInst $name] findITerm A] getNet] eq $net} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A level may bound the SRAM buffers that one net feeds (SRAM_BUFFERS_PER_NET, flow/LEVEL.mk); unset, any number may
+# share a net.
+set sram_cap [expr {[info exists ::env(SRAM_BUFFERS_PER_NET)] ? $::env(SRAM_BUFFERS_PER_NET) : 0}]
+
 set mean [mean_clock_arrival core_clk slow]
 set targets {}
 foreach entry $sram_buffers {
@@ -125,7 +141,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     foreach net $branches {
       while {$net ne "NULL"} {
         set error [expr {abs([driver_arrival $net] + $delay - $target)}]
-        if {$error < $best_error} {
+        if {$error < $best_error && ($sram_cap == 0 || [sram_buffers_on $net $sram_buffers $buffer_name] < $sram_cap)} {
           set best $net
           set best_error $error
         }

@@ -3,7 +3,9 @@
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag $::env(VIEW_CORNER)
 set top $::env(DESIGN_NAME)
-set model $::env(VIEW_DIR)/${top}_$tag.lib
+# the view files carry the level's name (VIEW_NAME), the cell and its abstract keep the design's
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
+set model $::env(VIEW_DIR)/${view_name}_$tag.lib
 foreach vt {LVT SLVT RVT} {
   foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*]] {
     regexp {asap7sc7p5t_([A-Z]+)_} [file tail $library] -> group
@@ -21,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 # the hand-off SPEF, so that the models and flat timing of the views read the same parasitics
-read_spef $::env(VIEW_DIR)/$top.spef
+read_spef $::env(VIEW_DIR)/$view_name.spef
 set_propagated_clock [all_clocks]
 
 # the model carries the tree's own latency, not a source latency of the port
@@ -43,7 +45,7 @@ proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1
 # output's arcs are therefore scaled by its own ratio of arrival with and without derates, early and late, which
 # also covers the SRAMs' larger derate.
 set derated [arrivals]
-write_timing_model -library_name ${top}_$tag $model
+write_timing_model -library_name ${view_name}_$tag $model
 
 # The writer's setup tables rise too little with the data input's transition (up to 1.3 ps short at 20 ps on
 # inputs behind long wires), while the column at 0 ps and the hold tables equal flat timing. Each setup table is
@@ -213,5 +215,5 @@ puts "derated the clock-to-output arcs of [llength $outputs] outputs at $tag by\
 puts "rebuilt $rebuilt setup tables at $tag along the data transition"
 
 if {$tag eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$view_name.lef
 }

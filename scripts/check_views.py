@@ -24,9 +24,14 @@ class ViewError(Exception):
     pass
 
 
+# the view files carry the level's name, which main() sets from --name; the cell, module and abstract keep the design's
+VIEW_NAME = [None]
+
+
 def view_files(top):
-    return [f"{top}.gds", f"{top}.lef", f"{top}_SS.lib", f"{top}_FF.lib", f"{top}.v", f"{top}.spef",
-            *(f"{top}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS)]
+    name = VIEW_NAME[0] or top
+    return [f"{name}.gds", f"{name}.lef", f"{name}_SS.lib", f"{name}_FF.lib", f"{name}.v", f"{name}.spef",
+            *(f"{name}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS)]
 
 
 def need(path):
@@ -316,7 +321,7 @@ def check_abstract(size, pins, top, ports, groups, problems):
 # layout
 
 def check_layout(views, top, size, problems):
-    path = need(views / f"{top}.gds")
+    path = need(views / f"{VIEW_NAME[0]}.gds")
     try:
         import klayout.db
     except ImportError as error:
@@ -341,7 +346,7 @@ def check_layout(views, top, size, problems):
 # parasitics
 
 def check_parasitics(views, top, ports, problems):
-    path = need(views / f"{top}.spef")
+    path = need(views / f"{VIEW_NAME[0]}.spef")
     design = None
     names = {}
     found = {}
@@ -385,7 +390,7 @@ def check_constraints(views, top, problems):
     constants = {}
     for mode in MODES:
         for corner in CORNERS:
-            path = need(views / f"{top}_{mode}_{corner}.sdc")
+            path = need(views / f"{VIEW_NAME[0]}_{mode}_{corner}.sdc")
             text = path.read_text().replace("\\\n", " ")
             for number, line in enumerate(text.splitlines(), 1):
                 words = line.split()
@@ -406,7 +411,7 @@ def check_constraints(views, top, problems):
                     else:
                         constants[case.group(2)] = case.group(1)
     if not clocks:
-        bad.append(f"{top}_func_{CORNERS[0]}.sdc creates no clock")
+        bad.append(f"{VIEW_NAME[0]}_func_{CORNERS[0]}.sdc creates no clock")
     report(problems, "sdc", bad)
     if not bad:
         print(f"sdc: {len(MODES) * len(CORNERS)} files of modes {' '.join(MODES)} at {' '.join(CORNERS)} source no "
@@ -519,14 +524,15 @@ def check_handoff_timing(views, top, timer, lib_dir, macros, signoff_report, pro
                  for corner in CORNERS}
     for mode in MODES:
         for corner in CORNERS:
-            name = f"{top}_{mode}_{corner}.sdc"
+            name = f"{VIEW_NAME[0]}_{mode}_{corner}.sdc"
             with tempfile.TemporaryDirectory() as work:
                 script = Path(work) / "handoff.tcl"
                 script.write_text(HANDOFF_SCRIPT)
                 environment = dict(os.environ, CHECK_LIB_DIR=str(lib_dir),
                                    CHECK_LIBERTY="\n".join(str(path) for path in libraries[corner]),
-                                   CHECK_MACROS=",".join(macros), CHECK_NETLIST=str(need(views / f"{top}.v").resolve()),
-                                   CHECK_TOP=top, CHECK_SPEF=str(need(views / f"{top}.spef").resolve()),
+                                   CHECK_MACROS=",".join(macros),
+                                   CHECK_NETLIST=str(need(views / f"{VIEW_NAME[0]}.v").resolve()),
+                                   CHECK_TOP=top, CHECK_SPEF=str(need(views / f"{VIEW_NAME[0]}.spef").resolve()),
                                    CHECK_SDC=str(need(views / name).resolve()))
                 try:
                     run = subprocess.run(shlex.split(timer) + [str(script)], env=environment, capture_output=True,
@@ -618,7 +624,7 @@ CLOCK_ONLY = {"width", "period", "min clock tree path", "max clock tree path"}
 
 
 def check_models(views, top, timer, ports, body, clocks, constants, problems):
-    libraries = [f"{top}_{corner}" for corner in CORNERS]
+    libraries = [f"{VIEW_NAME[0]}_{corner}" for corner in CORNERS]
     paths = [need(views / f"{name}.lib") for name in libraries]
     with tempfile.TemporaryDirectory() as work:
         script = Path(work) / "models.tcl"
@@ -708,7 +714,8 @@ def attempt(problems, check, *arguments):
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and compare them.")
     parser.add_argument("--views", type=Path, required=True)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the cell, module and abstract's name")
+    parser.add_argument("--name", help="the view files' name, the level's; the top's by default")
     parser.add_argument("--pins", type=Path, required=True, help="the floorplan's pin plan")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--handoff-timer", required=True,
@@ -719,18 +726,19 @@ def main():
                         help="report.json of the sign-off run of the same layout")
     arguments = parser.parse_args()
     views, top = arguments.views, arguments.top
+    VIEW_NAME[0] = arguments.name or top
     problems = []
 
     attempt(problems, check_manifest, views, top, problems)
     constraints = attempt(problems, check_constraints, views, top, problems)
-    netlist = attempt(problems, read_netlist, views / f"{top}.v", top)
+    netlist = attempt(problems, read_netlist, views / f"{VIEW_NAME[0]}.v", top)
     if netlist is None:
         problems.append("lef, gds, spef and liberty not compared, since the netlist was not read")
     else:
         ports, body = netlist
         inputs = sum(direction == "input" for direction in ports.values())
         print(f"netlist: {len(ports)} ports, {inputs} inputs and {len(ports) - inputs} outputs")
-        abstract = attempt(problems, read_lef, views / f"{top}.lef", top)
+        abstract = attempt(problems, read_lef, views / f"{VIEW_NAME[0]}.lef", top)
         groups = attempt(problems, read_pin_plan, arguments.pins)
         if abstract is None:
             problems.append("pins and gds not compared, since the LEF was not read")

@@ -1,6 +1,8 @@
 set step $::env(MODEL_FLAT_STEP)
 set work $::env(MODEL_FLAT_DIR)
 set top $::env(DESIGN_NAME)
+# the view files carry the level's name (VIEW_NAME), the cell keeps the design's
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
 set view_dir $::env(VIEW_DIR)
 set common_sdc constraints/mxc_common.sdc
 set func_sdc constraints/mxc_func.sdc
@@ -64,12 +66,12 @@ proc read_corner {tag} {
 # the netlist's ports, as {direction range name}
 proc netlist_ports {} {
   set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;} \
-                      [read_text $::view_dir/$::top.v]]
+                      [read_text $::view_dir/$::view_name.v]]
   set ports {}
   foreach {line direction range msb lsb name} $declarations {
     lappend ports [list $direction $range $name]
   }
-  if {![llength $ports]} { fail "no ports in $::view_dir/$::top.v" }
+  if {![llength $ports]} { fail "no ports in $::view_dir/$::view_name.v" }
   return $ports
 }
 
@@ -179,9 +181,9 @@ proc measure {members side tag} {
 if {$step eq "flat"} {
   set tag $::env(CORNER)
   read_corner $tag
-  read_verilog $view_dir/$top.v
+  read_verilog $view_dir/$view_name.v
   link_design $top
-  read_spef $view_dir/$top.spef
+  read_spef $view_dir/$view_name.spef
   set members [boundary]
   set derates 0
   foreach line [split [read_text $common_sdc] \n] {
@@ -198,7 +200,7 @@ if {$step eq "flat"} {
 # the model as the only cell of a top, without derates, which its arcs must hold
 if {$step eq "model"} {
   set tag $::env(CORNER)
-  set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$view_dir/${top}_$tag.lib"}]
+  set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$view_dir/${view_name}_$tag.lib"}]
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_*]] 0]
   if {[catch {read_liberty $model} message]} { fail "$model does not load: $message" }

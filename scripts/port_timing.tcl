@@ -1,6 +1,8 @@
 set step $::env(PORT_TIMING_STEP)
 set work $::env(PORT_TIMING_DIR)
 set top $::env(DESIGN_NAME)
+# the view files carry the level's name (VIEW_NAME), the cell keeps the design's
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
 set common_sdc constraints/mxc_common.sdc
 set func_sdc constraints/mxc_func.sdc
 
@@ -63,7 +65,7 @@ if {$step eq "arrival"} {
   read_db $::env(DATABASE)
   set ::clock_tree_built 1
   read_sdc $func_sdc
-  read_spef $::env(VIEW_DIR)/$top.spef
+  read_spef $::env(VIEW_DIR)/$view_name.spef
   set_propagated_clock [all_clocks]
 
   # the mean without derates, which the model step takes early and late by the constraints' derates
@@ -90,14 +92,14 @@ if {$step eq "model"} {
 
   # a top with the model as its only instance and the netlist's ports
   set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} \
-                      [read_text $::env(VIEW_DIR)/$top.v]]
+                      [read_text $::env(VIEW_DIR)/$view_name.v]]
   set names {}
   set lines {}
   foreach {line direction range name} $declarations {
     lappend names $name
     lappend lines "  $direction $range$name;"
   }
-  if {![llength $names]} { fail "no ports in $::env(VIEW_DIR)/$top.v" }
+  if {![llength $names]} { fail "no ports in $::env(VIEW_DIR)/$view_name.v" }
   set stream [open $work/wrapper.v w]
   puts $stream "module wrapper ([join $names {, }]);"
   puts $stream [join $lines \n]
