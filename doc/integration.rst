@@ -13,6 +13,122 @@ say what each changes for a top. Measured figures name their run. Those of relea
 2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical
 design in the Rockslide-MXC design specification.
 
+Derivative mxc_tall (release 2.3)
+---------------------------------
+
+Release 2.3 adds a second layout of the block, ``mxc_tall``, for a die whose tensor-core clusters leave it a shorter
+edge. It is the same block in a 3:1 outline of about the same area, with release 2.2's function (``ID`` reads
+0x4D58_4303) and with release 2.2's clocks, modes, port budgets, throughput and latency. Release 2.2's layout,
+``mxc``, does not change. A die takes one layout or the other, since both carry the cell name ``mxc``. The netlist
+module and the LEF macro keep that name, and only the view files carry the level's name.
+
+The die is 325.728 x 108.540 um (35,354.5 um2), and its rows stand 1.08 um inside every edge. The pin sides are
+release 2.0's, with the vector unit on the north edge, the tensor engine's forward and backward ports on the south
+edge, DMA, APB, clocks, resets and scan on the west edge, and the east edge clear. Along each edge the pins keep
+release 2.0's order and layers, which ``make compare-pins ORDER=1`` checks against release 2.0's LEF, so the top
+routes the same buses in the same order. Their places differ from release 2.2's with the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 30 10 8 26 17
+
+   * - Edge
+     - Group
+     - Layers
+     - Pins
+     - Pin centres (um)
+     - Pitch (um)
+   * - north
+     - ``vu_``
+     - M5
+     - 520
+     - x 131.676 to 323.484
+     - 0.370
+   * - south
+     - ``bwd_``
+     - M5
+     - 149
+     - x 13.356 to 101.820
+     - 0.598
+   * - south
+     - ``fwd_``
+     - M5
+     - 139
+     - x 294.732 to 323.532
+     - 0.209
+   * - west
+     - ``dma_`` spill and scan data
+     - M4, M6 in turn
+     - 298
+     - y 1.644 to 52.688
+     - 0.172
+   * - west
+     - clocks, resets, scan control
+     - M4, M6 in turn
+     - 6
+     - y 53.004 to 55.504 (``core_clk`` at 54.012)
+     - 0.500
+   * - west
+     - ``dma_`` fill and ``apb_``
+     - M4, M6 in turn
+     - 346
+     - y 55.836 to 106.896
+     - 0.148
+
+Each group lists its signals in the order of `Pins`_, and the pitch is the group's length over its pin count. The
+supplies are 24 M9 straps of each net across the full height, 1.6 um wide, each net every 13.5 um, with M8 straps of
+the same width and pitch across the full width beneath them. The top feeds each M9 strap at points at most 10 um
+apart, as for ``mxc``.
+
+The hand-off views are written as for ``mxc`` (section `Hand-off views`_) to ``build/flow-tall/views``, and their
+files carry the name ``mxc_tall``. A top reads the cell ``mxc`` from them, and ``make check-views`` holds each file
+to the names below. Instances are placed as section `Placing the instances`_ describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - File
+     - Cell or library inside
+   * - GDS
+     - ``mxc_tall.gds``
+     - cell ``mxc``
+   * - LEF
+     - ``mxc_tall.lef``
+     - macro ``mxc``
+   * - Liberty
+     - ``mxc_tall_SS.lib``, ``mxc_tall_FF.lib``
+     - libraries ``mxc_tall_SS`` and ``mxc_tall_FF``, each with the cell ``mxc``
+   * - netlist
+     - ``mxc_tall.v``
+     - module ``mxc``
+   * - SPEF
+     - ``mxc_tall.spef``
+     - design ``mxc``
+   * - SDC
+     - ``mxc_tall_func_SS.sdc``, ``mxc_tall_func_FF.sdc``, ``mxc_tall_shift_SS.sdc``, ``mxc_tall_shift_FF.sdc``
+     -
+   * - manifest
+     - ``MANIFEST.txt``
+     - run, commit, the sha256 of the final DEF and of every view
+
+The four stash banks stand upright in this layout and are laid out against the kit's abstract as it is, not
+against the changed copy of section `Stash-bank memory layout`_. Until the sign-off of the routed layout shows every
+upright bank pin reached with no short or spacing violation against that abstract, the banks' pin edge remains a
+caveat for ``mxc_tall`` as it is for ``mxc``.
+
+The clock tree is built from the ``core_clk`` pin at mid-height of the west edge, and the port budgets count from
+the mean insertion to the registers, as for ``mxc``, which is 261.2 ps at SS and 176.2 ps at FF in run
+``release-2.2``.
+
+.. TODO release-2.3: mean clock insertion to the registers of mxc_tall at SS and FF, from the release run's
+   sign-off, beside release 2.2's 261.2 and 176.2 ps
+.. TODO release-2.3: static drop of mxc_tall on VDD and VSS and where it is worst, and the share of the 2.5% limit
+   that it leaves the top
+.. TODO release-2.3: port timing of the mxc_tall views at SS and FF (least setup and hold margins against the
+   budgets, make port-timing and make model-flat), beside release 2.2's
+
 Release 2.2
 -----------
 

@@ -1165,6 +1165,521 @@ points belongs to the top. At the release 2.1 power of 90.5 mW (129 mA on each r
 net draws about 50 uA for each um of its 83.2 um, and at 0.25 ohm/um (0.401 ohm per square over 1.6 um) a strap fed
 at points L apart drops 50 uA/um x 0.25 ohm/um x L^2 / 8, 0.16 mV (0.022%) at 10 um and 0.63 mV (0.09%) at 20 um.
 
+Derivative in a 3:1 outline
+---------------------------
+
+Release 2.3 adds a second layout of the block, the level ``mxc_tall``, for a die whose tensor-core clusters leave the
+block a shorter edge. It lays out the same synthesized netlist in a 3:1 outline of about the same area. The
+function, RTL, testbench, clocks, modes, port budgets, macros and ``ID`` register are release 2.2's, and the netlist
+module and the LEF macro keep the name ``mxc``, because the testbench and the equivalence proofs bind to it. The
+layout of release 2.2, the level ``mxc``, does not change.
+
+Make's ``LEVEL`` selects the level, and one set of flow scripts serves both. A rule that only the derivative needs is
+selected by the level and never by an instance or cell name, since both levels have the same names. The level
+``mxc`` keeps release 2.2's zone widths as its own parameters and reads only the macro outlines from their abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Per level
+     - ``mxc``
+     - ``mxc_tall``
+   * - outline
+     - 415.152 x 85.320 um, frozen at RTL freeze
+     - 325.728 x 108.540 um
+   * - stash banks
+     - turned (R90, R270), on a copy of the kit's abstract with its M4 obstruction and supply stripes 120 nm back
+       from the pin edge
+     - upright (R180, MX), on the kit's abstract
+   * - zones
+     - release 2.2's widths (see `Floorplan`_)
+     - `Zones of the derivative`_
+   * - pins
+     - release 2.0's places
+     - `Pins of the derivative`_
+   * - grid over the stash banks
+     - M6 straps 5.4 um apart for each net
+     - M5 straps 2.7 um apart for each net
+   * - SRAM buffers on one clock net
+     - any number
+     - at most two (``SRAM_BUFFERS_PER_NET``)
+   * - build folder
+     - ``build/flow``
+     - ``build/flow-tall``
+   * - sign-off configuration
+     - ``signoff/mxc.toml`` with ``signoff/mxc.limits.toml``
+     - ``signoff/mxc_tall.toml`` with ``signoff/mxc_tall.limits.toml``
+   * - view files
+     - ``mxc.gds``, ``mxc.lef``, ``mxc_SS.lib`` and so on
+     - ``mxc_tall.gds``, ``mxc_tall.lef``, ``mxc_tall_SS.lib`` and so on
+   * - layout picture
+     - ``doc/layout.png``
+     - ``doc/layout_tall.png``
+
+The stash bank's abstract is named in each level's sign-off configuration rather than in ``signoff/mxc_block.toml``,
+which both include, because an included file cannot be overridden. The derivative's locked limits are the 1.25 GHz
+grade's, with the same die-area goal of at most 35,420.8 um2, and its goals are release 2.2's (power outside the
+macros at most 25.3 mW, setup at SS at least +40 ps in each mode, static drop at most 1.35% on each rail).
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 325.728 x 108.540 um, and the core stands 1.08 um inside it on every side (323.568 x 106.380 um). The
+outline follows the grid rules of `Floorplan`_. The core height is a whole number of row pairs, and the core width a
+whole number of steps of eight sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outline
+     - Derivation
+   * - core height
+     - 394 rows of 0.27 um (197 row pairs), 106.380 um, the tallest core in row pairs whose 3:1 die stays within
+       35,420.8 um2. With 396 rows the die would be 327.24 x 109.08 um, 35,695.3 um2
+   * - core width
+     - 3 x 108.540 less 2.16 um is 323.46 um, or 748.75 steps of 0.432 um. 749 steps (323.568 um) give the die
+       an aspect of 3.001, and 748 steps one of 2.997
+   * - die
+     - 325.728 x 108.540 um, 35,354.5 um2, aspect 3.001
+   * - utilization at the floorplan
+     - 52.8%, the synthesized cells with scan flip-flops (5,970.9 um2) and the macros (12,203.5 um2) over the
+       34,421.2 um2 of the core, against 52.9% of the 5:1 core for the same cells. The floorplan check, which also
+       counts the tap cells, reads 53.2%
+
+An upright stash bank is 84.0 um tall and stands in 312 rows (84.24 um). The core's 394 rows leave 82 rows under
+it, of which 78 (21.06 um) lie outside the bank's halo.
+
+Zones of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The zones follow the data flow from west to east, with the contents that they have in the 5:1 strip. The table
+gives x from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 52 24
+
+   * - Zone
+     - x (um)
+     - Contents
+     - Pins
+   * - 1
+     - 1.08 to 13.08
+     - DMA port registers, register file, crossings, reset synchronizers, scan ports, ``pclk`` tree
+     - west edge
+   * - 2
+     - 13.08 to 121.00
+     - stash pairs at 13.08 to 56.52 and 58.68 to 102.12 um flush with the north edge, scale bank at 104.28 to
+       121.00 um flush with the south edge, DMA datapath, backward read capture, unskew and response registers in
+       the rows under the banks
+     - ``bwd_`` south
+   * - 3
+     - 121.00 to 131.49
+     - transpose staging and column quantizer, which spread above the scale bank and into the band above the tile
+       buffer
+     -
+   * - 4
+     - 131.49 to 294.65
+     - tile buffer flush with the south edge, input registers and column trackers in the band above it
+     - ``vu_`` north
+   * - 5
+     - 294.65 to 324.65
+     - row quantizer, ``fwd_`` output registers
+     - ``vu_`` north, ``fwd_`` south
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Space
+     - Size
+     - Derivation
+   * - zone 1
+     - 12 um
+     - as in release 2.2
+   * - stash pair
+     - 43.44 um
+     - two banks of 16.72 um facing a 10 um channel
+   * - zone 2
+     - 107.92 um
+     - two stash pairs 2.16 um apart (89.04 um), and the scale bank 2.16 um east of them
+   * - zone 4
+     - 163.16 um
+     - four macros of 33.25 um, two channels of 14 um, 2.16 um between the pairs, as in release 2.2
+   * - zone 5
+     - 30 um
+     - as in release 2.2
+   * - zone 3
+     - 10.49 um
+     - what zones 1, 2, 4 and 5 leave of the 323.568 um core
+   * - rows under the stash banks
+     - 21.06 um
+     - 78 rows between the core's south edge and the halo of the banks, whose foot is at y 23.448 um
+   * - band above the tile buffer
+     - 58.32 um
+     - 216 rows between the halo of the 46.8 um macros and the core's north edge
+   * - stash channel
+     - 10 um
+     - 7.84 um of rows between the halos along the 84 um of the banks, about 660 um2, for the hold buffers on the
+       bank inputs
+   * - tile-buffer channel
+     - 14 um
+     - as in release 2.2
+
+Zone 3 is too narrow for the transpose and the column quantizer. In run ``tall-trial-facing`` the placer put 386
+of the column quantizer's 397 cells in the band above the tile buffer, beside the read registers, and of the
+transpose's 1,620 cells 796 above the scale bank, 178 in zone 3 and 583 west of the scale bank. Every SRAM faces its
+logic.
+
+The stash channels get soft placement blockages 4 um deep across their south mouths (x 29.80 to 39.80 and 75.40 to
+85.40 um, y 23.424 to 27.424 um), and the tile-buffer channels get none, as in release 2.2. The macro placement step
+keeps no halo of its own at this level, because its default of 10 um would close the stash channels and the rows of
+zone 1 beside the banks. Cells keep off the macros by the rows' halo of 1.08 um.
+
+Stash banks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Upright, a stash bank is 16.72 um wide and 84.0 um tall, and its M4 supply stripes run east to west. Each pair
+faces its channel, the west bank R180 with its pins on its east edge and the east bank MX with its pins on its west
+edge. A channel opens only to the south, to the rows under the banks. Upside down, a bank has its write data,
+address, enables and clock near the channel's mouth, where the transpose, the fill port and the clock tree reach
+them from those rows, and its read data deep in the channel, since the read paths have the most slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 32 32
+
+   * - Pins of a bank
+     - Count
+     - In the kit's abstract, from the lower edge (um)
+     - As placed, above the channel mouth (um)
+   * - ``rd_out``
+     - 128
+     - 0.048 to 36.648
+     - 47.35 to 83.95
+   * - ``wd_in``
+     - 128
+     - 39.216 to 75.816
+     - 8.18 to 44.78
+   * - ``addr_in``
+     - 8
+     - 78.384 to 80.424
+     - 3.58 to 5.62
+   * - ``we_in``, ``ce_in``, ``clk``
+     - 3
+     - 82.992 to 83.592
+     - 0.41 to 1.01
+
+The banks were first placed the other way up (MY and R0), with the write data, address and clock deep in the
+channel. The trial placements and global routes of both tile-buffer arrangements (see `Tile-buffer arrangement`_)
+were made with each orientation, and the worst paths to the write data are these, as worst setup slack at SS in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 15 15 15 15
+
+   * - Run
+     - Banks
+     - Transpose to banks, placement
+     - Transpose to banks, global route
+     - Fill port to banks, placement
+     - Fill port to banks, global route
+   * - ``tall-trial-facing-v1``
+     - MY, R0
+     - 108.6
+     - -36.8
+     - 83.2
+     - -94.6
+   * - ``tall-trial-stacked-v1``
+     - MY, R0
+     - 68.3
+     - -2.1
+     - 67.0
+     - -155.8
+   * - ``tall-trial-facing``
+     - R180, MX
+     - 112.2
+     - 108.3
+     - 69.1
+     - 35.6
+   * - ``tall-trial-stacked``
+     - R180, MX
+     - 109.3
+     - 42.5
+     - 86.6
+     - -0.1
+
+The other way up, these paths lost 70 to 223 ps from placement to global route, and all four ended with negative
+slack. Upside down they lost 4 to 87 ps, and in the facing arrangement at most 34 ps.
+
+The macro step lifts each bank by less than one M4 pitch, to a foot at y 23.448 um, so that the centre of every pin
+lies on an M4 track (the pins stand 0.288 um apart, six tracks). An upright pin is reached along its M4 track from
+the channel, with no via on the pin. The 5:1 strip's turned banks need a copy of the abstract with the M4
+obstruction and supply stripes set back from the pin edge, because there every pin takes a via to M5 whose cover
+reaches into the kit's obstruction (integration notes, section Stash-bank memory layout). The derivative reads the
+kit's abstract as it is, in the flow and in the sign-off (design review, row D1), and CI checks that the
+derivative's database holds the kit's abstract of the bank. The caveat on the pin edge still stands for the
+derivative until the sign-off of its routed layout shows every upright bank pin reached with no short or spacing
+violation against the kit's abstract.
+
+Tile-buffer arrangement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two arrangements of the tile buffer were placed and globally routed before the pins were fixed, with the stash
+banks upside down. In run ``tall-trial-facing`` the two facing pairs stand side by side flush with the south edge,
+as in the 5:1 strip, which leaves zone 3 10.49 um wide and sends the transpose and the column quantizer beyond it.
+In run ``tall-trial-stacked`` one pair stands flush with the south edge (R180, MX) and the
+other flush with the north edge (MY, R0), which narrows zone 4 to 80.5 um and widens zone 3 to 93.15 um (x 121.00
+to 214.15 um). The table gives the worst setup slack at SS of each class of paths that cross the zones, with the
+global router's parasitics and the clock not yet built (``scripts/zone_paths.tcl``, printed by ``make groute``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Paths
+     - Facing (ps)
+     - Stacked (ps)
+     - Ends moved by the arrangement
+   * - ``vu_`` ports to input registers
+     - 258.8
+     - 255.4
+     - yes
+   * - input registers to trackers
+     - 274.9
+     - 199.9
+     - yes
+   * - input registers to row quantizer
+     - 116.5
+     - 109.9
+     - yes
+   * - input registers to tile buffer
+     - 173.1
+     - 164.6
+     - yes
+   * - tile buffer to its read registers
+     - 429.7
+     - 342.5
+     - yes
+   * - reread to column quantizer
+     - 72.1
+     - 95.2
+     - yes
+   * - column quantizer to transpose
+     - 184.5
+     - 197.2
+     - yes
+   * - transpose to stash banks
+     - 108.3
+     - 42.5
+     - yes
+   * - fill port to stash banks
+     - 35.6
+     - -0.1
+     - no
+   * - bank read data to backward read
+     - 429.2
+     - 448.6
+     - no
+   * - bank read data to spill port
+     - 263.8
+     - 237.6
+     - no
+   * - backward read to ``bwd_`` ports
+     - 154.0
+     - 138.7
+     - no
+
+The four classes whose ends lie in zones 1 and 2 are placed alike in both arrangements, so their differences, 15 to
+36 ps either way, show how far two placements of the same zones spread. The fill port to the banks, the worst class
+of both runs, is one of them and does not judge the arrangement. Differences of that size in the other classes do
+not decide either, and two of them (reread to column quantizer, column quantizer to transpose) favour the stacked
+pairs. The facing pairs are chosen on the three classes that they win by more than the spread, the trackers (+75.0
+ps), the tile buffer's reread (+87.2 ps) and the transpose to the banks (+65.8 ps), and on congestion. In the facing
+run 169 gcell edges exceed the global router's adjusted capacity, by 173 tracks, against 244 edges by 264 tracks in
+the stacked run. Of those tracks 155 and 220 are on M6. The wire is 569,218 um against 632,706 um, and no edge lacks
+free tracks in either run. The stacked arrangement stays selectable (``TILE_ARRANGEMENT``) for the record.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pin sides are release 2.0's. The north field lies over zones 4 and 5 only, and never over the stash banks, where
+no rows lie under the pins for their port registers. The backward read port lies under the stash banks and the
+forward codes under zone 5. The west edge takes its pins on M4 and M6 in turn over its height, with the clocks and
+resets at mid-height, and the east edge stays clear. Each field spreads its pins evenly between its ends, and each
+pin moves to the nearest routing track. The table gives the pin centres along the edge, from the die's south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 8 28 16
+
+   * - Field
+     - Edge
+     - Layers
+     - Pins
+     - Pin centres (um)
+     - Pitch (um)
+   * - ``vu_``
+     - north
+     - M5
+     - 520
+     - x 131.676 to 323.484
+     - 0.370
+   * - ``bwd_``
+     - south
+     - M5
+     - 149
+     - x 13.356 to 101.820
+     - 0.598
+   * - ``fwd_``
+     - south
+     - M5
+     - 139
+     - x 294.732 to 323.532
+     - 0.209
+   * - ``dma_`` spill, ``scan_in``, ``scan_out``
+     - west
+     - M4, M6
+     - 298
+     - y 1.644 to 52.688
+     - 0.172
+   * - ``presetn``, ``pclk``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``
+     - west
+     - M4, M6
+     - 6
+     - y 53.004 to 55.504
+     - 0.500
+   * - ``dma_`` fill, ``apb_``
+     - west
+     - M4, M6
+     - 346
+     - y 55.836 to 106.896
+     - 0.148
+
+The pitch is the field's length over its pin count. On the 0.048 um tracks of M5 the steps between neighbours are
+0.336 or 0.384 um in the north field, 0.576 or 0.624 um in the backward read field and 0.192 or 0.240 um in the
+forward field. With pins on every second track, the north field takes 26% of its slots, the backward read field
+16%, the forward field 46%, and the west edge 30% of its M4 slots and 39% of its M6 slots.
+
+Along each edge the pins keep release 2.0's order, sides and layers, and the top routes the same buses in the same
+order. ``make compare-pins ORDER=1`` compares the names, direction, use, layers, sides and order along each edge of
+the derivative's abstract with release 2.0's LEF, since the places differ with the outline.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the core grid of `Power grid`_, with its layers, widths, pitches and vias, and the scale bank's
+own grid of release 2.2. The M9 straps run the full 108.54 um height, 24 of each net, each net every 13.5 um. The
+top feeds them at points at most 10 um apart, as it feeds the block's.
+
+Upright, the stash banks have east-to-west M4 supply stripes like the tile-buffer macros, which the default grid of
+the upright macros would connect to the core's M5 straps alone. The derivative gives them a grid of its own,
+selected by the level. It adds M5 straps 2.7 um apart for each net, half the core pitch, connected down to the
+bank's M4 stripes and up to the core's M6. M6 keeps the core pitch of 10.8 um, since it is the one horizontal
+signal layer over the stash, where the banks block M1 to M4. In run ``tall-trial-facing`` 155 of the 173 tracks of
+overflow at global route were on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Stash bank grid
+     - Derivation
+   * - bank current
+     - 3.34 mW (see `Power grid`_) at 0.70 V is 4.8 mA on each rail
+   * - current density
+     - 3.34 mW over 84.0 x 16.72 um (1,404.5 um2) is 2.38 uW/um2, against 2.86 uW/um2 for a tile-buffer macro
+       (4.45 mW over 33.25 x 46.8 um, 1,556.1 um2). With each macro's Liberty power of about 3.5 mW, as the sign-off
+       counts it, 4.9 against 5.1 uW/um2
+   * - M4 stripes in the kit's abstract
+     - 109 VDD and 110 VSS stripes, 0.096 um wide, 0.768 um apart for each net, across the bank's full width
+   * - M5 straps over a bank, core grid alone
+     - 16.72 um at 5.4 um takes three straps of each net, 327 VDD and 330 VSS V4 vias a bank (floorplan of run
+       ``tall-trial-facing``, which had the core grid alone over the banks)
+   * - M5 straps over a bank, its own grid
+     - 16.72 um at 2.7 um takes seven straps of each net, laid from 0.3 um inside the bank's west edge. The east
+       VDD strap, 16.69 um from that edge, lies past the M4 stripes' ends at 16.672 um and takes no via. Six VDD
+       straps make 654 V4 vias a bank, and seven VSS straps 770
+   * - current in each V4 via
+     - 4.8 mA over 654 vias is 7.3 uA on VDD (6.2 uA on VSS), against 14.6 uA with the core grid alone and
+       17.4 uA in a tile-buffer macro (6.4 mA over six straps crossing 61 stripes, 366 vias). With the Liberty
+       power, 14.9 uA against 31.0 uA
+   * - longest M4 run to a via
+     - 1.35 um, half the strap pitch, against 2.7 um with the core grid alone
+   * - M6 and M7 over a bank
+     - the core's straps, seven or eight M6 straps of each net over the 84 um height and one or two M7 straps of
+       each net over the 16.72 um width (one of each net over bank 2), where a tile-buffer macro has three or four
+
+On the R180 banks (0 and 2) the east edge is the pin edge, and the east VDD strap (x 29.712 to 29.832 um over
+bank 0) stands over the pin column (x 29.776 to 29.800 um). It is on M5 and the pins are reached on M4, and the
+check of pin access on the routed layout covers it. The derivative's static drop is held to the goal of 1.35% on
+each rail by the sign-off's analysis (measured figures: see `Measured figures`_).
+
+Clock tree, scan and spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in `Clock tree`_, by the same builder, from SLVT BUFx12f and BUFx16f cells at most 100 um
+apart, with the same skew target and the same routing rule for the nets above the leaves. ``core_clk`` enters the
+west edge at mid-height, at y 54.012 um, where the core's middle is at 54.27 um. The core is 323.6 um wide, so
+161.8 um lie between the pin and the middle of the core and as much between the middle and either end, two spans
+where the 5:1 strip's 206 um take three. The targets are release 2.2's.
+
+The SRAM buffers are hooked up as in release 2.2, except that at most two of them take their input from one clock
+net (``SRAM_BUFFERS_PER_NET``). The clock pins of the four stash banks and the scale bank all lie along the rows
+under the banks. On the derivative's first routed layout, without the bound, four of the five SRAM buffers there
+(banks 1 to 3 and the scale bank) took their input from one net above the leaves, and the slew at the scale bank's
+SRAM buffer reached 73.7 ps at SS against the limit of 70 ps. The level ``mxc`` sets no bound and keeps release
+2.2's tree.
+
+Scan has 16 chains by the rule of `Scan`_: chain 15 holds the ``pclk`` flip-flops and chains 0 to 14 the
+``core_clk`` flip-flops, within 5% of each other, stitched along the tree with both ends of every core chain in the
+western third beside the scan ports. Spare cells follow `Spare cells`_, one group in each tile of a grid over the
+core whose tiles are at most 26 x 28 um, here 13 by 4 tiles of 24.9 x 26.6 um, with groups added where a point of
+the rows would lie beyond reach. Every standard cell must lie within 30 um of a group, and the share stays within
+0.8% to 1.5%.
+
+Checks of each level
+~~~~~~~~~~~~~~~~~~~~
+
+CI runs the model's tests, the sign-off's lock, design, bench, coverage and mutant checks, and the cases of the spare
+check and the pin comparison once, since both levels share them. It then places each level and checks the placed
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - ``mxc``
+     - ``mxc_tall``
+   * - CI, both levels
+     - constraints and clocking of the placed database, the floorplan check and its failing copies, spares,
+       equivalence of the placed netlist, early sign-off of the placed DEF
+     - the same
+   * - floorplan check
+     - the frozen outline, turned stash banks, soft blockages at the stash channels, macro halos and keep-outs, pin
+       sides
+     - the exact outline with its area, rows and aspect, upright banks facing across 10 um channels, soft blockages
+       at both stash channel mouths, macro halos and keep-outs, pin sides and fields with the north field clear of
+       zone 2
+   * - CI, one level
+     - placed pins, macros, rows, blockages and supply grid against release 2.2 (``make compare-base``), seen to
+       fail with one pin moved, and the database's bank abstract against the copy, seen to fail against the kit's
+     - the database's bank abstract against the kit's (``make check-bank-abstract``)
+   * - ``make signoff``
+     - sign-off with ``signoff/mxc.toml`` and every own check
+     - sign-off with ``signoff/mxc_tall.toml`` and every own check
+   * - release run
+     - final DEF equal to release 2.2's, LEF equal to release 2.0's (``make compare-pins``)
+     - pin order against release 2.0's LEF (``make compare-pins ORDER=1``)
+
+The own checks are the tracker loop, the clock reports, the clock routing, the threshold-voltage mix, the hold
+buffers, the scan shift, the reset state, the spares and the equivalence of the final netlist. ``make track-usage``
+and the clock trunk (``flow/clock_trunk.tcl``) know only the 5:1 floorplan, and both refuse the derivative.
+
 Measured figures
 ----------------
 
