@@ -417,7 +417,8 @@ CI_BUILD := $(FLOW_BUILD)/ci
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/mxc.toml --only $(CI_SIGNOFF_CHECKS)
-	$(MAKE) --no-print-directory check-spares-cases compare-pins-cases
+	mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory check-spares-cases compare-pins-cases hold-buffers-cases
 	$(MAKE) --no-print-directory ci-flow LEVEL=mxc
 	$(MAKE) --no-print-directory ci-flow LEVEL=mxc_tall
 
@@ -632,6 +633,21 @@ HOLD_BUFFER_LIMITS ?= --max-total 5000 --max-scan 500
 hold-buffers: $(CHECK_DB)
 	python3 scripts/hold_buffer_report.py --netlist $(CHECK_RESULTS)/6_final.v --lef $(PLATFORM_DIR)/lef \
 	  --lef $(BANK_LEF) $(HOLD_BUFFER_LIMITS)
+
+# the report on the small netlists of tests/cases/hold_buffers, each of which must pass or fail as its README says
+HOLD_CASES := good:0:--max-total=7:--max-scan=2 good:1:--max-total=7:--max-scan=1 unknown_cell:1 cut_chain:1 \
+  reset_inverter_pair:0:--max-total=7:--max-scan=2 reset_inverter_once:1
+.PHONY: hold-buffers-cases
+hold-buffers-cases:
+	status=0; for entry in $(HOLD_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; want=$${rest%%:*}; limits=$$(echo "$${rest#*:}" | tr ':=' '  '); \
+	  [ "$$rest" = "$$want" ] && limits=; \
+	  python3 scripts/hold_buffer_report.py --netlist tests/cases/hold_buffers/$$name.v --lef $(PLATFORM_DIR)/lef \
+	    $$limits > $(CI_BUILD)/hold-case-$$name.log 2>&1; got=$$?; \
+	  line=$$(grep "hold buffers" $(CI_BUILD)/hold-case-$$name.log | tail -n 1); \
+	  if [ $$got -eq $$want ]; then echo "pass  $$name (exit $$got): $$line"; \
+	  else echo "FAIL  $$name: exit $$got, expected $$want: $$line"; status=1; fi; \
+	done; exit $$status
 
 # power of the sign-off run by clock network, flip-flops and logic, and by flavour, from its power check's files
 POWER_RUN ?= $(SIGNOFF_OUT)

@@ -55,7 +55,7 @@ if {$level eq "mxc"} {
   # west bank turned R180, the east one mirrored (MX). Upside down, a bank has its write data, address, enables and
   # clock in the lower half of its pin edge, near the channel's mouth, and its read data, whose paths have the most
   # slack, deep in the channel. The other way up (MY and R0) the trial route of both tile buffer arrangements took
-  # the fill and transpose paths to the write data 130 to 220 ps past their placement estimate.
+  # the fill and transpose paths to the write data 70 to 223 ps past their placement estimate, to as low as -155.8 ps.
   for {set pair 0} {$pair < 2} {incr pair} {
     set pair_west [expr {$zone2_west + $pair * ($bank_pair_width + $pair_gap)}]
     place_macro -macro_name [lindex $bank_macros [expr {2 * $pair}]] -location [list $pair_west $bank_bottom] \

@@ -14,9 +14,10 @@ export CORE_AREA = 1.080 1.080 324.648 107.460
 # The tile buffer's arrangement (flow/zones.tcl): facing pairs side by side flush with the south edge, with the
 # transpose and column quantizer in the band above them, or stacked pairs. On a trial placement and global route of
 # each (runs tall-trial-facing and tall-trial-stacked, scripts/zone_paths.tcl), facing pairs had the better worst
-# path in nine of the twelve classes that cross the zones, +35.6 ps against -0.1 ps over all, and 169 gcell edges over
-# their adjusted capacity against 244; stacked pairs left the middle of the wide zone 3 nearly empty and ran the tile
-# buffer's traffic over the north pair. The stacked arrangement stays selectable for the record.
+# path from the input registers to the trackers (+75.0 ps), in the tile buffer's reread (+87.2 ps) and from the
+# transpose to the stash banks (+65.8 ps), and 169 gcell edges over their adjusted capacity against 244; stacked pairs
+# left the middle of the wide zone 3 nearly empty and ran the tile buffer's traffic over the north pair. The classes
+# on the stash side, placed alike in both, differed by placement spread alone. The stacked arrangement stays selectable for the record.
 export TILE_ARRANGEMENT ?= facing
 
 # Without a halo here, the macro placement step keeps the placer 10 um off every macro (the flow's MACRO_PLACE_HALO)
@@ -25,6 +26,6 @@ export TILE_ARRANGEMENT ?= facing
 export MACRO_PLACE_HALO = 0 0
 
 # The SRAM clock pins of the four upright banks and the scale bank all lie along the band under the banks, where the
-# SRAM buffers first chose one upper tree net for four of the five: with ten loads over 108 um, its slew reached
-# 73.7 ps at SS against the limit of 70 (flow/post_cts.tcl). At most two SRAM buffers share a net here.
+# SRAM buffers first chose one upper tree net for four of them: with nine loads over 108 um, its slew reached 73.7 ps
+# at SS against the limit of 70 (flow/post_cts.tcl). At most two SRAM buffers share a net here.
 export SRAM_BUFFERS_PER_NET = 2

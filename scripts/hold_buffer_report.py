@@ -10,6 +10,7 @@ from netlist_sim import CheckError, Netlist
 
 HOLD_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_R$")
 ANY_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_")
 RESET_BUFFER = "reset_hold"
@@ -113,19 +114,26 @@ class Design:
         return driver[1] if driver[0] == "cell" else None
 
     # back from a net through buffers of any flavour to the input port, if any, that feeds it
-    def source_port(self, net):
+    def source_port(self, net, through_inverters=False):
+        """the input port that drives a net through buffers alone, or, with through_inverters, through buffers and
+        an even number of inverters, such as the pairs that timing repair puts on a long net"""
         seen = set()
+        inversions = 0
         while net not in seen:
             seen.add(net)
             if net not in self.driver:
                 raise CheckError(f"net {net} has no driver")
             kind, name = self.driver[net][:2]
             if kind == "port":
+                if inversions % 2:
+                    raise CheckError(f"net {net} reaches the logic through {inversions} inverters, an odd number")
                 return net
             if kind == "assign":
                 net = name
                 continue
-            if not ANY_BUFFER.match(self.master(name)):
+            if through_inverters and INVERTER.match(self.master(name)):
+                inversions += 1
+            elif not ANY_BUFFER.match(self.master(name)):
                 return None
             net = self.pin_net(name, "A")
         raise CheckError(f"buffers loop at net {net}")
@@ -199,10 +207,10 @@ def main():
         reset_buffers = {name for name in rvt_buffers if name.lstrip("\\").startswith(RESET_BUFFER)}
         hold_buffers = rvt_buffers - reset_buffers
 
-        # reset buffers by the reset input in front of them
+        # reset buffers by the reset input in front of them, which repair may have reached through inverter pairs
         reset_ports = {}
         for name in sorted(reset_buffers):
-            port = design.source_port(design.pin_net(name, "A"))
+            port = design.source_port(design.pin_net(name, "A"), through_inverters=True)
             if port is None:
                 raise CheckError(f"reset buffer {name} is fed from no input port")
             reset_ports[port] = reset_ports.get(port, 0) + 1
