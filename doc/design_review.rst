@@ -632,3 +632,108 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
        respin adds seven, with about 850 registers more behind gates.
      - The notes give the respin's count of 68 gates.
      - integration notes, section Hand-off views; ``make check-views`` on run ``release-2.2``
+
+Release 2.3 derivative
+----------------------
+
+The plan's section for the derivative ``mxc_tall`` was read against the requirements before any layout, which gave
+rows D1 to D4, and the plan was fixed for each of them. A second reader, who had no part in the derivative, then read
+the requirements, the change request, the plan's section with rows D1 to D4, the specification's floorplan, power
+grid, clock tree, clock gating, timing budget, spare cell and scan sections, the flow scripts and the derivative's
+first floorplan, trial placements with global routes (runs ``tall-trial-facing`` and ``tall-trial-stacked``, and the
+two ``-v1`` runs with the stash banks the other way up) and first routed layout (run ``tall-1``), and gave rows V1 to
+V8. That reader ran the floorplan, spare-cell, base-layout and clock reports on those databases, and no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - The derivative would read the stash bank's changed abstract, named in the flow's LEF list and in the block
+       file that both sign-off configurations include, so a via on an upright pin reaching into the kit's obstruction
+       would pass unseen.
+     - The level selects the abstract in the flow (``flow/LEVEL.mk``) and in each level's sign-off configuration;
+       the derivative reads the kit's. CI compares the derivative's bank master with the kit's abstract.
+     - ``make check-bank-abstract`` in CI (seen to fail on the level ``mxc`` against the kit's abstract); sign-off
+       macros, routing and drc on run ``tall-2``
+   * - D2
+     - medium
+     - Shared scripts could move release 2.2's layout: instance or cell names select the same banks in both levels,
+       and zones derived from the outline would move the north pins.
+     - Every rule that only the derivative needs is selected by the level; ``mxc`` keeps its zone widths and reads
+       only the macro outlines. CI compares ``mxc``'s placed pins, macros, rows and supply grid with release 2.2's.
+     - ``make compare-base`` in CI (seen to fail with one pin moved); ``mxc``'s final DEF 3302c16a... rebuilt after
+       each flow change; the release run's final DEF
+   * - D3
+     - low
+     - The plan's outline broke the grid rules: 396 rows go over the area cap, and a 3:1 width with 394 rows lies off
+       the eight-site grid.
+     - The die is 325.728 x 108.540 um (394 rows, 749 steps), and the zones are computed from it.
+     - ``make check-floorplan LEVEL=mxc_tall`` in CI; the sign-off's die-area goal
+   * - D4
+     - low
+     - The north pin field was given three ways, and over the whole edge about 175 pins would stand over the stash
+       banks with no rows under them for their port registers.
+     - The north field lies over the tile-buffer and row-quantizer zones only, fixed after the arrangement trial;
+       the integration notes give each field's range and pitch.
+     - ``make check-floorplan LEVEL=mxc_tall`` (north pins clear of the stash); integration notes, section
+       Derivative mxc_tall
+   * - V1
+     - high
+     - On run ``tall-1`` the clock slew reached 73.7 ps at SS (limit 70) and 66.8 ps at TT (limit 60) at the scale
+       bank's SRAM buffer: four of the nine SRAM buffers hung on one upper tree net with nine loads over 108 um
+       along the band under the banks.
+     - At the derivative at most two SRAM buffers share a net (``SRAM_BUFFERS_PER_NET`` in ``flow/mxc_tall.mk``);
+       ``mxc`` has no bound, and its layout is unchanged.
+     - ``make clock-report LEVEL=mxc_tall`` on run ``tall-2``: 61.2 ps at SS, 56.2 ps at TT; ``mxc``'s final DEF
+   * - V2
+     - medium
+     - The derivative's views would carry the block's file names (``mxc.gds``, ``mxc_SS.lib``), the same as release
+       2.2's 5:1 views.
+     - The view files, model libraries and manifest carry the level's name; the cell, module and abstract keep
+       ``mxc``.
+     - ``make views check-views LEVEL=mxc_tall`` in the release run
+   * - V3
+     - medium
+     - The drop over the upright banks was not analysed, and over a 16.72 um bank the core M7 leaves one or two
+       straps of a net; on the R180 banks one VDD M5 stripe of the banks' grid stands over the pin column and meets
+       no M4 stripe.
+     - Measured before any change: the stash banks read 0.47 to 0.53% of drop, and the worst of the layout is the
+       scale bank at 1.11% on VDD and 1.20% on VSS (run ``tall-probe1``), within the goal of 1.35%. No M7 strap is
+       added; the stripe over the pins stays and is listed.
+     - sign-off ir of runs ``tall-probe1`` and ``tall-2``; the release run
+   * - V4
+     - low
+     - The trial route had 169 gcell edges over their adjusted capacity, 155 of them on M6, the only horizontal
+       layer over the upright banks, against one edge for release 2.2.
+     - None; every edge had free tracks, and the routed layout has no router violation. The figures are recorded.
+     - router violations and the sign-off's routing and drc checks on run ``tall-2``
+   * - V5
+     - low
+     - The arrangement was chosen on nine of twelve path classes, counting the fill port to the banks, which both
+       arrangements place alike.
+     - The record and the flow's comment rest the choice on the trackers, the tile buffer's reread, the transpose to
+       the banks and the congestion, and say that the stash-side classes differ by placement spread.
+     - run record Derivative mxc_tall, section Tile buffer arrangement
+   * - V6
+     - low
+     - ``make track-usage`` measures boxes typed for the 5:1 floorplan, which at the derivative cover other area.
+     - The target refuses a level other than ``mxc``.
+     - ``make track-usage LEVEL=mxc_tall`` stops with its message
+   * - V7
+     - low
+     - ``make layout-picture LEVEL=mxc_tall`` would overwrite the block's picture.
+     - The derivative's picture is ``doc/layout_tall.png``.
+     - the release run's pictures
+   * - V8
+     - low
+     - The optional clock trunk script holds the 5:1 strip's columns and a trunk line that crosses the upright
+       banks.
+     - The script stops at a level other than ``mxc``.
+     - the script's guard; the trunk is off in both levels' flows
