@@ -400,3 +400,54 @@ Open for release 2.2:
 - Mutant 18 still survives the sign-off's mutant check, which leaves out the RTL's assertion that catches it.
 - The clock-gate assertions show that each gate opens for every change of its group, not that it stays closed
   otherwise.
+
+Release 2.3: the derivative mxc_tall
+------------------------------------
+
+Release 2.3 lays out release 2.2's netlist a second time, as the level ``mxc_tall`` in a 3:1 outline of 325.728 x
+108.540 um, while release 2.2's layout, the level ``mxc``, stays as it was (run record Derivative mxc_tall; the
+figures below are run ``release-2.3``'s, run record Release 2.3). Three
+decisions shaped it. The upright stash banks first stood as drawn, with their write data, address and clock up to
+84 um deep in channels open only to the south, and the trial routes lost up to 223 ps on the paths into them; turned
+upside down, those pins stand by the mouth. Of the two tile-buffer arrangements, facing pairs at the south edge beat
+stacked pairs on the trackers, the reread and the transpose to the banks, with 169 against 244 gcell edges over
+their adjusted capacity. The first routed layout missed the clock slew limit at the SRAM buffers along the band
+under the banks, four of which had taken one upper tree net; at most two share a net at the derivative. The drop
+was measured before the grid was touched again: the stash banks' own grid leaves them 0.5%, and the worst point is
+the scale bank at 1.20%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mxc`` (release 2.2)
+     - ``mxc_tall``
+   * - Setup at SS, hold at FF
+     - +83.6 ps, +9.8 ps
+     - +92.2 ps, +4.4 ps
+   * - Shift setup at SS
+     - +381.5 ps
+     - +364.8 ps
+   * - Power outside the macros, goal
+     - 24.72 mW, 25.3 mW
+     - 24.41 mW, 25.3 mW
+   * - Static drop, goal
+     - 1.04%, 1.35%
+     - 1.20%, 1.35%
+   * - Clock insertion at SS, skew (own check)
+     - 288.8 ps, 20.2 ps
+     - 251.4 ps, 22.9 ps
+   * - Mean insertion at SS and FF (sign-off)
+     - 261.2 ps, 176.2 ps
+     - 216.2 ps, 144.1 ps
+   * - Hold cells, SLVT share
+     - 3,459, 11.2%
+     - 2,076, 5.8%
+
+Open for release 2.3:
+
+- Hold at FF keeps 4.4 ps at the derivative's fill data inputs, and the sign-off's clock skew is 27.0 ps against
+  its limit of 30.
+- The stacked arrangement was judged at global route alone.
+- The level ``mxc`` keeps the sign-off's ``rtl`` row open as a fault of the command; the derivative passes that
+  check.

@@ -6,11 +6,12 @@ Rockslide-MXC (``mxc``) is a hardened, flat ASAP7 block that quantizes BF16 acti
 cluster's vector unit, along the block's north edge, and its tensor engine, along the south edge, and the DMA
 engine and the APB fabric reach it from the west. The east edge has no pins.
 
-The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.2,
-a new layout of the 1.25 GHz speed grade with release 2.1's function, and sections `Release 2.2`_ to `Release 2.0`_
-say what each changes for a top. Measured figures name their run. Those of release 2.2 come from its release run
-``release-2.2``, those of release 2.1 from ``release-2.1`` and those of release 2.0 from ``release-2.0`` (commit
-2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical
+The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.3,
+which keeps release 2.2's layout in that outline and adds a derivative layout, ``mxc_tall``, in a 3:1 outline
+(section `Derivative mxc_tall (release 2.3)`_); sections `Release 2.2`_ to `Release 2.0`_ say what each earlier
+release changes for a top. Measured figures name their run. Those of release 2.3 come from its release run
+``release-2.3`` (commit d31af9f), those of release 2.2 from ``release-2.2``, those of release 2.1 from
+``release-2.1`` and those of release 2.0 from ``release-2.0`` (commit 2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical
 design in the Rockslide-MXC design specification.
 
 Derivative mxc_tall (release 2.3)
@@ -22,7 +23,9 @@ edge. It is the same block in a 3:1 outline of about the same area, with release
 ``mxc``, does not change. A die takes one layout or the other, since both carry the cell name ``mxc``. The netlist
 module and the LEF macro keep that name, and only the view files carry the level's name.
 
-The die is 325.728 x 108.540 um (35,354.5 um2), and its rows stand 1.08 um inside every edge. The pin sides are
+The die is 325.728 x 108.540 um (35,354.5 um2), and its rows stand 1.08 um inside every edge. In run
+``release-2.3`` its LEF passes ``make compare-pins ORDER=1`` against release 2.0's, with 520 pins on the north edge,
+288 on the south and 650 on the west in release 2.0's order. The pin sides are
 release 2.0's, with the vector unit on the north edge, the tensor engine's forward and backward ports on the south
 edge, DMA, APB, clocks, resets and scan on the west edge, and the east edge clear. Along each edge the pins keep
 release 2.0's order and layers, which ``make compare-pins ORDER=1`` checks against release 2.0's LEF, so the top
@@ -119,15 +122,21 @@ upright bank pin reached with no short or spacing violation against that abstrac
 caveat for ``mxc_tall`` as it is for ``mxc``.
 
 The clock tree is built from the ``core_clk`` pin at mid-height of the west edge, and the port budgets count from
-the mean insertion to the registers, as for ``mxc``, which is 261.2 ps at SS and 176.2 ps at FF in run
-``release-2.2``.
+the mean insertion to the registers, as for ``mxc``. In run ``release-2.3`` that mean is 216.2 ps at SS and
+144.1 ps at FF, against 261.2 and 176.2 ps for ``mxc`` (run ``release-2.2``, rebuilt unchanged in ``release-2.3``):
+the strip is 90 um shorter, so a top that takes the derivative sees its registers clocked 45.0 ps earlier at SS and
+32.1 ps earlier at FF than in the 5:1 layout, and balances its own tree to the layout that it takes.
 
-.. TODO release-2.3: mean clock insertion to the registers of mxc_tall at SS and FF, from the release run's
-   sign-off, beside release 2.2's 261.2 and 176.2 ps
-.. TODO release-2.3: static drop of mxc_tall on VDD and VSS and where it is worst, and the share of the 2.5% limit
-   that it leaves the top
-.. TODO release-2.3: port timing of the mxc_tall views at SS and FF (least setup and hold margins against the
-   budgets, make port-timing and make model-flat), beside release 2.2's
+The block's static drop in run ``release-2.3`` is 1.11% on VDD and 1.20% on VSS at most, both at the scale bank,
+within the block's 1.35% share of the 2.5% limit, so the top keeps its 1.0% as for ``mxc``, with each M9 strap fed
+at points at most 10 um apart. The stash banks read 0.47 to 0.53% and the tile buffer 0.87 to 0.97% (run
+``tall-probe1``, the same grid). Power outside the macros is 24.4 mW on the workload at TT.
+
+The models' port timing in run ``release-2.3`` meets every budget at SS and FF (``make port-timing``, ``make
+model-flat``, both passing). The least setup margin is on the spill outputs at SS, 93.9 ps (``mxc``: 93.0 ps on the
+spill inputs), and the least hold margin on the fill data inputs at FF, 8.7 ps (``mxc``: 12.3 ps, the same inputs).
+The hand-off constraints give the sign-off's worst setup and hold to 0.01 ps in both modes at both corners (``make
+check-views``).
 
 Release 2.2
 -----------

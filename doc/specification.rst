@@ -10,7 +10,8 @@ out as a strip with the vector unit along its north edge and the tensor engine a
 
 Releases 1.0 to 1.2 ran at 1.125 GHz (889 ps). Release 2.0 is the 1.25 GHz speed grade, with release 1.2's function,
 ports, outline, pins and port budgets in nanoseconds on a layout of its own, which also carries spare cells for
-metal-only changes.
+metal-only changes. Release 2.3 adds a second layout of the same block, the level ``mxc_tall`` in a 3:1
+outline (section `Derivative in a 3:1 outline`_), beside the 5:1 strip of release 2.2, the level ``mxc``.
 
 What is seen at the ports and registers, the number formats included, is specified in the Rockslide-MXC interface.
 This document gives the structure behind it, the clocks, the timing budgets and the physical design. Figures that
@@ -1723,6 +1724,22 @@ macros' typical-only timing views and are estimates.
    * - spare groups, share of the placed cells, worst reach
      - at least 40, about 1%, 30 um
      - 46 groups, 414 spare cells, 0.96% of the placed cells, 26.9 um (``release-2.2``)
+   * - derivative: outline and utilization
+     - 325.728 x 108.540 um, 52.9%
+     - 52.8% at the floorplan and 56.1% placed, 43,002 cells (``release-2.3``)
+   * - derivative: upright bank pins reachable on M4
+     - all
+     - every bank pin routed on the kit's abstract, no router violation, DRC clean (``release-2.3``)
+   * - derivative: tracker loop, clock insertion, skew, port-register offset at SS
+     - positive, 300 ps, 30 ps, 30 ps
+     - +114.7 ps; 251.4 ps, 22.9 ps, 14.7 ps (``release-2.3``)
+   * - derivative: power outside the macros, static drop
+     - 25.3 mW, 1.35%
+     - 24.4 mW; 1.11% on VDD and 1.20% on VSS at the scale bank, 0.47 to 0.53% at the stash banks (``release-2.3``,
+       ``tall-probe1``)
+   * - derivative: SLVT share, hold cells, spare groups
+     - 28%, 5,000, about 1%
+     - 5.8%; 2,076 with 42 on scan inputs; 48 groups, 1.01%, 25.7 um (``release-2.3``)
 
 Timing across levels
 --------------------

@@ -491,6 +491,125 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 43,115 placed
      - 6,984.7
+   * - ``tall-trial-facing-v1``
+     - bac9b81, banks R0 and MY
+     - derivative, facing tile pairs, trial global route
+     - -94.6
+     - -1,368.9
+     - +9.4 (ideal)
+     - 599
+     - not run
+     - 44,360 components
+     - not read
+
+   * - ``tall-trial-stacked-v1``
+     - bac9b81, banks R0 and MY
+     - derivative, stacked tile pairs, trial global route
+     - -155.8
+     - -2,828.0
+     - +8.3 (ideal)
+     - 235
+     - not run
+     - 45,142 components
+     - not read
+
+   * - ``tall-trial-facing``
+     - 5816898 without the banks' grid
+     - derivative, facing tile pairs, trial global route; chosen
+     - +35.6
+     - 0
+     - +9.5 (ideal)
+     - 173
+     - not run
+     - 44,519 components
+     - not read
+
+   * - ``tall-trial-stacked``
+     - 5816898 without the banks' grid
+     - derivative, stacked tile pairs, trial global route
+     - -0.1
+     - -0.1
+     - +8.0 (ideal)
+     - 264
+     - not run
+     - 45,957 components
+     - not read
+
+   * - ``tall-1``
+     - 5816898
+     - derivative, final; clock slew 73.7 ps at SS over its limit
+     - +77.8 (flow)
+     - 0
+     - +9.9 at FF (flow)
+     - 0
+     - 0
+     - not read
+     - not read
+
+   * - ``tall-probe1``
+     - 5816898, copy of ``tall-1``
+     - sign-off's power, ir, clocks, electrical and slack alone; drop 1.11% and 1.20%
+     - +81.0
+     - 0
+     - +6.5
+     - not run
+     - not run
+     - not read
+     - not read
+
+   * - ``tall-2``
+     - 900bdc4
+     - derivative, final, with at most two SRAM buffers on a net
+     - +85.8 (flow)
+     - 0
+     - +9.8 at FF (flow)
+     - 0
+     - 0
+     - 42,949 (flow)
+     - 6,949.7 (flow)
+
+   * - ``tall-s2``
+     - 900bdc4, copy of ``tall-2``
+     - whole sign-off of the derivative; ``record`` failed, no rows yet
+     - +92.2
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - 43,002 placed
+     - 6,952.0
+
+   * - ``tall-record``
+     - 8baf39d, layout of ``tall-3``
+     - whole sign-off of the derivative, recorded; SIGNOFF PASS
+     - +92.2
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - 43,002 placed
+     - 6,952.0
+   * - ``release-2.3-a``
+     - d31af9f
+     - first start of the release run; ``mxc`` as ``release-2.3``, then the build disk filled
+     - +83.6 (``mxc``)
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0
+     - 43,115 placed
+     - 6,984.7
+
+   * - ``release-2.3``
+     - d31af9f
+     - release 2.3, both levels under the release bars: ``mxc`` FAIL on ``rtl`` alone, ``mxc_tall`` PASS; own checks, views
+     - +83.6 / +92.2
+     - 0
+     - +9.8 / +4.4 at FF
+     - 0
+     - 0
+     - 43,115 / 43,002 placed
+     - 6,984.7 / 6,952.0
 
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
@@ -522,3 +641,8 @@ the bind file, and ``ir-1`` in a worktree of dee6361 with only the grid changed,
 come from its final report. The copies of ``r7-enable-high``, ``gate-checks-bad``,
 ``gate-reset-terms`` and ``m18-by-hand`` ran the design and bench checks alone.
 
+The derivative's runs are recorded in ``mxc-tall.rst``. Its trial rows give the worst setup at global route with
+ideal clocks, before any repair, and their overflow counts the tracks over the router's adjusted capacity, every one
+with free tracks; ``tall-3`` (04bc173) gave ``tall-2``'s final DEF again. ``mxc-place-1``, ``mxc-rebuild-1`` and
+``mxc-rebuild-2`` rebuilt the level ``mxc`` after each change to the shared scripts and gave release 2.2's placed
+and final DEFs. The release run is recorded in ``release-2.3.rst``; its rows give ``mxc`` before ``mxc_tall``.

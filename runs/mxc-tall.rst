@@ -197,6 +197,10 @@ derivative. Figures of run ``tall-s2``:
 - Router violations 0, DRC 0, LVS, macros and routing pass.
 - Coverage 99.73% of lines and 99.34% of branches, mutants 29/30 and 20/20.
 
+Run ``tall-record`` (``signoff run signoff/mxc_tall.toml -j 8 --record`` at 8baf39d on the layout of ``tall-3``)
+gives SIGNOFF PASS with 28 checks passing and the same figures, and wrote the derivative's rows of
+``runs/signoff.csv`` (d31af9f).
+
 The project's own checks on run ``tall-2`` (``make own-checks LEVEL=mxc_tall``):
 
 - Tracker loop +114.7 ps at SS with OCV, no exception.
