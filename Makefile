@@ -263,19 +263,21 @@ $(FINAL_DB): $(ROUTE_DB) $(STAMPS)/final.sha256
 
 # hand-off views of the final layout. The parasitics are extracted from its DEF with the kit's via resistances, as
 # the sign-off extracts them. The constraints of each mode are written for each corner with the budgets' reference
-# resolved on this layout. The timing models are written from the functional constraints without the neighbour's
-# driving cell, which the model would otherwise count into every arc.
+# resolved on this layout. A timing model is written for each mode and corner from that mode's constraints without
+# the neighbour's driving cell, which the model would otherwise count into every arc.
 VIEWS = $(CHECK_BUILD)/views
 VIEW_WORK = $(VIEWS)-work
 RUN_NAME ?= $(notdir $(CHECK_BUILD))
 VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
-VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME)_SS.lib $(VIEW_NAME)_FF.lib $(VIEW_NAME).v $(VIEW_NAME).spef \
+# the functional models keep release 1.0's file names, the shift models carry the mode
+MODEL_FILE = $(VIEW_NAME)_$(if $(filter shift,$(1)),shift_)$(2).lib
+VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME).spef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call MODEL_FILE,$(mode),$(corner)))) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(mode)_$(corner).sdc))
 VIEW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef)) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-VIEW_ENV = DATABASE=$(CHECK_DB) VIEW_SDC=$(VIEW_WORK)/$(VIEW_NAME)_views.sdc VIEW_DIR=$(VIEWS) \
-  $(LAYOUT_ENV)
+VIEW_ENV = DATABASE=$(CHECK_DB) VIEW_DIR=$(VIEWS) $(LAYOUT_ENV)
 
 # each mode's constraints as one file, with the project's sourced files written in place and the one named by leave
 # dropped
@@ -304,11 +306,16 @@ views: $(CHECK_DB)
 	    grep "^hand-off sdc" $(VIEW_WORK)/sdc_$${mode}_$$corner.log; \
 	  done; \
 	done
-	$(call INLINE_SDC,constraints/mxc_func.sdc,constraints/mxc_drive.sdc,$(VIEW_WORK)/$(VIEW_NAME)_views.sdc)
-	VIEW_CORNER=SS $(VIEW_ENV) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEW_WORK)/views_ss.log 2>&1 \
-	  || { tail -20 $(VIEW_WORK)/views_ss.log; exit 1; }
-	VIEW_CORNER=FF $(VIEW_ENV) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEW_WORK)/views_ff.log 2>&1 \
-	  || { tail -20 $(VIEW_WORK)/views_ff.log; exit 1; }
+	set -e; for mode in $(VIEW_MODES); do \
+	  $(call INLINE_SDC,constraints/mxc_$$mode.sdc,constraints/mxc_drive.sdc,$(VIEW_WORK)/$(VIEW_NAME)_$${mode}_model.sdc); \
+	  for corner in $(VIEW_CORNERS); do \
+	    model=$(VIEW_NAME)_$$corner; [ $$mode = func ] || model=$(VIEW_NAME)_$${mode}_$$corner; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_WORK)/$(VIEW_NAME)_$${mode}_model.sdc MODEL_NAME=$$model \
+	      $(VIEW_ENV) $(LAYOUT_CMD) flow/write_views.tcl > $(VIEW_WORK)/$$model.log 2>&1 \
+	      || { tail -20 $(VIEW_WORK)/$$model.log; exit 1; }; \
+	    grep "^derated\|^rebuilt" $(VIEW_WORK)/$$model.log; \
+	  done; \
+	done
 	set -e; commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain); \
 	{ echo "run $(RUN_NAME)"; echo "commit $$commit"; \
 	  echo "layout $$(sha256sum < $(CHECK_RESULTS)/6_final.def | cut -d' ' -f1)"; \
@@ -349,39 +356,51 @@ port-timing: $(VIEWS)/MANIFEST.txt
 	  status=$$?; grep -v "^generated-by\|^\[INFO" $(PORT_TIMING_DIR)/table.log; \
 	  $(MAKE) --no-print-directory model-flat || status=1; exit $$status
 
-# each model against flat timing of the hand-off netlist and SPEF at its corner, port by port under one set of
-# boundary conditions
+# each model against flat timing of the hand-off netlist and SPEF at its corner and mode, port by port over a grid of
+# input transition, clock transition and output load
 MODEL_FLAT_DIR = $(CHECK_BUILD)/model-flat
 MODEL_FLAT_MODELS ?= $(VIEWS)
+MODEL_FLAT_MODES ?= $(VIEW_MODES)
 MODEL_FLAT_ENV = MODEL_FLAT_DIR=$(MODEL_FLAT_DIR) VIEW_DIR=$(VIEWS) $(LAYOUT_ENV)
 
 .PHONY: model-flat model-flat-case
 model-flat: $(VIEWS)/MANIFEST.txt
 	rm -rf $(MODEL_FLAT_DIR)
 	mkdir -p $(MODEL_FLAT_DIR)
-	for corner in SS FF; do \
-	  MODEL_FLAT_STEP=flat CORNER=$$corner $(MODEL_FLAT_ENV) $(LAYOUT_CMD) scripts/model_flat.tcl \
-	    > $(MODEL_FLAT_DIR)/flat_$$corner.log 2>&1 || { tail -5 $(MODEL_FLAT_DIR)/flat_$$corner.log; exit 1; }; \
-	  MODEL_FLAT_STEP=model CORNER=$$corner MODEL=$(MODEL_FLAT_MODELS)/$(VIEW_NAME)_$$corner.lib $(MODEL_FLAT_ENV) \
-	    $(LAYOUT_CMD) scripts/model_flat.tcl > $(MODEL_FLAT_DIR)/model_$$corner.log 2>&1 \
-	    || { tail -5 $(MODEL_FLAT_DIR)/model_$$corner.log; exit 1; }; \
+	set -e; for mode in $(MODEL_FLAT_MODES); do \
+	  for corner in SS FF; do \
+	    model=$(VIEW_NAME)_$$corner; [ $$mode = func ] || model=$(VIEW_NAME)_$${mode}_$$corner; \
+	    MODEL_FLAT_STEP=flat MODE=$$mode CORNER=$$corner $(MODEL_FLAT_ENV) $(LAYOUT_CMD) scripts/model_flat.tcl \
+	      > $(MODEL_FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || { tail -5 $(MODEL_FLAT_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
+	    MODEL_FLAT_STEP=model MODE=$$mode CORNER=$$corner MODEL=$(MODEL_FLAT_MODELS)/$$model.lib $(MODEL_FLAT_ENV) \
+	      $(LAYOUT_CMD) scripts/model_flat.tcl > $(MODEL_FLAT_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(MODEL_FLAT_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	MODEL_FLAT_STEP=table $(MODEL_FLAT_ENV) $(LAYOUT_CMD) scripts/model_flat.tcl > $(MODEL_FLAT_DIR)/table.log 2>&1; \
-	  status=$$?; grep -v "^generated-by\|^\[INFO" $(MODEL_FLAT_DIR)/table.log; exit $$status
+	status=0; for mode in $(MODEL_FLAT_MODES); do \
+	  MODEL_FLAT_STEP=table MODE=$$mode $(MODEL_FLAT_ENV) $(LAYOUT_CMD) scripts/model_flat.tcl > $(MODEL_FLAT_DIR)/table_$$mode.log 2>&1 \
+	    || status=1; grep -v "^generated-by\|^\[INFO" $(MODEL_FLAT_DIR)/table_$$mode.log; \
+	  grep -q "^models of the .* against flat timing: PASS$$" $(MODEL_FLAT_DIR)/table_$$mode.log || status=1; \
+	done; exit $$status
 
-# the check on a copy of the SS model whose early clock-to-output of dma_fill_ready is 19 ps too long, which it must
-# fail
+# the check of the functional mode on copies of its models with one setup table entry at SS made 2 ps optimistic and
+# the early clock-to-output of dma_fill_ready at SS 19 ps too long, both of which it must report
 MODEL_FLAT_CASE = $(CHECK_BUILD)/model-flat-case
+MODEL_FLAT_CASE_PIN := vu_valid
 model-flat-case: $(VIEWS)/MANIFEST.txt
 	rm -rf $(MODEL_FLAT_CASE)
 	mkdir -p $(MODEL_FLAT_CASE)/models
 	cp $(VIEWS)/$(VIEW_NAME)_FF.lib $(MODEL_FLAT_CASE)/models
-	python3 tests/cases/model_flat/shift_arc.py $(VIEWS)/$(VIEW_NAME)_SS.lib $(MODEL_FLAT_CASE)/models/$(VIEW_NAME)_SS.lib \
+	python3 tests/cases/model_flat/shift_arc.py $(VIEWS)/$(VIEW_NAME)_SS.lib $(MODEL_FLAT_CASE)/entry.lib \
 	  --pin dma_fill_ready --early --shift 19
-	if $(MAKE) --no-print-directory model-flat MODEL_FLAT_DIR=$(MODEL_FLAT_CASE)/check \
+	python3 tests/cases/model_flat/shift_entry.py $(MODEL_FLAT_CASE)/entry.lib $(MODEL_FLAT_CASE)/models/$(VIEW_NAME)_SS.lib \
+	  --pin $(MODEL_FLAT_CASE_PIN) --table rise_constraint --related 20 --constrained 80 --shift -2
+	if $(MAKE) --no-print-directory model-flat MODEL_FLAT_DIR=$(MODEL_FLAT_CASE)/check MODEL_FLAT_MODES=func \
 	  MODEL_FLAT_MODELS=$(MODEL_FLAT_CASE)/models > $(MODEL_FLAT_CASE)/check.log 2>&1; then \
-	  echo "FAIL model-flat case: a model 19 ps long on one early arc passed"; exit 1; fi
-	grep "^FAIL model against flat: dma_fill_ready min rise at SS" $(MODEL_FLAT_CASE)/check.log
+	  echo "FAIL model-flat case: models with an optimistic table entry and a long early arc passed"; exit 1; fi
+	grep "^FAIL model against flat: dma_fill_ready min rise at SS, data 20 ps, clock 20 ps, load 3 fF" $(MODEL_FLAT_CASE)/check.log
+	grep "^FAIL model against flat: $(MODEL_FLAT_CASE_PIN) setup rise at SS, data 80 ps, clock 20 ps, load 3 fF" \
+	  $(MODEL_FLAT_CASE)/check.log
 
 # loss of hold slack per endpoint from the clock tree and the repair after global routing to the final layout, and
 # the hold repair margin that it gives

@@ -5,7 +5,8 @@ set tag $::env(VIEW_CORNER)
 set top $::env(DESIGN_NAME)
 # the view files carry the level's name (VIEW_NAME), the cell and its abstract keep the design's
 set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
-set model $::env(VIEW_DIR)/${view_name}_$tag.lib
+set model_name $::env(MODEL_NAME)
+set model $::env(VIEW_DIR)/$model_name.lib
 foreach vt {LVT SLVT RVT} {
   foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*]] {
     regexp {asap7sc7p5t_([A-Z]+)_} [file tail $library] -> group
@@ -45,12 +46,13 @@ proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1
 # output's arcs are therefore scaled by its own ratio of arrival with and without derates, early and late, which
 # also covers the SRAMs' larger derate.
 set derated [arrivals]
-write_timing_model -library_name ${view_name}_$tag $model
+write_timing_model -library_name $model_name $model
 
 # The writer's setup tables rise too little with the data input's transition (up to 1.3 ps short at 20 ps on
-# inputs behind long wires), while the column at 0 ps and the hold tables equal flat timing. Each setup table is
-# therefore rebuilt from its 0 ps column and the change of that input's setup slack in this session at each
-# transition.
+# inputs behind long wires), while the column at 0 ps and the hold tables equal flat timing at their own columns.
+# Between its columns, 40 ps apart at 60 ps and 80 ps apart at 120 ps, a linear table misses the curved change of
+# setup and hold with the transition by up to 1.3 ps. Each setup and hold table is therefore rebuilt from its 0 ps
+# column and the change of that input's slack in this session at each transition of a denser axis.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -59,13 +61,14 @@ set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} { lappend data_inputs $port }
 }
-set transitions {0 5 10 20 40 80 160 320}
-set setup_slack {}
+set transitions {0 5 10 15 20 30 40 50 60 70 80 100 120 140 160 320}
+set check_slack {}
 foreach transition $transitions {
   set_input_transition $transition $data_inputs
   foreach port $data_inputs {
     foreach edge {rise fall} {
-      dict set setup_slack [get_full_name $port] $edge $transition [get_property $port slack_max_$edge]
+      dict set check_slack setup [get_full_name $port] $edge $transition [get_property $port slack_max_$edge]
+      dict set check_slack hold [get_full_name $port] $edge $transition [get_property $port slack_min_$edge]
     }
   }
 }
@@ -100,22 +103,14 @@ proc scaled {line factor} {
   return $head[join [lmap value $values { format %.2f [expr {$value * $factor}] }] ,]$tail
 }
 
-# the change of setup requirement from 0 ps, by the slack at the measured transitions and linear between them
-proc setup_change {pin edge transition} {
-  set slack [dict get $::setup_slack $pin $edge]
-  set points $::transitions
-  foreach point $points {
-    if {![finite [dict get $slack $point]]} { error "no setup slack at $pin ($edge) at $point ps to rebuild its table" }
+# the change of a setup or hold requirement from 0 ps, by the slack at the measured transitions
+proc check_change {check pin edge transition} {
+  set slack [dict get $::check_slack $check $pin $edge]
+  if {$transition ni $::transitions} { error "transition $transition ps at $pin is not measured" }
+  foreach point [list 0 $transition] {
+    if {![finite [dict get $slack $point]]} { error "no $check slack at $pin ($edge) at $point ps to rebuild its table" }
   }
-  if {$transition < 0 || $transition > [lindex $points end]} { error "transition $transition ps at $pin is off the measured range" }
-  set index 0
-  while {[lindex $points $index+1] < $transition} { incr index }
-  set low [lindex $points $index]
-  set high [lindex $points $index+1]
-  set share [expr {($transition - $low) / double($high - $low)}]
-  set at_low [expr {[dict get $slack 0] - [dict get $slack $low]}]
-  set at_high [expr {[dict get $slack 0] - [dict get $slack $high]}]
-  return [expr {$at_low + $share * ($at_high - $at_low)}]
+  return [expr {[dict get $slack 0] - [dict get $slack $transition]}]
 }
 
 proc derate_arc {group pin} {
@@ -144,25 +139,42 @@ proc derate_arc {group pin} {
   return $result
 }
 
-proc rebuild_setup {group pin} {
+# each table on a template of the same clock axis and the measured transitions as its data axis
+proc dense_template {template} {
+  set axes [dict get $::templates $template]
+  if {[dict get $axes variable_2] ne "constrained_pin_transition"} {
+    error "check template $template indexes [dict get $axes variable_2], not the data transition"
+  }
+  if {[lindex [split [dict get $axes index_2] ,] 0] != 0} { error "check template $template starts after 0 ps" }
+  set name ${template}_dense
+  if {![dict exists $::dense_templates $name]} {
+    dict set ::dense_templates $name [list "  lu_table_template($name) \{" \
+      "    variable_1 : [dict get $axes variable_1];" "    variable_2 : constrained_pin_transition;" \
+      "    index_1(\"[dict get $axes index_1]\");" "    index_2(\"[join $::transitions ,]\");" "  \}"]
+  }
+  return $name
+}
+
+proc rebuild_check {group pin check} {
+  # a hold check that the constraints remove (the reset inputs' false paths) keeps the writer's table, which is left
+  # without the exception
+  if {$check eq "hold" && ![finite [dict get $::check_slack hold $pin rise 0]] \
+        && ![finite [dict get $::check_slack hold $pin fall 0]]} {
+    lappend ::kept $pin
+    return $group
+  }
   set result {}
   set table ""
   foreach line $group {
-    if {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
-      set axes [dict get $::templates $template]
-      if {[dict get $axes variable_2] ne "constrained_pin_transition"} {
-        error "setup table of $pin indexes [dict get $axes variable_2], not the data transition"
-      }
-      set columns [split [dict get $axes index_2] ,]
-      if {[lindex $columns 0] != 0} { error "setup table of $pin starts at [lindex $columns 0] ps, not at 0" }
-      set changes [lmap column $columns { setup_change $pin $edge $column }]
+    if {[regexp {^(\s*(rise|fall)_constraint\()(\w+)(\).*)$} $line -> head edge template tail]} {
+      set line $head[dense_template $template]$tail
+      set changes [lmap column $::transitions { check_change $check $pin $edge $column }]
       set table $edge
-      incr ::rebuilt
+      incr ::rebuilt($check)
     } elseif {$table ne "" && [regexp {^\s*\}} $line]} {
       set table ""
     } elseif {$table ne "" && [string first \" $line] >= 0} {
       lassign [numbers $line] head values tail
-      if {[llength $values] != [llength $changes]} { error "a row of the setup table of $pin has [llength $values] values" }
       set base [lindex $values 0]
       set line $head[join [lmap change $changes { format %.2f [expr {$base + $change}] }] ,]$tail
     }
@@ -174,7 +186,9 @@ proc rebuild_setup {group pin} {
 # derate the clock-to-output groups and rebuild the setup groups; a group of another kind on an output is refused
 set outputs [dict keys $derated]
 set factors {}
-set rebuilt 0
+set dense_templates {}
+array set rebuilt {setup 0 hold 0}
+set kept {}
 set written {}
 set pin ""
 set depth 0
@@ -196,8 +210,8 @@ foreach line $lines {
   if {$pin in $outputs} {
     if {$kind ni {rising_edge falling_edge}} { error "output $pin has a $kind arc, which is not derated here" }
     lappend written {*}[derate_arc $group $pin]
-  } elseif {$kind in {setup_rising setup_falling}} {
-    lappend written {*}[rebuild_setup $group $pin]
+  } elseif {$kind in {setup_rising setup_falling hold_rising hold_falling}} {
+    lappend written {*}[rebuild_check $group $pin [lindex [split $kind _] 0]]
   } else {
     lappend written {*}$group
   }
@@ -206,14 +220,19 @@ foreach pin $outputs {
   if {![dict exists $factors $pin]} { error "output $pin has no clock-to-output arc in $model" }
   if {[dict size [dict get $factors $pin]] != 4} { error "output $pin lacks an early or a late arc in $model" }
 }
+# the dense templates ahead of the cell
+set cell_line [lsearch -regexp $written {^\s*cell\s*\(}]
+if {$cell_line < 0} { error "no cell group in $model" }
+set written [linsert $written $cell_line {*}[concat {*}[dict values $dense_templates]]]
 set stream [open $model w]
 puts -nonewline $stream [join $written \n]
 close $stream
 set all [concat {*}[lmap pin $outputs { dict values [dict get $factors $pin] }]]
-puts "derated the clock-to-output arcs of [llength $outputs] outputs at $tag by\
+puts "derated the clock-to-output arcs of [llength $outputs] outputs of $model_name by\
   [format %.4f [tcl::mathfunc::min {*}$all]] to [format %.4f [tcl::mathfunc::max {*}$all]]"
-puts "rebuilt $rebuilt setup tables at $tag along the data transition"
+puts "rebuilt $rebuilt(setup) setup and $rebuilt(hold) hold tables of $model_name on [llength $transitions] data\
+  transitions, the writer's hold tables kept at [expr {[llength $kept] ? [lsort -unique $kept] : "no pin"}]"
 
-if {$tag eq "SS"} {
+if {$tag eq "SS" && $::env(VIEW_MODE) eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$view_name.lef
 }

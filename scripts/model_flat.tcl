@@ -1,14 +1,16 @@
 set step $::env(MODEL_FLAT_STEP)
 set work $::env(MODEL_FLAT_DIR)
+set mode $::env(MODE)
 set top $::env(DESIGN_NAME)
 # the view files carry the level's name (VIEW_NAME), the cell keeps the design's
 set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $top}]
 set view_dir $::env(VIEW_DIR)
 set common_sdc constraints/mxc_common.sdc
-set func_sdc constraints/mxc_func.sdc
+set mode_sdc constraints/mxc_$mode.sdc
+set mode_names {func functional shift {scan shift}}
 
-# group, label, and port patterns with the clock that the functional constraints time them by; a port takes the
-# first pattern that it matches
+# group, label, and port patterns with the clock that the mode's constraints time them by; a port takes the first
+# pattern that it matches
 set groups {
   vu {vector unit} {vu_* core_clk}
   fwd {forward codes} {fwd_* core_clk}
@@ -20,9 +22,6 @@ set groups {
   reset {reset inputs} {core_rst_n core_clk presetn pclk}
 }
 
-# one input transition at every input, clocks included, on a grid point of the models' tables
-set input_transition 20
-
 # the bars, in ps, on model minus flat counted positive where the model is pessimistic
 set optimistic_bar 1.0
 set pessimistic_bar 10.0
@@ -31,6 +30,8 @@ proc fail {message} {
   puts "FAIL model against flat: $message"
   exit 1
 }
+
+if {![dict exists $mode_names $mode]} { fail "unknown mode $mode" }
 
 proc read_text {path} {
   if {[catch {open $path} stream]} { fail "cannot read $path" }
@@ -43,6 +44,84 @@ proc sdc_values {file pattern} {
   set found [regexp -inline -line -- $pattern [read_text $file]]
   if {![llength $found]} { fail "no line of $file matches {$pattern}" }
   return [lrange $found 1 end]
+}
+
+# Grid points as data transition/clock transition/load, in ps and fF. Each axis is swept with the others at the
+# centre, and the two far corners are added. The largest transitions are the constraints' limits, the centre load
+# is their output load.
+proc grid {} {
+  set data_limit [sdc_values $::common_sdc {^set data_path_slew_limit (\S+)$}]
+  set clock_limit [sdc_values $::common_sdc {^set clock_path_slew_limit (\S+)$}]
+  set load [sdc_values $::common_sdc {^set_load (\S+) \[all_outputs\]$}]
+  set axes [list [list 10 20 40 80 $data_limit] [list 10 20 40 $clock_limit] {1 3 6 12}]
+  set centre [list 20 20 $load]
+  foreach axis {0 1 2} {
+    if {[lindex $centre $axis] ni [lindex $axes $axis]} { fail "the centre [join $centre /] is off axis $axis" }
+  }
+  set points {}
+  foreach axis {0 1 2} {
+    foreach value [lindex $axes $axis] {
+      set point [join [lreplace $centre $axis $axis $value] /]
+      if {$point ni $points} { lappend points $point }
+    }
+  }
+  lappend points [join [lmap axis $axes { lindex $axis 0 }] /] [join [lmap axis $axes { lindex $axis end }] /]
+  return $points
+}
+
+# points between the axes' values, where the models' tables are interpolated
+proc between {} {
+  set load [sdc_values $::common_sdc {^set_load (\S+) \[all_outputs\]$}]
+  set points {}
+  foreach data {30 60 120} { lappend points $data/20/$load }
+  foreach clock {15 30 55} { lappend points 20/$clock/$load }
+  foreach output_load {2 9} { lappend points 20/20/$output_load }
+  return $points
+}
+
+# The largest transition, to 1 ps, at which flat timing stays within the transition limits, on the data inputs and
+# on the clock ports with the other axes at the centre, where the largest value on the axis is outside the limits,
+# and the far corner with these edges. These edge points are compared too.
+proc edges {points} {
+  set found {}
+  set load [sdc_values $::common_sdc {^set_load (\S+) \[all_outputs\]$}]
+  foreach axis {0 1} {
+    set inside {}
+    set outside {}
+    foreach point $points {
+      lassign [split $point /] data clock point_load
+      set others [lreplace [list $data $clock $point_load] $axis $axis]
+      if {$others ne [lreplace [list 20 20 $load] $axis $axis]} continue
+      set value [lindex [split $point /] $axis]
+      apply_point $point
+      if {[llength [over_limits]]} { lappend outside $value } else { lappend inside $value }
+    }
+    if {![llength $outside]} continue
+    set low [tcl::mathfunc::max {*}$inside]
+    set high [tcl::mathfunc::min {*}$outside]
+    if {$low > $high} { fail "the transition limits are kept at $low ps but broken at $high ps on axis $axis" }
+    while {$high - $low > 1} {
+      set middle [expr {($low + $high) / 2}]
+      apply_point [join [lreplace [list 20 20 $load] $axis $axis $middle] /]
+      if {[llength [over_limits]]} { set high $middle } else { set low $middle }
+    }
+    lappend found [join [lreplace [list 20 20 $load] $axis $axis $low] /]
+    set edge($axis) $low
+  }
+
+  # the far corner within the limits, every axis at its edge or its largest value
+  if {[array size edge]} {
+    set corner [split [lindex $points [llength [grid]]-1] /]
+    foreach axis [array names edge] { lset corner $axis $edge($axis) }
+    apply_point [join $corner /]
+    if {![llength [over_limits]]} { lappend found [join $corner /] }
+  }
+  return $found
+}
+
+proc point_label {point} {
+  lassign [split $point /] data clock load
+  return "data $data ps, clock $clock ps, load $load fF"
 }
 
 proc read_corner {tag} {
@@ -75,29 +154,36 @@ proc netlist_ports {} {
   return $ports
 }
 
-# clocks and case analysis of the functional constraints, the same transition and load on both sides, and no
+# clocks and case analysis of the mode's constraints, the same transitions and load on both sides, and no
 # uncertainty, driving cell or reference pin
 proc boundary {} {
-  foreach line [split [read_text $::func_sdc] \n] {
-    if {[regexp {^(source constraints/mxc_period\.sdc$|create_clock |set_case_analysis )} $line]} { eval $line }
+  set clocks 0
+  foreach line [split [read_text $::mode_sdc] \n] {
+    if {[regexp {^(source constraints/mxc_period\.sdc$|create_clock |set_case_analysis )} $line -> command]} {
+      eval $line
+      if {$command eq "create_clock "} { incr clocks }
+    }
   }
+  if {!$clocks} { fail "no create_clock in $::mode_sdc" }
   set_propagated_clock [all_clocks]
-  set_input_transition $::input_transition [all_inputs]
-  set_load {*}[sdc_values $::common_sdc {^set_load (\S+) \[all_outputs\]$}] [all_outputs]
 
   # each signal port in its group, with an input delay of 0 on its clock
   set constant {}
-  foreach line [split [read_text $::func_sdc] \n] {
+  foreach line [split [read_text $::mode_sdc] \n] {
     if {[regexp {^set_case_analysis \S+ \[get_ports (\w+)\]} $line -> name]} { lappend constant $name }
   }
-  set clock_ports {}
+  set ::clock_inputs {}
   foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    foreach source [get_property $clock sources] { lappend ::clock_inputs [get_full_name $source] }
   }
+  set ::data_inputs {}
   set members {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in $clock_ports || $name in $constant} continue
+    set direction [get_property $port direction]
+    if {$name in $::clock_inputs} continue
+    if {$direction eq "input"} { lappend ::data_inputs $port }
+    if {$name in $constant} continue
     set found 0
     foreach {group label patterns} $::groups {
       foreach {pattern clock} $patterns {
@@ -109,7 +195,6 @@ proc boundary {} {
       if {$found} break
     }
     if {!$found} { fail "port $name is in no group" }
-    set direction [get_property $port direction]
     dict lappend members $group $direction $name
     if {$direction eq "input"} {
       set_input_delay 0 -clock $clock $port
@@ -122,62 +207,108 @@ proc boundary {} {
   return $members
 }
 
+proc apply_point {point} {
+  lassign [split $point /] data clock load
+  set_input_transition $data $::data_inputs
+  set_input_transition $clock [get_ports $::clock_inputs]
+  set_load $load [all_outputs]
+}
+
 proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e20} }
 
 # what the timer gives for a pin without a path
 proc is_none {value} { expr {[string is double -strict $value] && abs($value) >= 1e20} }
 
+# pins over a transition limit, as {pin slew limit}; every violator that the timer counts must be read from its
+# report
+proc over_limits {} {
+  set count [sta::max_slew_violation_count]
+  if {!$count} { return {} }
+  with_output_to_variable report { report_check_types -max_slew -violators -digits 2 }
+  set found {}
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+      fail "unparsed line of the transition report: $line"
+    }
+    lappend found [list $pin $slew $limit]
+  }
+  if {[llength $found] != $count} {
+    fail "the timer counts $count pins over a transition limit, its report names [llength $found]:\n$report"
+  }
+  return $found
+}
+
 # setup and hold requirements of each input and the clock-to-output of each output, rise and fall, from the clock
-# edge at the clock port
-proc measure {members side tag} {
-  set stream [open $::work/${side}_$tag.tcl w]
-  set count 0
+# edge at the clock port, at every grid point
+proc measure {members side tag points} {
+  set stream [open $::work/${side}_${::mode}_$tag.tcl w]
+  puts $stream [list set points $points]
+  puts $stream [list set members $members]
+
+  # a port that the netlist leaves unconnected has no timing, and its model pin must have none either
+  set connected {}
   foreach {group entries} $members {
     foreach {direction name} $entries {
-      set port [get_ports $name]
-
-      # a port that the netlist leaves unconnected has no timing, and its model pin must have none either
-      if {$side eq "flat" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+      if {$side eq "flat" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $name]]]]} {
         puts $stream [list set unconnected($name) 1]
         continue
       }
+      lappend connected $direction $name
+    }
+  }
+
+  foreach point $points {
+    apply_point $point
+    if {$side eq "flat"} {
+      set over [over_limits]
+      if {[llength $over]} {
+        puts $stream [list set outside($point) $over]
+        puts "$side $::mode $tag [point_label $point]: [llength $over] pins over a transition limit, not compared"
+        continue
+      }
+    }
+    set timed 0
+    foreach {direction name} $connected {
+      set port [get_ports $name]
       foreach rf {rise fall} {
         if {$direction eq "input"} {
           set period [get_property [get_clocks $::port_clock($name)] period]
           set setup [get_property $port slack_max_$rf]
           set hold [get_property $port slack_min_$rf]
-          if {![finite $setup] || ![finite $hold]} {
-            if {$side eq "model" && [is_none $setup] && [is_none $hold]} {
-              puts $stream [list set unchecked($name,$rf) 1]
-              continue
-            }
-            fail "$side $tag: no setup or hold check from $name ($rf), slack $setup and $hold"
+          if {[is_none $setup] && [is_none $hold]} {
+            puts $stream [list set untimed($point,$name,$rf) 1]
+            continue
           }
-          puts $stream [list set figure($name,setup,$rf) [expr {$period - $setup}]]
-          puts $stream [list set figure($name,hold,$rf) [expr {-$hold}]]
+          if {![finite $setup] || ![finite $hold]} {
+            fail "$side $::mode $tag [point_label $point]: only one of setup and hold is checked from $name ($rf),\
+              slack $setup and $hold"
+          }
+          puts $stream [list set figure($point,$name,setup,$rf) [expr {$period - $setup}]]
+          puts $stream [list set figure($point,$name,hold,$rf) [expr {-$hold}]]
         } else {
           set max [get_property $port arrival_max_$rf]
           set min [get_property $port arrival_min_$rf]
-          if {![finite $max] || ![finite $min]} {
-            if {$side eq "model" && [is_none $max] && [is_none $min]} {
-              puts $stream [list set unchecked($name,$rf) 1]
-              continue
-            }
-            fail "$side $tag: no clocked arrival at $name ($rf), max $max and min $min"
+          if {[is_none $max] && [is_none $min]} {
+            puts $stream [list set untimed($point,$name,$rf) 1]
+            continue
           }
-          puts $stream [list set figure($name,max,$rf) $max]
-          puts $stream [list set figure($name,min,$rf) $min]
+          if {![finite $max] || ![finite $min]} {
+            fail "$side $::mode $tag [point_label $point]: only one clocked arrival at $name ($rf), max $max and min $min"
+          }
+          puts $stream [list set figure($point,$name,max,$rf) $max]
+          puts $stream [list set figure($point,$name,min,$rf) $min]
         }
+        incr timed
       }
-      incr count
     }
+    puts "$side $::mode $tag [point_label $point]: $timed port edges timed"
   }
-  puts $stream [list set members $members]
+  puts $stream "set complete 1"
   close $stream
-  puts "$side $tag: $count ports"
 }
 
-# flat timing of the hand-off netlist and SPEF with the constraints' derates
+# flat timing of the hand-off netlist and SPEF with the constraints' derates and transition limits
 if {$step eq "flat"} {
   set tag $::env(CORNER)
   read_corner $tag
@@ -186,21 +317,26 @@ if {$step eq "flat"} {
   read_spef $view_dir/$view_name.spef
   set members [boundary]
   set derates 0
+  set limits 0
   foreach line [split [read_text $common_sdc] \n] {
-    if {[regexp {^(set_timing_derate |set sram_cells )} $line -> command]} {
+    if {[regexp {^(set_timing_derate |set sram_cells |set \w+_path_slew_limit |set_max_transition )} $line -> command]} {
       eval $line
       if {$command eq "set_timing_derate "} { incr derates }
+      if {$command eq "set_max_transition "} { incr limits }
     }
   }
   if {!$derates} { fail "no set_timing_derate in $common_sdc" }
-  measure $members flat $tag
+  if {$limits != 2} { fail "$common_sdc holds $limits set_max_transition lines, not the clock and data path limits" }
+  set points [concat [grid] [between]]
+  set edge_points [edges $points]
+  measure $members flat $tag [concat $points $edge_points]
   exit 0
 }
 
 # the model as the only cell of a top, without derates, which its arcs must hold
 if {$step eq "model"} {
   set tag $::env(CORNER)
-  set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$view_dir/${view_name}_$tag.lib"}]
+  set model $::env(MODEL)
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_*]] 0]
   if {[catch {read_liberty $model} message]} { fail "$model does not load: $message" }
@@ -213,22 +349,27 @@ if {$step eq "model"} {
     lappend names $name
     lappend lines "  $direction $range$name;"
   }
-  set stream [open $work/wrapper_$tag.v w]
+  set stream [open $work/wrapper_${mode}_$tag.v w]
   puts $stream "module wrapper ([join $names {, }]);"
   puts $stream [join $lines \n]
   puts $stream "  $top block ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
   puts $stream endmodule
   close $stream
-  if {[catch {read_verilog $work/wrapper_$tag.v; link_design wrapper} message]} {
+  if {[catch {read_verilog $work/wrapper_${mode}_$tag.v; link_design wrapper} message]} {
     fail "the netlist's ports do not fit $model: $message"
   }
-  measure [boundary] model $tag
+  # the grid of the flat session, edge points included
+  set flat_file $work/flat_${mode}_$tag.tcl
+  if {![file exists $flat_file]} { fail "$flat_file is missing, so the model step has no grid" }
+  set points [lindex [lindex [regexp -inline -line {^set points .*$} [read_text $flat_file]] 0] 2]
+  if {![llength $points]} { fail "no grid in $flat_file" }
+  measure [boundary] model $tag $points
   exit 0
 }
 
 if {$step ne "table"} { fail "unknown step $step" }
 
-# model against flat at both corners
+# model against flat at both corners over the grid
 set corners {SS FF}
 set measures {
   input setup 1
@@ -237,64 +378,91 @@ set measures {
   output min -1
 }
 set failures {}
+set compared_points {}
 foreach tag $corners {
   foreach side {flat model} {
-    if {![file exists $work/${side}_$tag.tcl]} { fail "$work/${side}_$tag.tcl is missing, so the $side $tag session did not finish" }
-    array unset figure
-    array unset unconnected
-    array unset unchecked
-    unset -nocomplain members
-    source $work/${side}_$tag.tcl
-    if {![info exists members]} { fail "$work/${side}_$tag.tcl holds no port list" }
-    array set figures_$side [array get figure]
-    array set unconnected_$side [array get unconnected]
-    array set unchecked_$side [array get unchecked]
+    set file $work/${side}_${mode}_$tag.tcl
+    if {![file exists $file]} { fail "$file is missing, so the $side $mode $tag session did not finish" }
+    foreach name {figure unconnected untimed outside} { array unset $name }
+    unset -nocomplain members points complete
+    source $file
+    if {![info exists complete] || ![info exists members] || ![info exists points]} { fail "$file is incomplete" }
+    foreach name {figure unconnected untimed outside} { array set ${name}_$side [array get $name] }
     set members_of($side,$tag) $members
+    set points_of($side,$tag) $points
   }
+  set required [concat [grid] [between]]
+  if {$points_of(flat,$tag) ne $points_of(model,$tag) || [lrange $points_of(flat,$tag) 0 [llength $required]-1] ne $required} {
+    fail "the grid at $tag differs between flat timing, the model and this step"
+  }
+  set edges_of($tag) [lrange $points_of(flat,$tag) [llength $required] end]
   if {[dict keys $members_of(flat,$tag)] ne [dict keys $members_of(model,$tag)]} {
     fail "the groups differ at $tag between flat timing and the model"
   }
-  foreach {group entries} $members_of(flat,$tag) {
-    if {[lsort -stride 2 -index 1 $entries] ne [lsort -stride 2 -index 1 [dict get $members_of(model,$tag) $group]]} {
-      fail "group $group has other ports at $tag in flat timing than in the model"
-    }
-    foreach {direction name} $entries {
-      incr count($group,$direction,$tag)
-      if {[info exists unconnected_flat($name)]} {
-        if {[llength [array names figures_model $name,*]]} { fail "$name is unconnected in the netlist but timed in the $tag model" }
-        if {![info exists unchecked_model($name,rise)] || ![info exists unchecked_model($name,fall)]} {
-          fail "no model figures of $name at $tag"
-        }
-        dict set unconnected_ports $name 1
-        continue
+  foreach point [array names outside_flat] {
+    dict set outside_points $point $tag $outside_flat($point)
+  }
+  foreach point $points_of(flat,$tag) {
+    if {[info exists outside_flat($point)]} continue
+    dict set compared_points $point $tag 1
+    foreach {group entries} $members_of(flat,$tag) {
+      if {[lsort -stride 2 -index 1 $entries] ne [lsort -stride 2 -index 1 [dict get $members_of(model,$tag) $group]]} {
+        fail "group $group has other ports at $tag in flat timing than in the model"
       }
-      foreach {kind measure sign} $measures {
-        if {$kind ne $direction} continue
-        foreach rf {rise fall} {
-          set key $name,$measure,$rf
-          foreach side {flat model} {
-            if {![info exists figures_${side}($key)]} { fail "no $measure $rf figure of $name at $tag from $side timing" }
+      foreach {direction name} $entries {
+        if {$point eq [lindex $points_of(flat,$tag) 0]} { incr count($group,$direction,$tag) }
+        if {[info exists unconnected_flat($name)]} {
+          if {[llength [array names figure_model *,$name,*]]} {
+            fail "$name is unconnected in the netlist but timed in the $mode $tag model"
           }
-          set difference [expr {$sign * ([set figures_model($key)] - [set figures_flat($key)])}]
-          set slot $group,$direction,$measure,$tag
-          if {![info exists low($slot)] || $difference < [lindex $low($slot) 0]} { set low($slot) [list $difference $name $rf] }
-          if {![info exists high($slot)] || $difference > [lindex $high($slot) 0]} { set high($slot) [list $difference $name $rf] }
-          if {$difference < -$optimistic_bar} {
-            lappend failures "$name $measure $rf at $tag: model [format %.1f [set figures_model($key)]] ps,\
-              flat [format %.1f [set figures_flat($key)]] ps, optimistic by [format %.1f [expr {-$difference}]] ps"
-          } elseif {$difference > $pessimistic_bar} {
-            lappend failures "$name $measure $rf at $tag: model [format %.1f [set figures_model($key)]] ps,\
-              flat [format %.1f [set figures_flat($key)]] ps, pessimistic by [format %.1f $difference] ps"
+          dict set unconnected_ports $name 1
+          continue
+        }
+        foreach rf {rise fall} {
+          set flat_untimed [info exists untimed_flat($point,$name,$rf)]
+          set model_untimed [info exists untimed_model($point,$name,$rf)]
+          if {$flat_untimed && $model_untimed} {
+            dict set untimed_ports $group $name 1
+            continue
+          }
+          if {$flat_untimed} { fail "$name ($rf) is timed in the $mode $tag model at [point_label $point] but not flat" }
+          if {$model_untimed} { fail "$name ($rf) is timed flat at $mode $tag [point_label $point] but not in the model" }
+          foreach {kind measure sign} $measures {
+            if {$kind ne $direction} continue
+            set key $point,$name,$measure,$rf
+            foreach side {flat model} {
+              if {![info exists figure_${side}($key)]} {
+                fail "no $measure $rf figure of $name at $tag [point_label $point] from $side timing"
+              }
+            }
+            set model_figure [set figure_model($key)]
+            set flat_figure [set figure_flat($key)]
+            set difference [expr {$sign * ($model_figure - $flat_figure)}]
+            set slot $group,$direction,$measure,$tag
+            set entry [list $difference $name $rf $point]
+            if {![info exists low($slot)] || $difference < [lindex $low($slot) 0]} { set low($slot) $entry }
+            if {![info exists high($slot)] || $difference > [lindex $high($slot) 0]} { set high($slot) $entry }
+            if {![info exists point_low($point,$tag)] || $difference < [lindex $point_low($point,$tag) 0]} {
+              set point_low($point,$tag) $entry
+            }
+            if {![info exists point_high($point,$tag)] || $difference > [lindex $point_high($point,$tag) 0]} {
+              set point_high($point,$tag) $entry
+            }
+            set where "$name $measure $rf at $tag, [point_label $point]: model [format %.1f $model_figure] ps,\
+              flat [format %.1f $flat_figure] ps"
+            if {$difference < -$optimistic_bar} {
+              lappend failures "$where, optimistic by [format %.1f [expr {-$difference}]] ps"
+            } elseif {$difference > $pessimistic_bar} {
+              lappend failures "$where, pessimistic by [format %.1f $difference] ps"
+            }
           }
         }
       }
     }
   }
-  array unset figures_flat
-  array unset figures_model
-  array unset unconnected_flat
-  array unset unchecked_model
+  foreach name {figure unconnected untimed outside} { array unset ${name}_flat; array unset ${name}_model }
 }
+if {![dict size $compared_points]} { fail "no grid point is compared in the $mode mode" }
 
 proc cell {value} {
   set text [format %.1f $value]
@@ -307,19 +475,73 @@ proc row {cells} {
   return [join [lmap line [split $lines \n] { string trimright $line }] \n]
 }
 
+proc values {list} { return "[join [lrange $list 0 end-1] {, }] and [lindex $list end]" }
+
 set run [lindex [sdc_values $view_dir/MANIFEST.txt {^run (\S+)$}] 0]
-set text "Models against flat timing\n--------------------------\n\n"
-append text "Written by ``scripts/model_flat.tcl`` (``make model-flat``) from the views of run ``$run``. Each model is\
-  the only cell of a top and is compared with flat timing of the hand-off netlist and SPEF at its corner, with the\
-  constraints' derates, under the same clocks at the clock ports, an input transition of $input_transition ps, the\
-  constraints' output load and no uncertainty. A difference is the model's figure less the flat one, counted\
-  positive where the model is pessimistic, and each cell gives the lowest and the highest over the group's ports,\
-  rise and fall. The bars are [cell -$optimistic_bar] and +[cell $pessimistic_bar] ps."
-if {[info exists unconnected_ports]} {
-  append text " The netlist leaves [join [lmap name [dict keys $unconnected_ports] { format ``%s`` $name }] {, }]\
-    unconnected, so these have no timing in either view and are counted but not compared."
+set mode_name [dict get $mode_names $mode]
+set heading "Models against flat timing, $mode_name mode"
+set text "$heading\n[string repeat - [string length $heading]]\n\n"
+set data_limit [sdc_values $common_sdc {^set data_path_slew_limit (\S+)$}]
+set clock_limit [sdc_values $common_sdc {^set clock_path_slew_limit (\S+)$}]
+set load [sdc_values $common_sdc {^set_load (\S+) \[all_outputs\]$}]
+append text "Written by ``scripts/model_flat.tcl`` (``make model-flat``) from the views of run ``$run``. Each model of\
+  the $mode_name mode is the only cell of a top and is compared with flat timing of the hand-off netlist and SPEF at\
+  its corner, with the constraints' derates, under the mode's clocks at the clock ports and no uncertainty. The grid\
+  takes data input transitions of 10, 20, 40, 80 and $data_limit ps, clock port transitions of 10, 20, 40 and\
+  $clock_limit ps and output loads of 1, 3, 6 and 12 fF. Each axis is swept with the other two at 20 ps and $load fF,\
+  and the two far corners are added, [llength [grid]] points in all. [llength [between]] points between the axes'\
+  values are added, where the models' tables are interpolated: data transitions of\
+  [values [lmap point [between] { lindex [split $point /] 0 }]] ps, clock transitions and loads alike. A difference is\
+  the model's figure less the flat one, counted positive where the model is pessimistic, and each cell gives the\
+  lowest and the highest over the group's ports, rise and fall, and the points compared. The bars are\
+  [cell -$optimistic_bar] and +[cell $pessimistic_bar] ps.\n"
+if {[info exists outside_points]} {
+  append text "\nAt these points flat timing itself breaks a transition limit of the constraints, so they lie outside\
+    the block's range and are not compared:\n\n"
+  foreach point [dict keys $outside_points] {
+    set parts {}
+    foreach tag $corners {
+      if {![dict exists $outside_points $point $tag]} continue
+      set over [dict get $outside_points $point $tag]
+      set worst [lindex [lsort -real -decreasing -index 1 $over] 0]
+      lassign $worst pin slew limit
+      lappend parts "at $tag [llength $over] [expr {[llength $over] == 1 ? "pin" : "pins"}], the worst ``$pin`` at\
+        [cell $slew] ps against [cell $limit] ps"
+    }
+    append text "- [point_label $point]: [join $parts {, }].\n"
+  }
 }
-append text "\n"
+set edge_parts {}
+set corner_parts {}
+foreach tag $corners {
+  foreach point $edges_of($tag) {
+    lassign [split $point /] data clock point_load
+    if {$point_load != $load} {
+      lappend corner_parts "[point_label $point] at $tag"
+    } elseif {$data != 20} {
+      lappend edge_parts "$data ps at the data inputs at $tag"
+    } else {
+      lappend edge_parts "$clock ps at the clock ports at $tag"
+    }
+  }
+}
+if {[llength $edge_parts]} {
+  append text "\nThe largest transitions, to 1 ps, at which flat timing stays within the limits with the other axes at\
+    the centre are [join $edge_parts {, }]. The models are compared at these edge points too, and at the far corner\
+    within the limits ([join $corner_parts {, }]).\n"
+}
+if {[info exists unconnected_ports]} {
+  append text "\nThe netlist leaves [join [lmap name [dict keys $unconnected_ports] { format ``%s`` $name }] {, }]\
+    unconnected, so these have no timing in either view and are counted but not compared.\n"
+}
+if {[info exists untimed_ports]} {
+  set parts {}
+  foreach {group label patterns} $groups {
+    if {[dict exists $untimed_ports $group]} { lappend parts "[dict size [dict get $untimed_ports $group]] of $label" }
+  }
+  append text "\nIn this mode [join $parts {, }] have no check or clocked arrival in flat timing and none in the\
+    model, so they are counted but not compared.\n"
+}
 foreach direction {input output} {
   if {$direction eq "input"} {
     set heading {Group Ports Corner {Setup low (ps)} {Setup high (ps)} {Hold low (ps)} {Hold high (ps)}}
@@ -328,31 +550,47 @@ foreach direction {input output} {
     set heading {Group Ports Corner {Maximum low (ps)} {Maximum high (ps)} {Minimum low (ps)} {Minimum high (ps)}}
     set pair {max min}
   }
-  append text "\n[string totitle $direction]s:\n\n.. list-table::\n   :header-rows: 1\n\n[row $heading]\n"
+  set rows {}
   foreach {group label patterns} $groups {
+    set first 1
     foreach tag $corners {
       if {![info exists count($group,$direction,$tag)]} continue
-      if {![info exists low($group,$direction,setup,$tag)] && ![info exists low($group,$direction,max,$tag)]} {
+      set measure [lindex $pair 0]
+      if {![info exists low($group,$direction,$measure,$tag)]} {
+        if {[info exists untimed_ports] && [dict exists $untimed_ports $group]} continue
         fail "group $group has no ${direction}s that are compared at $tag"
       }
-      set cells [expr {$tag eq [lindex $corners 0] ? [list $label $count($group,$direction,$tag)] : {{} {}}}]
+      set cells [expr {$first ? [list $label $count($group,$direction,$tag)] : {{} {}}}]
+      set first 0
       lappend cells $tag
       foreach measure $pair {
         lappend cells [cell [lindex $low($group,$direction,$measure,$tag) 0]] \
           [cell [lindex $high($group,$direction,$measure,$tag) 0]]
         foreach end {low high} {
-          lassign [set ${end}($group,$direction,$measure,$tag)] difference name rf
-          puts "$tag $group ${direction}s $measure $end [cell $difference] ps at $name ($rf)"
+          lassign [set ${end}($group,$direction,$measure,$tag)] difference name rf point
+          puts "$mode $tag $group ${direction}s $measure $end [cell $difference] ps at $name ($rf), [point_label $point]"
         }
       }
-      append text "[row $cells]\n"
+      lappend rows [row $cells]
     }
   }
+  if {[llength $rows]} {
+    append text "\n[string totitle $direction]s:\n\n.. list-table::\n   :header-rows: 1\n\n[row $heading]\n[join $rows \n]\n"
+  }
 }
-set stream [open $work/model_flat.rst w]
+foreach tag $corners {
+  foreach point [concat [grid] [between] $edges_of($tag)] {
+    if {![info exists point_low($point,$tag)]} continue
+    lassign $point_low($point,$tag) low_difference low_name low_rf
+    lassign $point_high($point,$tag) high_difference high_name high_rf
+    puts "$mode $tag [point_label $point]: low [cell $low_difference] ps at $low_name ($low_rf),\
+      high [cell $high_difference] ps at $high_name ($high_rf)"
+  }
+}
+set stream [open $work/model_flat_$mode.rst w]
 puts -nonewline $stream $text
 close $stream
 puts -nonewline $text
 foreach failure $failures { puts "FAIL model against flat: $failure" }
 if {[llength $failures]} { exit 1 }
-puts "models of run $run against flat timing: PASS"
+puts "models of the $mode_name mode of run $run against flat timing: PASS"
