@@ -85,28 +85,30 @@ proc between {} {
 proc edges {points} {
   set found {}
   set load [sdc_values $::common_sdc {^set_load (\S+) \[all_outputs\]$}]
-  foreach axis {0 1} {
+  set centre [list 20 20 $load]
+  # the bisection's step on each axis, in ps, ps and fF
+  set steps {1 1 0.1}
+  foreach axis {0 1 2} {
     set inside {}
     set outside {}
     foreach point $points {
-      lassign [split $point /] data clock point_load
-      set others [lreplace [list $data $clock $point_load] $axis $axis]
-      if {$others ne [lreplace [list 20 20 $load] $axis $axis]} continue
-      set value [lindex [split $point /] $axis]
+      set values [split $point /]
+      if {[lreplace $values $axis $axis] ne [lreplace $centre $axis $axis]} continue
       apply_point $point
-      if {[llength [over_limits]]} { lappend outside $value } else { lappend inside $value }
+      if {[llength [over_limits]]} { lappend outside [lindex $values $axis] } else { lappend inside [lindex $values $axis] }
     }
     if {![llength $outside]} continue
-    set low [tcl::mathfunc::max {*}$inside]
-    set high [tcl::mathfunc::min {*}$outside]
-    if {$low > $high} { fail "the transition limits are kept at $low ps but broken at $high ps on axis $axis" }
+    set step [lindex $steps $axis]
+    set low [expr {round([tcl::mathfunc::max {*}$inside] / $step)}]
+    set high [expr {round([tcl::mathfunc::min {*}$outside] / $step)}]
+    if {$low > $high} { fail "the transition limits are kept at $low but broken at $high steps on axis $axis" }
     while {$high - $low > 1} {
       set middle [expr {($low + $high) / 2}]
-      apply_point [join [lreplace [list 20 20 $load] $axis $axis $middle] /]
+      apply_point [join [lreplace $centre $axis $axis [expr {$middle * $step}]] /]
       if {[llength [over_limits]]} { set high $middle } else { set low $middle }
     }
-    lappend found [join [lreplace [list 20 20 $load] $axis $axis $low] /]
-    set edge($axis) $low
+    set edge($axis) [expr {$step == 1 ? $low : [format %.1f [expr {$low * $step}]]}]
+    lappend found [join [lreplace $centre $axis $axis $edge($axis)] /]
   }
 
   # the far corner within the limits, every axis at its edge or its largest value
@@ -475,6 +477,17 @@ proc row {cells} {
   return [join [lmap line [split $lines \n] { string trimright $line }] \n]
 }
 
+# the values that the points between take on one axis
+proc between_axis {axis} {
+  set centre [list 20 20 [sdc_values $::common_sdc {^set_load (\S+) \[all_outputs\]$}]]
+  set found {}
+  foreach point [between] {
+    set value [lindex [split $point /] $axis]
+    if {$value != [lindex $centre $axis]} { lappend found $value }
+  }
+  return $found
+}
+
 proc values {list} { return "[join [lrange $list 0 end-1] {, }] and [lindex $list end]" }
 
 set run [lindex [sdc_values $view_dir/MANIFEST.txt {^run (\S+)$}] 0]
@@ -489,9 +502,9 @@ append text "Written by ``scripts/model_flat.tcl`` (``make model-flat``) from th
   its corner, with the constraints' derates, under the mode's clocks at the clock ports and no uncertainty. The grid\
   takes data input transitions of 10, 20, 40, 80 and $data_limit ps, clock port transitions of 10, 20, 40 and\
   $clock_limit ps and output loads of 1, 3, 6 and 12 fF. Each axis is swept with the other two at 20 ps and $load fF,\
-  and the two far corners are added, [llength [grid]] points in all. [llength [between]] points between the axes'\
-  values are added, where the models' tables are interpolated: data transitions of\
-  [values [lmap point [between] { lindex [split $point /] 0 }]] ps, clock transitions and loads alike. A difference is\
+  and the two far corners are added, [llength [grid]] points in all. It adds [llength [between]] points between the\
+  axes' values, where the models' tables are interpolated: data transitions of [values [between_axis 0]] ps,\
+  clock transitions of [values [between_axis 1]] ps and loads of [values [between_axis 2]] fF. A difference is\
   the model's figure less the flat one, counted positive where the model is pessimistic, and each cell gives the\
   lowest and the highest over the group's ports, rise and fall, and the points compared. The bars are\
   [cell -$optimistic_bar] and +[cell $pessimistic_bar] ps.\n"
@@ -513,22 +526,26 @@ if {[info exists outside_points]} {
 }
 set edge_parts {}
 set corner_parts {}
+set centre [list 20 20 $load]
+set units {{ps at the data inputs} {ps at the clock ports} {fF at the outputs}}
 foreach tag $corners {
   foreach point $edges_of($tag) {
-    lassign [split $point /] data clock point_load
-    if {$point_load != $load} {
-      lappend corner_parts "[point_label $point] at $tag"
-    } elseif {$data != 20} {
-      lappend edge_parts "$data ps at the data inputs at $tag"
+    set values [split $point /]
+    set moved [lmap axis {0 1 2} { expr {[lindex $values $axis] != [lindex $centre $axis] ? $axis : [continue]} }]
+    if {[llength $moved] == 1} {
+      lappend edge_parts "[lindex $values $moved] [lindex $units $moved] at $tag"
     } else {
-      lappend edge_parts "$clock ps at the clock ports at $tag"
+      lappend corner_parts "[point_label $point] at $tag"
     }
   }
 }
 if {[llength $edge_parts]} {
-  append text "\nThe largest transitions, to 1 ps, at which flat timing stays within the limits with the other axes at\
-    the centre are [join $edge_parts {, }]. The models are compared at these edge points too, and at the far corner\
-    within the limits ([join $corner_parts {, }]).\n"
+  append text "\nThe largest transitions and loads, to 1 ps and 0.1 fF, at which flat timing stays within the limits\
+    with the other axes at the centre are [join $edge_parts {, }]. The models are compared at these edge points too"
+  if {[llength $corner_parts]} {
+    append text ", and at the far corner within the limits ([join $corner_parts {, }])"
+  }
+  append text ".\n"
 }
 if {[info exists unconnected_ports]} {
   append text "\nThe netlist leaves [join [lmap name [dict keys $unconnected_ports] { format ``%s`` $name }] {, }]\
@@ -542,42 +559,39 @@ if {[info exists untimed_ports]} {
   append text "\nIn this mode [join $parts {, }] have no check or clocked arrival in flat timing and none in the\
     model, so they are counted but not compared.\n"
 }
-foreach direction {input output} {
-  if {$direction eq "input"} {
-    set heading {Group Ports Corner {Setup low (ps)} {Setup high (ps)} {Hold low (ps)} {Hold high (ps)}}
-    set pair {setup hold}
-  } else {
-    set heading {Group Ports Corner {Maximum low (ps)} {Maximum high (ps)} {Minimum low (ps)} {Minimum high (ps)}}
-    set pair {max min}
-  }
-  set rows {}
-  foreach {group label patterns} $groups {
-    set first 1
-    foreach tag $corners {
-      if {![info exists count($group,$direction,$tag)]} continue
-      set measure [lindex $pair 0]
-      if {![info exists low($group,$direction,$measure,$tag)]} {
-        if {[info exists untimed_ports] && [dict exists $untimed_ports $group]} continue
-        fail "group $group has no ${direction}s that are compared at $tag"
-      }
-      set cells [expr {$first ? [list $label $count($group,$direction,$tag)] : {{} {}}}]
-      set first 0
-      lappend cells $tag
+# one table of the mode, a row for each group and corner, each cell the lowest and highest difference
+set heading {Group Inputs Outputs Corner {Setup (ps)} {Hold (ps)} {Clock-to-output max (ps)} {Clock-to-output min (ps)}}
+set rows {}
+foreach {group label patterns} $groups {
+  set first 1
+  foreach tag $corners {
+    set cells {}
+    foreach direction {input output} pair {{setup hold} {max min}} {
+      set ports [expr {[info exists count($group,$direction,$tag)] ? $count($group,$direction,$tag) : 0}]
       foreach measure $pair {
-        lappend cells [cell [lindex $low($group,$direction,$measure,$tag) 0]] \
-          [cell [lindex $high($group,$direction,$measure,$tag) 0]]
+        set slot $group,$direction,$measure,$tag
+        if {![info exists low($slot)]} {
+          if {$ports && !([info exists untimed_ports] && [dict exists $untimed_ports $group])} {
+            fail "group $group has no ${direction}s that are compared at $tag"
+          }
+          lappend cells none
+          continue
+        }
+        lappend cells "[cell [lindex $low($slot) 0]] to [cell [lindex $high($slot) 0]]"
         foreach end {low high} {
-          lassign [set ${end}($group,$direction,$measure,$tag)] difference name rf point
+          lassign [set ${end}($slot)] difference name rf point
           puts "$mode $tag $group ${direction}s $measure $end [cell $difference] ps at $name ($rf), [point_label $point]"
         }
       }
-      lappend rows [row $cells]
+      set ports_of($direction) $ports
     }
-  }
-  if {[llength $rows]} {
-    append text "\n[string totitle $direction]s:\n\n.. list-table::\n   :header-rows: 1\n\n[row $heading]\n[join $rows \n]\n"
+    set head [expr {$first ? [list $label $ports_of(input) $ports_of(output)] : {{} {} {}}}]
+    set first 0
+    lappend rows [row [concat $head [list $tag] $cells]]
   }
 }
+append text "\n.. list-table::\n   :header-rows: 1\n\n[row $heading]\n[join $rows \n]\n"
+
 foreach tag $corners {
   foreach point [concat [grid] [between] $edges_of($tag)] {
     if {![info exists point_low($point,$tag)]} continue
