@@ -333,28 +333,85 @@ check-views:
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --macros $(subst $(space),$(comma),$(MACROS)) \
 	  --signoff-report $(SIGNOFF_REPORT)
 
-# the models' port timing at each corner against the port budgets, counted from the final layout's mean clock arrival;
-# the views must be those of this layout, which the SPEF they hold shows
+# the read-back on a copy of the views without the shift FF model, which its manifest leaves out too, and with the
+# shift SS model's cell renamed and its sum listed anew; the check must report both models and nothing else
+CHECK_VIEWS_CASE = $(CHECK_BUILD)/check-views-case
+.PHONY: check-views-case
+check-views-case: $(VIEWS)/MANIFEST.txt
+	rm -rf $(CHECK_VIEWS_CASE)
+	mkdir -p $(CHECK_VIEWS_CASE)/views
+	for file in $(VIEWS)/*; do ln -s $$(readlink -f $$file) $(CHECK_VIEWS_CASE)/views/; done
+	rm $(addprefix $(CHECK_VIEWS_CASE)/views/,MANIFEST.txt $(VIEW_NAME)_shift_SS.lib $(VIEW_NAME)_shift_FF.lib)
+	python3 tests/cases/port_timing/bad_model.py $(VIEWS)/$(VIEW_NAME)_shift_SS.lib \
+	  $(CHECK_VIEWS_CASE)/views/$(VIEW_NAME)_shift_SS.lib --cell $(TOP)_renamed
+	sum=$$(sha256sum < $(CHECK_VIEWS_CASE)/views/$(VIEW_NAME)_shift_SS.lib | cut -d' ' -f1); \
+	awk -v sum=$$sum -v renamed=$(VIEW_NAME)_shift_SS.lib -v dropped=$(VIEW_NAME)_shift_FF.lib \
+	  '$$1 == "sha256" && $$3 == dropped { next } $$1 == "sha256" && $$3 == renamed { $$2 = sum } { print }' \
+	  $(VIEWS)/MANIFEST.txt > $(CHECK_VIEWS_CASE)/views/MANIFEST.txt
+	if $(MAKE) --no-print-directory check-views VIEWS=$(CHECK_VIEWS_CASE)/views \
+	  > $(CHECK_VIEWS_CASE)/check.log 2>&1; then \
+	  echo "FAIL check-views case: views without one shift model and with another's cell renamed passed"; exit 1; fi
+	grep -F "FAIL manifest: $(VIEW_NAME)_shift_FF.lib not listed" $(CHECK_VIEWS_CASE)/check.log
+	grep -F "FAIL liberty $(VIEW_NAME)_shift_FF: $(CHECK_VIEWS_CASE)/views/$(VIEW_NAME)_shift_FF.lib missing" \
+	  $(CHECK_VIEWS_CASE)/check.log
+	grep -F "FAIL liberty $(VIEW_NAME)_shift_SS: cell $(TOP) not loaded" $(CHECK_VIEWS_CASE)/check.log
+	grep -F "FAIL liberty $(VIEW_NAME)_shift_SS: cells $(TOP)_renamed in the library, not $(TOP) alone" \
+	  $(CHECK_VIEWS_CASE)/check.log
+	test "$$(grep -c '^FAIL' $(CHECK_VIEWS_CASE)/check.log)" -eq 4 \
+	  || { echo "FAIL check-views case: other checks failed too"; grep '^FAIL' $(CHECK_VIEWS_CASE)/check.log; exit 1; }
+
+# the models' port timing of each mode at each corner against the mode's port budgets, counted from the final layout's
+# mean clock arrival; the views must be those of this layout, which the SPEF they hold shows
 PORT_TIMING_DIR = $(CHECK_BUILD)/port-timing
+PORT_TIMING_MODELS ?= $(VIEWS)
+PORT_TIMING_MODES ?= $(VIEW_MODES)
 PORT_TIMING_ENV = PORT_TIMING_DIR=$(PORT_TIMING_DIR) VIEW_DIR=$(VIEWS) $(LAYOUT_ENV)
 
-.PHONY: port-timing
+.PHONY: port-timing port-timing-case
 port-timing: $(VIEWS)/MANIFEST.txt
 	grep -qx "layout $$(sha256sum < $(CHECK_RESULTS)/6_final.def | cut -d' ' -f1)" $(VIEWS)/MANIFEST.txt \
 	  || { echo "FAIL port timing: $(VIEWS) was not written from $(CHECK_DB)"; exit 1; }
 	rm -rf $(PORT_TIMING_DIR)
 	mkdir -p $(PORT_TIMING_DIR)
-	for corner in SS FF; do \
-	  PORT_TIMING_STEP=arrival CORNER=$$corner DATABASE=$(CHECK_DB) \
-	    $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/arrival_$$corner.log 2>&1 \
-	    || { tail -5 $(PORT_TIMING_DIR)/arrival_$$corner.log; exit 1; }; \
-	  PORT_TIMING_STEP=model CORNER=$$corner MODEL=$(VIEWS)/$(VIEW_NAME)_$$corner.lib \
-	    $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/model_$$corner.log 2>&1 \
-	    || { tail -5 $(PORT_TIMING_DIR)/model_$$corner.log; exit 1; }; \
+	set -e; for mode in $(PORT_TIMING_MODES); do \
+	  for corner in SS FF; do \
+	    model=$(VIEW_NAME)_$$corner; [ $$mode = func ] || model=$(VIEW_NAME)_$${mode}_$$corner; \
+	    PORT_TIMING_STEP=arrival MODE=$$mode CORNER=$$corner DATABASE=$(CHECK_DB) $(PORT_TIMING_ENV) \
+	      $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/arrival_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(PORT_TIMING_DIR)/arrival_$${mode}_$$corner.log; exit 1; }; \
+	    PORT_TIMING_STEP=model MODE=$$mode CORNER=$$corner MODEL=$(PORT_TIMING_MODELS)/$$model.lib $(PORT_TIMING_ENV) \
+	      $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(PORT_TIMING_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	PORT_TIMING_STEP=table $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl > $(PORT_TIMING_DIR)/table.log 2>&1; \
-	  status=$$?; grep -v "^generated-by\|^\[INFO" $(PORT_TIMING_DIR)/table.log; \
-	  $(MAKE) --no-print-directory model-flat || status=1; exit $$status
+	status=0; for mode in $(PORT_TIMING_MODES); do \
+	  PORT_TIMING_STEP=table MODE=$$mode $(PORT_TIMING_ENV) $(LAYOUT_CMD) scripts/port_timing.tcl \
+	    > $(PORT_TIMING_DIR)/table_$$mode.log 2>&1 || status=1; \
+	  grep -v "^generated-by\|^\[INFO" $(PORT_TIMING_DIR)/table_$$mode.log; \
+	  grep -q "^port timing of the .* mode of run .*: PASS$$" $(PORT_TIMING_DIR)/table_$$mode.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory model-flat || status=1; exit $$status
+
+# the check of the shift mode on a copy of its SS model with the late clock-to-output of one core chain's scan output
+# 3000 ps long, past what its 2000 ps budget leaves of the period; the check must fail on that group at SS alone, and
+# the model comparison of the same copies must fail too
+PORT_TIMING_CASE = $(CHECK_BUILD)/port-timing-case
+PORT_TIMING_CASE_PIN := scan_out[7]
+port-timing-case: $(VIEWS)/MANIFEST.txt
+	rm -rf $(PORT_TIMING_CASE)
+	mkdir -p $(PORT_TIMING_CASE)/models
+	cp $(VIEWS)/$(VIEW_NAME)_shift_FF.lib $(PORT_TIMING_CASE)/models
+	python3 tests/cases/port_timing/bad_model.py $(VIEWS)/$(VIEW_NAME)_shift_SS.lib \
+	  $(PORT_TIMING_CASE)/models/$(VIEW_NAME)_shift_SS.lib --pin '$(PORT_TIMING_CASE_PIN)' --longer 3000
+	if $(MAKE) --no-print-directory port-timing PORT_TIMING_DIR=$(PORT_TIMING_CASE)/check PORT_TIMING_MODES=shift \
+	  PORT_TIMING_MODELS=$(PORT_TIMING_CASE)/models MODEL_FLAT_DIR=$(PORT_TIMING_CASE)/model-flat MODEL_FLAT_MODES=shift \
+	  MODEL_FLAT_MODELS=$(PORT_TIMING_CASE)/models > $(PORT_TIMING_CASE)/check.log 2>&1; then \
+	  echo "FAIL port-timing case: a shift model with a clock-to-output past its budget passed"; exit 1; fi
+	grep "^FAIL port timing: group scan outputs at SS: setup margin -" $(PORT_TIMING_CASE)/check.log
+	test "$$(grep -c '^FAIL port timing:' $(PORT_TIMING_CASE)/check.log)" -eq 1 \
+	  || { echo "FAIL port-timing case: other groups failed too"; grep '^FAIL port timing:' $(PORT_TIMING_CASE)/check.log; \
+	       exit 1; }
+	grep -m 1 -F "FAIL model against flat: $(PORT_TIMING_CASE_PIN) max" $(PORT_TIMING_CASE)/check.log
 
 # each model against flat timing of the hand-off netlist and SPEF at its corner and mode, port by port over a grid of
 # input transition, clock transition and output load

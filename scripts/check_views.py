@@ -28,9 +28,16 @@ class ViewError(Exception):
 VIEW_NAME = [None]
 
 
+# the functional models keep release 1.0's names, the shift models carry the mode
+def model_name(mode, corner, top=None):
+    name = VIEW_NAME[0] or top
+    return f"{name}_{corner}" if mode == "func" else f"{name}_{mode}_{corner}"
+
+
 def view_files(top):
     name = VIEW_NAME[0] or top
-    return [f"{name}.gds", f"{name}.lef", f"{name}_SS.lib", f"{name}_FF.lib", f"{name}.v", f"{name}.spef",
+    return [f"{name}.gds", f"{name}.lef", f"{name}.v", f"{name}.spef",
+            *(f"{model_name(mode, corner, top)}.lib" for mode in MODES for corner in CORNERS),
             *(f"{name}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS)]
 
 
@@ -386,8 +393,8 @@ def check_parasitics(views, top, ports, problems):
 
 def check_constraints(views, top, problems):
     bad = []
-    clocks = {}
-    constants = {}
+    clocks = {mode: {} for mode in MODES}
+    constants = {mode: {} for mode in MODES}
     for mode in MODES:
         for corner in CORNERS:
             path = need(views / f"{VIEW_NAME[0]}_{mode}_{corner}.sdc")
@@ -396,27 +403,29 @@ def check_constraints(views, top, problems):
                 words = line.split()
                 if words[:1] == ["source"]:
                     bad.append(f"{path.name} line {number} sources {' '.join(words[1:])}")
-                if (mode, corner) != ("func", CORNERS[0]):
+                if corner != CORNERS[0]:
                     continue
                 if words[:1] == ["create_clock"]:
                     clock = re.fullmatch(r"create_clock -name (\S+) -period \S+ \[get_ports (\S+)\]", " ".join(words))
                     if not clock:
                         bad.append(f"{path.name} line {number} unparsed: {line.strip()!r}")
                     else:
-                        clocks[clock.group(2)] = clock.group(1)
+                        clocks[mode][clock.group(2)] = clock.group(1)
                 elif words[:1] == ["set_case_analysis"]:
                     case = re.fullmatch(r"set_case_analysis ([01]) \[get_ports (\S+)\]", " ".join(words))
                     if not case:
                         bad.append(f"{path.name} line {number} unparsed: {line.strip()!r}")
                     else:
-                        constants[case.group(2)] = case.group(1)
-    if not clocks:
-        bad.append(f"{VIEW_NAME[0]}_func_{CORNERS[0]}.sdc creates no clock")
+                        constants[mode][case.group(2)] = case.group(1)
+        if not clocks[mode]:
+            bad.append(f"{VIEW_NAME[0]}_{mode}_{CORNERS[0]}.sdc creates no clock")
     report(problems, "sdc", bad)
     if not bad:
+        modes = "; ".join(f"{mode} clocks {' '.join(sorted(clocks[mode]))}, case analysis "
+                          f"{' '.join(f'{port} {value}' for port, value in sorted(constants[mode].items())) or 'none'}"
+                          for mode in MODES)
         print(f"sdc: {len(MODES) * len(CORNERS)} files of modes {' '.join(MODES)} at {' '.join(CORNERS)} source no "
-              f"file; functional clocks {' '.join(sorted(clocks))}, held by case analysis "
-              f"{' '.join(sorted(constants)) or 'none'}")
+              f"file; {modes}")
     return clocks, constants
 
 
@@ -586,14 +595,24 @@ def check_handoff_timing(views, top, timer, lib_dir, macros, signoff_report, pro
 # timing models
 
 TIMER_SCRIPT = r"""
-foreach path [split $::env(CHECK_LIBERTY) ","] {
-  read_liberty $path
-}
-foreach name [split $::env(CHECK_LIBRARIES) ","] {
-  set cell [lindex [get_lib_cells $name/$::env(CHECK_TOP)] 0]
-  if {$cell eq ""} {
-    error "no cell $::env(CHECK_TOP) in library $name"
+set loaded {}
+foreach path [split $::env(CHECK_LIBERTY) ","] name [split $::env(CHECK_LIBRARIES) ","] {
+  if {[catch {read_liberty $path} message]} {
+    puts "check unread $name|[string map {"\n" " " "|" " "} $message]"
+  } else {
+    lappend loaded $name
   }
+}
+foreach name $loaded {
+  if {![llength [get_libs -quiet $name]]} {
+    puts "check nolibrary $name"
+    continue
+  }
+  foreach other [get_lib_cells -quiet $name/*] {
+    puts "check libcell $name|[$other name]"
+  }
+  set cell [lindex [get_lib_cells -quiet $name/$::env(CHECK_TOP)] 0]
+  if {$cell eq ""} continue
   puts "check cell $name"
   set ports [$cell liberty_port_iterator]
   while {[$ports has_next]} {
@@ -624,8 +643,16 @@ CLOCK_ONLY = {"width", "period", "min clock tree path", "max clock tree path"}
 
 
 def check_models(views, top, timer, ports, body, clocks, constants, problems):
-    libraries = [f"{VIEW_NAME[0]}_{corner}" for corner in CORNERS]
-    paths = [need(views / f"{name}.lib") for name in libraries]
+    modes = {model_name(mode, corner): mode for mode in MODES for corner in CORNERS}
+    libraries = []
+    for name in modes:
+        if (views / f"{name}.lib").is_file():
+            libraries.append(name)
+        else:
+            problems.append(f"liberty {name}: {views / f'{name}.lib'} missing")
+    if not libraries:
+        return
+    paths = [views / f"{name}.lib" for name in libraries]
     with tempfile.TemporaryDirectory() as work:
         script = Path(work) / "models.tcl"
         script.write_text(TIMER_SCRIPT)
@@ -642,7 +669,10 @@ def check_models(views, top, timer, ports, body, clocks, constants, problems):
         raise ViewError(f"liberty: the timer stopped (exit {run.returncode}):\n{tail}")
     seen = {name: {} for name in libraries}
     arcs = {name: [] for name in libraries}
+    names = {name: set() for name in libraries}
     cells = set()
+    unread = {}
+    missing = set()
     for line in lines:
         if not line.startswith("check ") or line == "check end":
             continue
@@ -650,6 +680,12 @@ def check_models(views, top, timer, ports, body, clocks, constants, problems):
         fields = rest.split("|")
         if kind == "cell" and len(fields) == 1 and fields[0] in seen:
             cells.add(fields[0])
+        elif kind == "libcell" and len(fields) == 2 and fields[0] in seen:
+            names[fields[0]].add(fields[1])
+        elif kind == "unread" and len(fields) == 2 and fields[0] in seen:
+            unread[fields[0]] = fields[1]
+        elif kind == "nolibrary" and len(fields) == 1 and fields[0] in seen:
+            missing.add(fields[0])
         elif kind == "port" and len(fields) == 3 and fields[0] in seen:
             seen[fields[0]][fields[1]] = fields[2]
         elif kind == "arc" and len(fields) == 4 and fields[0] in seen:
@@ -657,9 +693,19 @@ def check_models(views, top, timer, ports, body, clocks, constants, problems):
         else:
             raise ViewError(f"liberty: unparsed timer line {line!r}")
     for name in libraries:
+        mode = modes[name]
+        if name in unread:
+            problems.append(f"liberty {name}: does not load: {unread[name]}")
+            continue
+        if name in missing:
+            problems.append(f"liberty {name}: {name}.lib holds no library named {name}")
+            continue
         bad = []
+        if names[name] != {top}:
+            bad.append(f"cells {' '.join(sorted(names[name])) or 'none'} in the library, not {top} alone")
         if name not in cells:
-            bad.append(f"cell {top} not loaded")
+            report(problems, f"liberty {name}", bad + [f"cell {top} not loaded"])
+            continue
         pins = {port: direction for port, direction in seen[name].items() if direction not in ("power", "ground")}
         for port in sorted(set(ports) | set(pins), key=dictionary_key):
             if pins.get(port) != ports.get(port):
@@ -674,12 +720,12 @@ def check_models(views, top, timer, ports, body, clocks, constants, problems):
             elif role not in CLOCK_ONLY:
                 bad.append(f"arc {source} to {sink} of role {role!r} unparsed")
         model_clocks = {source for source, sink, role in arcs[name] if role in SEQUENTIAL}
-        if model_clocks != set(clocks):
-            bad.append(f"clocks {' '.join(sorted(model_clocks))} differ from the constraints' "
-                       f"{' '.join(sorted(clocks))}")
+        if model_clocks != set(clocks[mode]):
+            bad.append(f"clocks {' '.join(sorted(model_clocks))} differ from the {mode} constraints' "
+                       f"{' '.join(sorted(clocks[mode]))}")
         untimed = []
         for port, direction in sorted(ports.items(), key=lambda item: dictionary_key(item[0])):
-            if port in clocks:
+            if port in clocks[mode]:
                 continue
             kinds = {role for role, other in roles.get(port, ())}
             if direction == "input":
@@ -690,17 +736,18 @@ def check_models(views, top, timer, ports, body, clocks, constants, problems):
                 continue
             if kinds:
                 bad.append(f"{direction} {port} has only {' '.join(sorted(kinds))}")
-            elif direction == "input" and port in constants:
-                untimed.append(f"{port} (case analysis {constants[port]})")
+            elif direction == "input" and port in constants[mode]:
+                untimed.append(f"{port} (case analysis {constants[mode][port]})")
             elif direction == "input" and not is_read(body, port):
                 untimed.append(f"{port} (read nowhere in the netlist)")
             else:
                 bad.append(f"{direction} {port} has no arc")
         report(problems, f"liberty {name}", bad)
         if not bad:
-            timed = len(ports) - len(clocks) - len(untimed)
-            print(f"liberty {name}: loads in the timer, {len(pins)} ports match the netlist, {timed} timed, "
-                  f"clocks {' '.join(sorted(clocks))}, without arcs {', '.join(untimed) or 'none'}")
+            timed = len(ports) - len(clocks[mode]) - len(untimed)
+            print(f"liberty {name}: loads in the timer, cell {top} alone, {len(pins)} ports match the netlist, "
+                  f"{timed} timed, clocks {' '.join(sorted(clocks[mode]))}, "
+                  f"without arcs {', '.join(untimed) or 'none'}")
 
 
 def attempt(problems, check, *arguments):
