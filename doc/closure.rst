@@ -451,3 +451,45 @@ Open for release 2.3:
 - The stacked arrangement was judged at global route alone.
 - The level ``mxc`` keeps the sign-off's ``rtl`` row open as a fault of the command; the derivative passes that
   check.
+
+Release 2.3.1: timing models over a top's range
+-----------------------------------------------
+
+Release 2.3.1 keeps release 2.3's layouts of both levels byte for byte and changes the hand-off timing models alone
+(run record Timing models over a grid). The figures below are run ``release-2.3.1``'s (run record Release 2.3.1).
+Release 2.3's models had been compared with flat timing at one transition and one load. Over a grid of data
+transitions from 10 to 160 ps, clock transitions from 10 to 70 ps and loads from 1 to 12 fF they passed at every grid
+point, all of whose input transitions fall on the tables' columns, but points between those columns and at the
+edges of the block's range read the setup of inputs behind long wires up to 1.3 ps short, since the writer's tables
+join columns up to 80 ps apart with straight lines while the change with transition is curved. The writer now
+rebuilds every setup and hold table on 16 data transitions from measured slack, and both modes of both levels lie
+within -0.5 and +0.7 ps of flat timing. The same grid showed that a port driven at the constraints' own transition
+limit is over it by its first cell, so the block's range ends below the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mxc``
+     - ``mxc_tall``
+   * - Models against flat timing, before and after
+     - -1.1 ps (``apb_pwdata[8]`` setup at 145 ps), -0.4 to +0.7 ps
+     - -1.3 ps (``dma_fill_data[225]`` setup at 129 ps), -0.5 to +0.6 ps
+   * - Range: data transition, clock transition, load
+     - 145 ps, 55 ps, 11.0 fF
+     - 129 ps, 60 ps, 12 fF
+   * - Port timing, least setup and hold margin, both modes
+     - 93.0 ps, 12.3 ps
+     - 93.9 ps, 8.8 ps
+   * - Hold repair margin: largest loss from global route, rule, margin
+     - 7.1 ps (release 2.0), 8 ps, 12 ps
+     - 7.7 ps, 8 ps, 12 ps
+   * - Power outside the macros: final-stage estimate against the sign-off
+     - (release 2.2's stages)
+     - 24.52 mW against 24.41 mW
+
+Open for release 2.3.1:
+
+- No TT model, and the models are not compared by the output transitions that they give a top.
+- The models keep a hold check on the reset inputs that the constraints remove.
+- The level ``mxc`` keeps the sign-off's ``rtl`` row open as a fault of the command.

@@ -6,11 +6,14 @@ Rockslide-MXC (``mxc``) is a hardened, flat ASAP7 block that quantizes BF16 acti
 cluster's vector unit, along the block's north edge, and its tensor engine, along the south edge, and the DMA
 engine and the APB fabric reach it from the west. The east edge has no pins.
 
-The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release 2.3,
-which keeps release 2.2's layout in that outline and adds a derivative layout, ``mxc_tall``, in a 3:1 outline
-(section `Derivative mxc_tall (release 2.3)`_); sections `Release 2.2`_ to `Release 2.0`_ say what each earlier
-release changes for a top. Measured figures name their run. Those of release 2.3 come from its release run
-``release-2.3`` (commit d31af9f), those of release 2.2 from ``release-2.2``, those of release 2.1 from
+The block is 415.152 x 85.320 um (35,420.8 um2), the outline frozen at RTL freeze (aefb550). This is release
+2.3.1, which keeps release 2.3's layouts: release 2.2's in that outline and a derivative layout, ``mxc_tall``, in a
+3:1 outline (section `Derivative mxc_tall (release 2.3)`_). Release 2.3.1 adds timing models of the scan shift mode
+and holds the models to flat timing over the ports' range of transition and load (section `Timing models`_), and
+changes nothing else that a top reads. Its functional models differ from release 2.3's only in their setup and hold
+tables, now on 16 data transitions. Sections `Release 2.2`_ to `Release 2.0`_ say what each earlier release changes
+for a top. Measured figures name their run. Those of releases 2.3.1 and 2.3 come from their release runs
+``release-2.3.1`` (commit 1cf5209) and ``release-2.3`` (commit d31af9f), those of release 2.2 from ``release-2.2``, those of release 2.1 from
 ``release-2.1`` and those of release 2.0 from ``release-2.0`` (commit 2a1c924). The ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical
 design in the Rockslide-MXC design specification.
 
@@ -103,6 +106,9 @@ to the names below. Instances are placed as section `Placing the instances`_ des
    * - Liberty
      - ``mxc_tall_SS.lib``, ``mxc_tall_FF.lib``
      - libraries ``mxc_tall_SS`` and ``mxc_tall_FF``, each with the cell ``mxc``
+   * - Liberty, scan shift
+     - ``mxc_tall_shift_SS.lib``, ``mxc_tall_shift_FF.lib``
+     - libraries ``mxc_tall_shift_SS`` and ``mxc_tall_shift_FF``, each with the cell ``mxc``
    * - netlist
      - ``mxc_tall.v``
      - module ``mxc``
@@ -132,11 +138,300 @@ within the block's 1.35% share of the 2.5% limit, so the top keeps its 1.0% as f
 at points at most 10 um apart. The stash banks read 0.47 to 0.53% and the tile buffer 0.87 to 0.97% (run
 ``tall-probe1``, the same grid). Power outside the macros is 24.4 mW on the workload at TT.
 
-The models' port timing in run ``release-2.3`` meets every budget at SS and FF (``make port-timing``, ``make
-model-flat``, both passing). The least setup margin is on the spill outputs at SS, 93.9 ps (``mxc``: 93.0 ps on the
-spill inputs), and the least hold margin on the fill data inputs at FF, 8.7 ps (``mxc``: 12.3 ps, the same inputs).
-The hand-off constraints give the sign-off's worst setup and hold to 0.01 ps in both modes at both corners (``make
+The models' port timing in run ``release-2.3.1`` meets every budget of both modes at SS and FF (``make
+port-timing``). The least setup margin is on the spill outputs at SS, 93.9 ps (``mxc``: 93.0 ps on the spill
+inputs), and the least hold margin on the fill data inputs at FF, 8.8 ps (``mxc``: 12.3 ps, the same inputs). The
+hand-off constraints give the sign-off's worst setup and hold to 0.01 ps in both modes at both corners (``make
 check-views``).
+
+The derivative's ports keep the transition limits in flat timing up to a data transition of 129 ps at the inputs
+(``dma_fill_data[158]`` is the first over), a clock transition of 61 ps at SS and 60 ps at FF at the clock ports,
+and an output load of 12 fF, and its models hold within -0.5 and +0.6 ps of flat timing over that range (section
+`Timing models`_ gives the grid). By group, corner and mode, in run ``release-2.3.1``:
+
+Functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inputs
+     - Outputs
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output max (ps)
+     - Clock-to-output min (ps)
+   * - vector unit
+     - 519
+     - 1
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - 0.0 to 0.5
+     - 0.0 to 0.4
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - 0.1 to 0.4
+     - 0.0 to 0.3
+   * - forward codes
+     - 1
+     - 138
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - -0.4 to 0.5
+     - 0.0 to 0.6
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.2 to 0.4
+     - 0.0 to 0.4
+   * - backward read
+     - 11
+     - 138
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - -0.5 to 0.5
+     - 0.0 to 0.6
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.2 to 0.4
+     - 0.0 to 0.4
+   * - spill
+     - 7
+     - 259
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - -0.3 to 0.4
+     - 0.0 to 0.5
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.2 to 0.3
+     - 0.0 to 0.4
+   * - fill
+     - 264
+     - 1
+     - SS
+     - -0.2 to 0.1
+     - -0.2 to 0.2
+     - 0.1 to 0.4
+     - 0.0 to 0.2
+   * -
+     -
+     -
+     - FF
+     - -0.1 to 0.1
+     - -0.1 to 0.1
+     - 0.1 to 0.4
+     - 0.0 to 0.3
+   * - APB
+     - 47
+     - 34
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.3 to 0.2
+     - 0.0 to 0.4
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.1
+     - -0.2 to 0.1
+     - 0.0 to 0.2
+   * - scan
+     - 16
+     - 16
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.2 to 0.5
+     - 0.0 to 0.4
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.5
+     - 0.0 to 0.4
+   * - reset inputs
+     - 2
+     - 0
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.2
+     - none
+     - none
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.1
+     - none
+     - none
+
+Scan shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inputs
+     - Outputs
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output max (ps)
+     - Clock-to-output min (ps)
+   * - vector unit
+     - 519
+     - 1
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - 0.0 to 0.5
+     - 0.0 to 0.4
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - 0.1 to 0.4
+     - 0.0 to 0.3
+   * - forward codes
+     - 1
+     - 138
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - -0.4 to 0.5
+     - 0.0 to 0.6
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.2 to 0.4
+     - 0.0 to 0.4
+   * - backward read
+     - 11
+     - 138
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - -0.5 to 0.5
+     - 0.0 to 0.6
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.2 to 0.4
+     - 0.0 to 0.4
+   * - spill
+     - 7
+     - 259
+     - SS
+     - 0.0 to 0.1
+     - -0.2 to 0.0
+     - -0.3 to 0.4
+     - 0.0 to 0.5
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.1
+     - -0.1 to 0.0
+     - -0.2 to 0.3
+     - 0.0 to 0.4
+   * - fill
+     - 264
+     - 1
+     - SS
+     - -0.2 to 0.1
+     - -0.2 to 0.2
+     - 0.1 to 0.4
+     - 0.0 to 0.2
+   * -
+     -
+     -
+     - FF
+     - -0.1 to 0.1
+     - -0.1 to 0.1
+     - 0.1 to 0.4
+     - 0.0 to 0.3
+   * - APB
+     - 47
+     - 34
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.3 to 0.2
+     - 0.0 to 0.4
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.1
+     - -0.2 to 0.1
+     - 0.0 to 0.2
+   * - scan
+     - 16
+     - 16
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.2 to 0.5
+     - 0.0 to 0.4
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.5
+     - 0.0 to 0.4
+   * - reset inputs
+     - 2
+     - 0
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - none
+     - none
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - none
+     - none
 
 Release 2.2
 -----------
@@ -248,7 +543,10 @@ shift mode in the open timer needs the same copy of the Liberty.
      - outline, pins and obstructions
    * - Liberty
      - ``mxc_SS.lib``, ``mxc_FF.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one corner a file
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one corner a file
+   * - Liberty, scan shift
+     - ``mxc_shift_SS.lib``, ``mxc_shift_FF.lib``
+     - timing models of the scan shift mode at SS and FF, written from the shift constraints
    * - netlist
      - ``mxc.v``
      - final netlist with scan chains, flat
@@ -409,13 +707,16 @@ budgets). Both must come from a register in the neighbour and stay within their 
 Timing models
 -------------
 
-The tables below are release 2.2's at 800 ps. Setup and hold of an input are the requirements at the block's pins, so
-a negative setup means that data may arrive after the clock edge at the pin. Clock-to-output counts from the clock
-edge at the pin. Each margin is the worst over the group against its budget, counted from the mean arrival.
+The tables below are release 2.3.1's for ``mxc`` at 800 ps. Setup and hold of an input are the requirements at the
+block's pins, so a negative setup means that data may arrive after the clock edge at the pin. Clock-to-output counts
+from the clock edge at the pin. Each margin is the worst over the group against its budget, counted from the mean
+arrival.
 
-Written by ``scripts/port_timing.tcl`` (``make port-timing``) from the views of run ``release-2.2``. Each model is
-the only cell of a top, timed at its own corner, and every budget counts from the mean clock arrival at the block's
-registers, read from the final layout with its SPEF and without derates.
+Written by ``scripts/port_timing.tcl`` (``make port-timing``) from the views of run ``release-2.3.1``. Each model of
+the functional mode is the only cell of a top, timed at its own corner under the clocks and case analysis of
+``constraints/mxc_func.sdc``. Every budget is read from the input and output delays of that file and the files that it
+sources, and counts from the mean arrival of its clock at the block's registers, read from the final layout with its
+SPEF and without derates.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +731,10 @@ registers, read from the final layout with its SPEF and without derates.
      - 52.1
      - 34.1
 
+In this mode these ports have no budget and are not timed here: ``core_rst_n`` (an input delay on ``core_clk`` without
+a reference as the start of a maximum delay, ``constraints/mxc_func.sdc`` line 31), ``presetn`` (an input delay on
+``pclk`` without a reference as the start of a maximum delay, ``constraints/mxc_func.sdc`` line 32).
+
 Inputs:
 
 .. list-table::
@@ -437,6 +742,7 @@ Inputs:
 
    * - Group
      - Budget (ps)
+     - Clock
      - Corner
      - Setup (ps)
      - Hold (ps)
@@ -444,12 +750,14 @@ Inputs:
      - Hold margin (ps)
    * - vector unit (``vu_*``)
      - 400
+     - ``core_clk``
      - SS
      - 0.8
      - 162.6
      - 113.6
      - 62.8
    * -
+     -
      -
      - FF
      - -53.2
@@ -458,26 +766,30 @@ Inputs:
      - 18.1
    * - forward codes (``fwd_ready``)
      - 445
+     - ``core_clk``
      - SS
      - -41.8
-     - 174.7
+     - 174.6
      - 105.0
      - 54.4
    * -
      -
+     -
      - FF
      - -45.7
      - 137.9
-     - 193.4
+     - 193.3
      - 16.2
    * - backward read (``bwd_*``)
      - 445
+     - ``core_clk``
      - SS
      - -33.4
      - 150.2
      - 101.1
-     - 76.8
+     - 76.9
    * -
+     -
      -
      - FF
      - -65.3
@@ -486,12 +798,14 @@ Inputs:
      - 26.8
    * - spill (``dma_spill_*``)
      - 480
+     - ``core_clk``
      - SS
      - -62.3
      - 178.5
      - 93.0
      - 46.0
    * -
+     -
      -
      - FF
      - -61.6
@@ -500,12 +814,14 @@ Inputs:
      - 15.8
    * - fill (``dma_fill_*``)
      - 480
+     - ``core_clk``
      - SS
      - -60.9
      - 179.5
      - 94.2
      - 46.7
    * -
+     -
      -
      - FF
      - -79.3
@@ -514,18 +830,52 @@ Inputs:
      - 12.3
    * - APB (``apb_*``)
      - 2500
+     - ``pclk``
      - SS
      - 79.5
-     - 9.3
-     - 2339.1
-     - 38.3
+     - 9.1
+     - 2338.8
+     - 38.5
    * -
      -
+     -
      - FF
-     - 28.2
+     - 28.3
      - 11.6
-     - 2406.2
+     - 2406.1
      - 15.8
+   * - scan chain 15 (``scan_in[15]``)
+     - 400
+     - ``pclk``
+     - SS
+     - 64.2
+     - -9.1
+     - 4457.2
+     - 46.3
+   * -
+     -
+     -
+     - FF
+     - 22.2
+     - 6.4
+     - 4516.8
+     - 15.6
+   * - scan chains 0 to 14 (``scan_in[14:0]``)
+     - 400
+     - ``core_clk``
+     - SS
+     - -11.6
+     - 160.9
+     - 126.1
+     - 62.8
+   * -
+     -
+     -
+     - FF
+     - -55.0
+     - 128.6
+     - 250.8
+     - 22.6
 
 Outputs:
 
@@ -534,6 +884,7 @@ Outputs:
 
    * - Group
      - Budget (ps)
+     - Clock
      - Corner
      - Clock-to-output max (ps)
      - Clock-to-output min (ps)
@@ -541,12 +892,14 @@ Outputs:
      - Hold margin (ps)
    * - vector unit (``vu_ready``)
      - 400
+     - ``core_clk``
      - SS
      - 473.7
      - 401.9
      - 130.2
      - 136.0
    * -
+     -
      -
      - FF
      - 289.9
@@ -555,12 +908,14 @@ Outputs:
      - 65.6
    * - forward codes (``fwd_*``)
      - 445
+     - ``core_clk``
      - SS
      - 447.1
      - 325.0
      - 111.8
      - 59.2
    * -
+     -
      -
      - FF
      - 280.8
@@ -569,12 +924,14 @@ Outputs:
      - 27.3
    * - backward read (``bwd_*``)
      - 445
+     - ``core_clk``
      - SS
      - 445.7
      - 339.9
      - 113.2
      - 74.0
    * -
+     -
      -
      - FF
      - 266.8
@@ -583,12 +940,14 @@ Outputs:
      - 25.3
    * - spill (``dma_spill_*``)
      - 480
+     - ``core_clk``
      - SS
      - 427.6
      - 337.3
      - 96.4
      - 71.4
    * -
+     -
      -
      - FF
      - 258.3
@@ -597,12 +956,14 @@ Outputs:
      - 25.8
    * - fill (``dma_fill_ready``)
      - 480
+     - ``core_clk``
      - SS
      - 420.4
      - 359.7
      - 103.5
      - 93.9
    * -
+     -
      -
      - FF
      - 264.3
@@ -611,6 +972,7 @@ Outputs:
      - 42.9
    * - APB (``apb_*``)
      - 2500
+     - ``pclk``
      - SS
      - 252.0
      - 171.4
@@ -618,266 +980,423 @@ Outputs:
      - 113.0
    * -
      -
+     -
      - FF
      - 133.9
      - 95.3
      - 2368.6
      - 54.0
+   * - scan chain 15 (``scan_out[15]``)
+     - 400
+     - ``pclk``
+     - SS
+     - 208.2
+     - 177.6
+     - 4409.0
+     - 119.1
+   * -
+     -
+     -
+     - FF
+     - 108.9
+     - 94.2
+     - 4493.6
+     - 52.8
+   * - scan chains 0 to 14 (``scan_out[14:0]``)
+     - 400
+     - ``core_clk``
+     - SS
+     - 489.1
+     - 364.0
+     - 114.8
+     - 98.1
+   * -
+     -
+     -
+     - FF
+     - 305.8
+     - 227.8
+     - 226.0
+     - 43.0
 
-The model writer applies the constraints' derates to the input checks but left them out of every clock-to-output
-arc, so the models of release 1.0 gave each output its underated clock-to-output, 5% short as the latest and 5%
-long as the earliest. That made output hold read up to 25 ps better than flat timing (``scan_out[14]`` at SS, 20.7
-ps on ``dma_fill_ready``). The views are now written with each output's arcs scaled by that output's own ratio of
-arrival with and without derates, early and late, taken in the session that writes the model. The writer's setup
-tables also rose too little with the data input's transition, by up to 1.3 ps at 20 ps, so each setup table is
-rebuilt from its column at 0 ps and the change of that input's setup slack measured in the same session.
-
-``make port-timing`` then compares each model with flat timing of ``mxc.v`` and ``mxc.spef`` at its corner, port by
-port, and fails where a model is optimistic by more than 1 ps or pessimistic by more than 10 ps:
-
-Written by ``scripts/model_flat.tcl`` (``make model-flat``) from the views of run ``release-2.2``. Each model is the
-only cell of a top and is compared with flat timing of the hand-off netlist and SPEF at its corner, with the
-constraints' derates, under the same clocks at the clock ports, an input transition of 20 ps, the constraints'
-output load and no uncertainty. A difference is the model's figure less the flat one, counted positive where the
-model is pessimistic, and each cell gives the lowest and the highest over the group's ports, rise and fall. The bars
-are -1.0 and +10.0 ps. The netlist leaves ``apb_paddr[0]``, ``apb_paddr[1]`` unconnected, so these have no timing in
-either view and are counted but not compared.
-
-Inputs:
+The scan shift models hold the scan ports and the reset inputs to their 2000 ps budgets of the shift constraints,
+and the functional groups to the same budgets as in the functional mode, which leave them more than 4,200 ps of
+setup at the 5 ns shift period and the same hold margins as above. In run ``release-2.3.1``:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Ports
+     - Side
+     - Setup margin at SS (ps)
+     - Hold margin at SS (ps)
+     - Setup margin at FF (ps)
+     - Hold margin at FF (ps)
+   * - scan chain 15 (``scan_in[15]``)
+     - input
+     - 2857.2
+     - 46.3
+     - 2916.8
+     - 15.6
+   * - scan chains 0 to 14 (``scan_in[14:0]``)
+     - input
+     - 2726.1
+     - 62.8
+     - 2850.8
+     - 22.6
+   * - core reset (``core_rst_n``)
+     - input
+     - 2315.5
+     - 66.0
+     - 2594.0
+     - 28.6
+   * - APB reset (``presetn``)
+     - input
+     - 2781.2
+     - 41.3
+     - 2871.8
+     - 13.4
+   * - scan chain 15 (``scan_out[15]``)
+     - output
+     - 2809.0
+     - 119.1
+     - 2893.6
+     - 52.8
+   * - scan chains 0 to 14 (``scan_out[14:0]``)
+     - output
+     - 2714.8
+     - 98.1
+     - 2826.0
+     - 43.0
+
+The model writer applies the constraints' derates to the input checks but leaves them out of every clock-to-output
+arc, so the views are written with each output's arcs scaled by that output's own ratio of arrival with and without
+derates, early and late, taken in the session that writes the model (release 1.0.1). The writer's setup and hold
+tables follow the data input's transition only at their own columns, 40 ps apart at 60 ps and 80 ps apart at
+120 ps, and its setup tables rose too little even there. Each setup and hold table is therefore rebuilt on 16 data
+transitions from 0 to 160 ps and at 320 ps, from its column at 0 ps and the change of that input's slack measured in
+the same session. The reset inputs keep the writer's hold tables, since the constraints remove that check and the
+writer, which leaves out exceptions with ``-to``, keeps it. A top therefore sees a hold check there that the
+block's own constraints do not make.
+
+``make model-flat`` compares each model with flat timing of ``mxc.v`` and ``mxc.spef`` at its corner and in its
+mode, port by port, and fails where a model is optimistic by more than 1 ps or pessimistic by more than 10 ps, over
+data input transitions of 10, 20, 40, 80 and 160 ps, clock port transitions of 10, 20, 40 and 70 ps and output
+loads of 1, 3, 6 and 12 fF, each axis swept with the others at 20 ps and 3 fF, with the two far corners and eight
+points between these values. The range over which the models hold is where flat timing keeps the constraints'
+transition limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port
+     - Limit of the constraints
+     - ``mxc``
+     - ``mxc_tall``
+   * - data input transition
+     - 160 ps
+     - at most 145 ps
+     - at most 129 ps
+   * - clock port transition
+     - 70 ps
+     - at most 55 ps (56 ps at SS)
+     - at most 60 ps (61 ps at SS)
+   * - output load
+     - (none)
+     - at most 11.0 fF at SS, 12 fF at FF
+     - 12 fF
+
+A 160 ps data edge or a 70 ps clock edge at a port is over the limit by the time it reaches the first cell, since
+the port's own wire slows it: at ``mxc`` the APB input buffer of ``apb_pwdata[8]`` then sees 174.2 ps and the
+``core_clk`` root buffer 83.9 ps, and at 12 fF the spill data outputs reach 171.9 ps at SS. These points lie
+outside the block's range and are not compared. The models are compared at the edges above instead. Within the
+range the models lie within -0.4 and +0.7 ps of flat timing at ``mxc`` (the derivative's figures are in section
+`Derivative mxc_tall (release 2.3)`_). A difference is the model's figure less the flat one, positive where the
+model is pessimistic, and each cell gives the lowest and highest over the group's ports, rise and fall, and the
+points compared, in run ``release-2.3.1``. Functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inputs
+     - Outputs
      - Corner
-     - Setup low (ps)
-     - Setup high (ps)
-     - Hold low (ps)
-     - Hold high (ps)
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output max (ps)
+     - Clock-to-output min (ps)
    * - vector unit
      - 519
-     - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
-   * -
-     -
-     - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
-   * - forward codes
      - 1
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - 0.0 to 0.6
+     - 0.0 to 0.5
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - 0.0 to 0.4
+     - 0.0 to 0.4
+   * - forward codes
+     - 1
+     - 138
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.3 to 0.6
+     - 0.0 to 0.7
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.5
+     - 0.0 to 0.4
    * - backward read
      - 11
+     - 138
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.2 to 0.6
+     - 0.0 to 0.6
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.4
+     - 0.0 to 0.4
    * - spill
      - 7
+     - 259
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.2 to 0.6
+     - 0.0 to 0.6
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.4
+     - 0.0 to 0.4
    * - fill
      - 264
+     - 1
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - -0.1 to 0.2
+     - -0.3 to 0.1
+     - 0.0 to 0.6
+     - 0.0 to 0.5
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - -0.1 to 0.2
+     - -0.2 to 0.1
+     - 0.1 to 0.4
+     - 0.0 to 0.3
    * - APB
      - 47
+     - 34
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - -0.3 to 0.0
+     - -0.1 to 0.3
+     - -0.4 to 0.2
+     - 0.0 to 0.5
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - -0.2 to 0.0
+     - 0.0 to 0.2
+     - -0.3 to 0.1
+     - 0.0 to 0.3
    * - scan
      - 16
+     - 16
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - 0.0 to 0.7
+     - 0.0 to 0.6
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.6
+     - 0.0 to 0.4
    * - reset inputs
      - 2
+     - 0
      - SS
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - -0.1 to 0.2
+     - -0.3 to 0.2
+     - none
+     - none
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
+     - 0.0 to 0.1
+     - -0.2 to 0.1
+     - none
+     - none
 
-Outputs:
+Scan shift mode:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Ports
+     - Inputs
+     - Outputs
      - Corner
-     - Maximum low (ps)
-     - Maximum high (ps)
-     - Minimum low (ps)
-     - Minimum high (ps)
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output max (ps)
+     - Clock-to-output min (ps)
    * - vector unit
+     - 519
      - 1
      - SS
-     - 0.5
-     - 0.5
-     - 0.1
-     - 0.1
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - 0.0 to 0.6
+     - 0.0 to 0.5
    * -
      -
+     -
      - FF
-     - 0.2
-     - 0.4
-     - 0.0
-     - 0.1
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - 0.0 to 0.4
+     - 0.0 to 0.4
    * - forward codes
+     - 1
      - 138
      - SS
-     - 0.0
-     - 0.6
-     - 0.0
-     - 0.4
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.3 to 0.6
+     - 0.0 to 0.7
    * -
      -
+     -
      - FF
-     - 0.1
-     - 0.4
-     - 0.0
-     - 0.3
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.5
+     - 0.0 to 0.4
    * - backward read
+     - 11
      - 138
      - SS
-     - 0.1
-     - 0.6
-     - 0.0
-     - 0.4
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.2 to 0.6
+     - 0.0 to 0.6
    * -
      -
+     -
      - FF
-     - 0.0
-     - 0.4
-     - 0.0
-     - 0.3
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.4
+     - 0.0 to 0.4
    * - spill
+     - 7
      - 259
      - SS
-     - 0.0
-     - 0.6
-     - 0.0
-     - 0.4
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - -0.2 to 0.6
+     - 0.0 to 0.6
    * -
      -
+     -
      - FF
-     - 0.1
-     - 0.4
-     - 0.0
-     - 0.3
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.4
+     - 0.0 to 0.4
    * - fill
+     - 264
      - 1
      - SS
-     - 0.3
-     - 0.5
-     - 0.1
-     - 0.2
+     - -0.1 to 0.2
+     - -0.3 to 0.1
+     - 0.0 to 0.6
+     - 0.0 to 0.5
    * -
      -
+     -
      - FF
-     - 0.2
-     - 0.3
-     - 0.1
-     - 0.2
+     - -0.1 to 0.2
+     - -0.2 to 0.1
+     - 0.1 to 0.4
+     - 0.0 to 0.3
    * - APB
+     - 47
      - 34
      - SS
-     - -0.2
-     - 0.1
-     - 0.0
-     - 0.3
+     - -0.3 to 0.0
+     - -0.1 to 0.3
+     - -0.4 to 0.2
+     - 0.0 to 0.5
    * -
      -
+     -
      - FF
-     - -0.1
-     - 0.1
-     - 0.0
-     - 0.2
+     - -0.2 to 0.0
+     - 0.0 to 0.2
+     - -0.3 to 0.1
+     - 0.0 to 0.3
    * - scan
      - 16
+     - 16
      - SS
-     - 0.1
-     - 0.6
-     - 0.0
-     - 0.3
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - 0.0 to 0.7
+     - 0.0 to 0.6
    * -
      -
+     -
      - FF
-     - 0.1
-     - 0.4
-     - 0.0
-     - 0.2
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - -0.1 to 0.6
+     - 0.0 to 0.4
+   * - reset inputs
+     - 2
+     - 0
+     - SS
+     - 0.0 to 0.2
+     - -0.3 to 0.0
+     - none
+     - none
+   * -
+     -
+     -
+     - FF
+     - 0.0 to 0.2
+     - -0.2 to 0.0
+     - none
+     - none
 
 Scan
 ----
@@ -951,5 +1470,8 @@ Known weaknesses
   handshake or status output and no data output while its valid is high, and assertions in the RTL catch it in
   simulation. Its spill data differs while ``dma_spill_valid`` is low after a reset.
 - The RTL carries concurrent assertions, which Yosys reads only with ``read_slang --ignore-assertions``.
+- The timing models hold over the ports' range in section Timing models, which ends below the constraints'
+  transition limits. They were compared with flat timing one axis at a time about the centre, with the far corners,
+  by arrival times and checks alone, and by the timer that wrote them. There is no TT model.
 - Capture mode of the scan chains has no constraints and no test.
 - The synchronizers have no MTBF figure, since the kit gives no resolution time constant for its flip-flops.

@@ -611,6 +611,39 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 43,115 / 43,002 placed
      - 6,984.7 / 6,952.0
 
+   * - ``grid-2.3``
+     - d31af9f views, 9dee36c views
+     - release 2.3's models of both levels over the grid of transition and load: 8 misses at ``mxc_tall``, 2 at ``mxc``
+     - +83.6 / +92.2
+     - 0
+     - +9.8 / +4.4 at FF
+     - 0
+     - 0
+     - 43,115 / 43,002 placed
+     - 6,984.7 / 6,952.0
+
+   * - ``grid-dense``
+     - 1cf5209 views
+     - models of both modes with setup and hold tables on 16 data transitions, both levels, every check passing
+     - +83.6 / +92.2
+     - 0
+     - +9.8 / +4.4 at FF
+     - 0
+     - 0
+     - 43,115 / 43,002 placed
+     - 6,984.7 / 6,952.0
+
+   * - ``release-2.3.1``
+     - 1cf5209
+     - release 2.3.1, both levels under the release bars: ``mxc`` FAIL on ``rtl`` alone, ``mxc_tall`` PASS; own checks, views of both modes
+     - +83.6 / +92.2
+     - 0
+     - +9.8 / +4.4 at FF
+     - 0
+     - 0
+     - 43,115 / 43,002 placed
+     - 6,984.7 / 6,952.0
+
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
 ``first-route`` and ``reset-hold`` are recorded in ``first-route.rst``, with the figures of each stage, and their
@@ -646,3 +679,7 @@ ideal clocks, before any repair, and their overflow counts the tracks over the r
 with free tracks; ``tall-3`` (04bc173) gave ``tall-2``'s final DEF again. ``mxc-place-1``, ``mxc-rebuild-1`` and
 ``mxc-rebuild-2`` rebuilt the level ``mxc`` after each change to the shared scripts and gave release 2.2's placed
 and final DEFs. The release run is recorded in ``release-2.3.rst``; its rows give ``mxc`` before ``mxc_tall``.
+
+``grid-2.3`` and ``grid-dense`` ran the model check, and ``grid-dense`` every view check, on release 2.3's layouts in
+a copy of that release run's build folder, and are recorded in ``timing-models.rst``. Their timing columns are the
+layouts' sign-off figures of ``release-2.3``. ``release-2.3.1`` is recorded in ``release-2.3.1.rst``.
