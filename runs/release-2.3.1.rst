@@ -71,6 +71,9 @@ The sign-off's figures equal release 2.3's at both levels: setup at SS +83.6 and
 ``rtl`` row of ``mxc`` was tried again in this run and fails as before, so it stays in ``signoff/pending`` as a
 fault of the command.
 
+CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 629 s at
+875b102, the commit of these records.
+
 Timing models
 -------------
 
