@@ -550,7 +550,7 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
        by more than the 8 ps of FF hold margin shows as boundary hold at a top that keeps its balance.
      - The tree keeps its structure and cells. The integration notes give release 2.2's mean insertion at SS and FF
        beside release 2.0's.
-     - clock report of run ``release-2.2``; integration notes, section Release 2.2
+     - clock report of run ``release-2.2``; integration notes, section Changes by release
    * - R5
      - low
      - Slack-driven Vt recovery would pick the synchronizer stages first, and RVT lengthens their settling time.

@@ -34,7 +34,8 @@ What changed since release 1.0:
   file. The reference of each clock's port budgets is the register clock pin that the mean-arrival helper chose on
   the final layout at that corner, named in the file with the mean and the pin's arrival beside it.
 - The models' clock-to-output arcs carry the constraints' derates, which the model writer had left out, and their
-  setup tables are rebuilt along the data transition.
+  setup tables are rebuilt along the data transition, since the writer's own rose too little with it, even at
+  their own columns.
 
 ``make check-views`` passed. Each SDC file was read with ``mxc.v``, ``mxc.spef`` and the kit's Liberty in a timer
 session without the helper, with no warning, and timed:

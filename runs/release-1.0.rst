@@ -61,6 +61,36 @@ candidate's.
    * - Mutants caught, all modules and control logic
      - 29 of 30, 20 of 20
 
+Worst paths
+-----------
+
+The worst setup path at SS in the functional mode runs from the row quantizer's scale register through the FP4
+rounding adders to a forward code register, and its launch register sits behind a clock gate. The worst hold path
+at FF is a scan connection, from one flip-flop's output to the scan input of the next flip-flop in its chain, with no
+cell between them. From the sign-off's reports (ns):
+
+.. code-block:: text
+
+   Startpoint: u_row_quant.stage3_scale[7][0]$_DFF_P_
+   Endpoint: u_row_quant.fwd_codes[127]$_DFFE_PP_
+                       0.0314    0.0052    0.2723 ^ u_row_quant.stage3_scale[7][0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                       0.0197    0.0000    1.0101 ^ u_row_quant.fwd_codes[127]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                       0.0306    0.0021    1.1323 ^ u_row_quant.fwd_codes[127]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0270    1.1053   clock uncertainty
+                                 0.0206    1.1259   clock reconvergence pessimism
+                                -0.0234    1.1025   library setup time
+                                           0.0924   slack (MET)
+
+   Startpoint: u_tile_buf.scales[1][95]$_DFFE_PP_
+   Endpoint: u_col_quant.cq_scales[88]$_DFF_P_
+                       0.0228    0.0040    0.1665 ^ u_tile_buf.scales[1][95]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                       0.0150    0.0001    0.1979 v u_col_quant.cq_scales[88]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                       0.0194    0.0025    0.1901 ^ u_col_quant.cq_scales[88]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.1981   clock uncertainty
+                                -0.0154    0.1827   clock reconvergence pessimism
+                                 0.0066    0.1893   library hold time
+                                           0.0086   slack (MET)
+
 Own checks
 ----------
 

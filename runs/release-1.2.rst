@@ -51,10 +51,10 @@ run ``eco-record``.
    SIGNOFF PASS mxc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The change's figures equal those of run ``eco-record`` (run record Release 1.2 change): setup at SS +102.8 ps,
-hold at FF +9.5 ps in both modes, shift setup +273.8 ps, 81.14 mW on the workload with 23.35 mW outside the macros,
-43,500 placed cells and 6,983.2 um2, 1.36% static drop, lines 99.73% and branches 99.33%, 29 of 30 and 20 of 20
-mutants caught, and the frozen figures cells_added 284, cells_removed 39, cells_resized 2, cells_moved 1 and
-nets_rerouted 708. The release 1.1 layout's figures equal run ``release-1.1``'s.
+hold at FF +9.5 ps in both modes, shift setup +273.8 ps, 81.14 mW on the workload with 23.35 mW outside the macros
+(goal at most 23.4 mW), 43,500 placed cells and 6,983.2 um2, 1.36% static drop, lines 99.73% and branches 99.33%,
+29 of 30 and 20 of 20 mutants caught, and the frozen figures cells_added 284, cells_removed 39, cells_resized 2,
+cells_moved 1 and nets_rerouted 708. The release 1.1 layout's figures equal run ``release-1.1``'s.
 
 Layouts
 -------
@@ -100,7 +100,9 @@ constraints read with ``mxc.v`` and ``mxc.spef`` in the open timer without the h
 
 ``make port-timing LAYOUT=eco`` passed at both corners, and the models were within -0.3 ps (``apb_prdata[4]``
 maximum clock-to-output at SS) and +0.5 ps (``fwd_scale[3]``, ``scan_out[14]`` and ``dma_spill_data[230]`` minimum
-clock-to-output at SS) of flat timing. The LEF is byte for byte release 1.1's. The manifest reads:
+clock-to-output at SS) of flat timing. The port timing is within 2.3 ps of release 1.1's at every boundary, with
+the least setup margin on ``fwd_ready`` at SS (114.6 ps) and the least hold margin on the APB inputs at FF
+(11.3 ps), in runs ``eco-record`` and ``release-1.2``. The LEF is byte for byte release 1.1's. The manifest reads:
 
 .. code-block:: text
 
@@ -135,6 +137,18 @@ Release 1.1
 
 A fresh clone of e20a8b5, release 1.1's commit, still builds its layout: ``make final THREADS=8`` gave the final
 DEF sha256 2331d166..., equal to release 1.1's manifest, in 313 s.
+
+Open at the release
+-------------------
+
+- The scale-bank enable mutant still survives. ``make scale-bank-proof`` shows it invisible at every handshake and
+  status output and at every data output while its valid is high, but after a reset the spill data differs while
+  ``dma_spill_valid`` is low, so it is not equivalent at the ports in every cycle.
+- In sustained traffic the rule cannot be chosen for a given tile, because a ``CONFIG`` write takes longer than a
+  tile. The bench changes the rule with back-to-back writes at full rate, where it changed at 32 of 71 tile
+  boundaries, and at every boundary only where it holds the input for the write. The change request asked for a new
+  rule at every tile boundary in sustained traffic, which the interface's access time does not allow. At one write
+  per tile, a tile's rule is certain with a gap of about 25 cycles in the vector unit's input at 1.125 GHz.
 
 Not checked
 -----------

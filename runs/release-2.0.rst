@@ -99,7 +99,9 @@ A later reading found another cause. The D pins keep their unconditional hold ar
 timer passes no rising edge through the kit's clock gates once SE is held at 1, since their falling arc's condition
 ``(ENA) + (!ENA * SE)`` is then true and disables the arc of both edges. The sign-off reads copies of the Liberty
 without that condition, and the router's timer keeps the rising edge. Read with the sign-off's copies, the hand-off
-netlist gives 8.18 ps on the same path. ``make check-views`` now reads the Liberty that way (commit 94562fb).
+netlist gives 8.18 ps on the same path. Read with the kit's Liberty as it is, about 18,900 hold checks of the
+registers behind the layout's 61 clock gates were missing. ``make check-views`` now reads the Liberty that way
+(commit 94562fb).
 
 ``make port-timing`` passed at both corners, every group's margin zero or more against its budget, and ``make model-flat`` passed, the models within -0.4 ps (``apb_prdata[14]`` maximum clock-to-output at SS) and +0.5 ps (``fwd_codes[69]`` minimum clock-to-output at SS) of flat timing. ``make compare-pins`` found the
 LEF's 1,460 pins identical to those of release 1.2's views in direction, use, layer and shape, and the LEF itself
@@ -138,6 +140,14 @@ Continuous integration
 checks lock, design, bench, coverage and mutants, and the flow through placement with the floorplan check, the
 spare cell check and its cases, the equivalence proof and the early sign-off. In a fresh clone of ab63395, which
 records this release, it passed in 247 s, with the pin comparison's cases as well.
+
+Open at the release
+-------------------
+
+Besides the ``rtl`` check (section Sign-off), two margins were thin. Power outside the macros kept 0.7% of its goal
+(26.32 against 26.5 mW), and the block's static drop took 1.6% of the 2.5% that it shares with the top, against
+release 1.x's 1.5% (integration notes, section Changes by release). Release 2.2's layout brought both back, with
+24.72 mW against its goal of 25.3 mW (run record Release 2.2) and a share of 1.5%.
 
 Not checked
 -----------

@@ -144,9 +144,9 @@ The routing stage unwired the 25 nets that had wires and whose pins changed and 
 again. The router left no violation after three passes and found no antenna violation. Against the start's DEF,
 ``make eco-report`` finds every one of the start's 128,909 cells (fill and taps included) in the same place with
 the same master, and 30 nets rerouted besides the 15 new ones (0.06% of 47,251), which the sign-off counts as 45
-nets rerouted. Of the 30, 25 changed pins and 5 are neighbours that the router moved (``_20220_``, ``_22003_``,
-``net6684``, the gated clock leaf ``clknet_leaf_0__12664_`` and ``clknet_leaf_49_core_clk``). The wire of the
-changed nets by layer, before and after:
+nets rerouted against the change's goal of at most 230. Of the 30, 25 changed pins and 5 are neighbours that the
+router moved (``_20220_``, ``_22003_``, ``net6684``, the gated clock leaf ``clknet_leaf_0__12664_`` and
+``clknet_leaf_49_core_clk``). The wire of the changed nets by layer, before and after:
 
 .. list-table::
    :header-rows: 1

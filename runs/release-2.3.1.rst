@@ -79,8 +79,7 @@ Timing models
 
 The views of both levels are those of run ``grid-dense`` byte for byte, and so are the reports of ``make
 model-flat`` and ``make port-timing`` but for the run's name. The worst differences over the grid by level, mode
-and corner are in run record Timing models over a grid, and by group in the integration notes, sections Timing
-models and Derivative mxc_tall.
+and corner are in run record Timing models over a grid, and by group in its section Differences by group.
 
 The derivative's measurements
 -----------------------------

@@ -27,7 +27,7 @@ bars.
      - ``5141e07f...``, that of runs ``tall-2`` and ``tall-3``
    * - LEF view (sha256)
      - ``eaae6f34...``, release 2.0's, 1,460 pins identical
-     - ``b615ef2c...``, 1,460 pins in release 2.0's sides, layers and order
+     - ``b615ef2c...``, 1,460 pins in release 2.0's sides, layers and order (520 north, 288 south, 650 west)
    * - sign-off under the release bars
      - SIGNOFF FAIL on ``rtl`` alone, 28 passed
      - SIGNOFF PASS, 29 passed
