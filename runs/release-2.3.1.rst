@@ -72,7 +72,8 @@ The sign-off's figures equal release 2.3's at both levels: setup at SS +83.6 and
 fault of the command.
 
 CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 629 s at
-875b102, the commit of these records.
+875b102, the commit of these records. After the README, the closure record and the integration notes were rewritten (fb3a8eb, no
+change to anything that builds), it passed in 624 s in the same way.
 
 Timing models
 -------------
