@@ -138,7 +138,8 @@ The sign-off's ``rtl`` check leaves ``u_row_quant.stage1_max[2][14]`` of the fin
 the RTL, the same register, unpaired and reports the 15 bits of ``stage2_max`` behind it as differing. It passed on
 run ``gates-2`` of the same RTL, from which the register differs only by a pair of inverters in its D cone. ``equiv``
 and ``make equivalence-final`` prove the netlist equal, so the row stands in ``signoff/pending`` as a fault of the
-command (``tool:``), read for releases 2.0 to 2.2. It failed again in run ``release-2.3.1``, and ``mxc_tall`` passes.
+command (``tool:``), read for releases 2.0 to 2.2. It failed again in runs ``release-2.3`` and ``release-2.3.1``, and
+``mxc_tall`` passes.
 
 Mutants and bench
 ~~~~~~~~~~~~~~~~~

@@ -110,7 +110,7 @@ run or flow run that covers the finding. Bench runs are named after their plusar
      - The lane count is fixed at 32 and the outline is sized from that netlist. The cell count is an estimate.
      - bench ``test=workload``, first synthesis
 
-The tile-buffer floorplan changed after the first layouts (see the run record ``tile-buffer-pairs``): the macros are
+The tile-buffer floorplan changed after the first layouts (see run record Tile-buffer pairs): the macros are
 paired by row part instead of by half, turned R180 and MX, with 14 um channels and no blockage in them. That change
 was read the same way, against the requirements and the changed floorplan alone, and gave the findings T1 to T5.
 
@@ -130,7 +130,7 @@ was read the same way, against the requirements and the changed floorplan alone,
        on M5 and M7 over them. The width gained one track on one seed.
      - The width is now derived from the cell area that the channel must hold (49% of its free rows at 14 um,
        73% at 10 um). A comparison of 10, 12 and 14 um with hold repair done has not been run.
-     - run ``tile-buffer-pairs``, specification section Floorplan
+     - run record Tile-buffer pairs, specification section Floorplan
    * - T2
      - low
      - The turn puts the clock, enables and address of every tile-buffer macro at the foot of the channel, 39 to
@@ -149,7 +149,7 @@ was read the same way, against the requirements and the changed floorplan alone,
      - The record explained the RVT swap by area, although the three Vt flavours of a cell share one footprint, and
        it left out the step at which the Vt fix raised overflow from 251 to 1,089.
      - The record is corrected and the step is stated.
-     - run ``tile-buffer-pairs``
+     - run record Tile-buffer pairs
    * - T5
      - low
      - Figures that rest on the typical-only SRAM timing view, such as hold and the SRAM paths, were not marked as
@@ -326,8 +326,8 @@ first layout at 800 ps, without spare cells, and run ``release-2.0`` the release
      - Release 1.2's drop of 1.36% scales with the 2.0 currents to about 1.51%, over the block's 1.5% share of the
        2.5% limit.
      - Measured at 1.50% (10.5 mV on VDD) at 90.2 mW in run ``grade-a`` and at 90.5 mW in run ``release-2.0``. The
-       integration notes give release 2.0's split as 1.6% (11.2 mV) for the block and 0.9% (6.3 mV) for the top,
-       against release 1.x's 1.5% and 1.0%.
+       integration notes (section Changes by release) give release 2.0's split as 1.6% for the block and 0.9% for
+       the top, against release 1.x's 1.5% and 1.0%.
      - sign-off ``ir`` on runs ``grade-a`` and ``release-2.0``
    * - G9
      - low
@@ -540,7 +540,7 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
      - every bench run with the assertions; run ``gate-checks-bad``, one copy a removed term, each failing
    * - R3
      - medium
-     - The plan's clock paragraph still prescribed the 2-4-8 tap trunk, which run ``clock-structure`` measured at
+     - The plan's clock paragraph still prescribed the 2-4-8 tap trunk, which run ``clock-trunk`` measured at
        371 ps insertion, 81 ps skew and port registers 56 ps off the mean.
      - The plan gives the tree as built, which the respin keeps with its cells and settings.
      - clock report of run ``release-2.2``
@@ -569,7 +569,7 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
        change no output (the locked bench passes), and are listed as equivalent at the ports. The scale and pair
        gates clock registers without a load condition, so an enable held at 1 changes the outputs, and the locked
        bench catches both.
-     - run ``r7-enable-high``; the README's list of equivalent mutants
+     - run ``r7-enable-high``; closure record, section Mutants and bench
    * - V1
      - medium
      - The estimated gains (about 1.2 mW) leave 0.15 to 0.19 mW over the 1.03 mW needed, less than a rebuilt tree
@@ -591,8 +591,8 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
        that anything reads, so its removal cannot be seen.
      - The term is kept, as the rule asks. The failing copies remove the load term there, and the reset term only
        in the counters. A mutant that drops the reset term of one of those groups is equivalent at the ports.
-     - runs ``gate-checks-bad`` and ``gate-reset-terms`` (each reset term removed, every run passing); the
-       README's list of equivalent mutants
+     - runs ``gate-checks-bad`` and ``gate-reset-terms`` (each reset term removed, every run passing); closure
+       record, section Mutants and bench
    * - V4
      - medium
      - A Vt or size swap of a clock gate or leaf buffer moves its branch by 7 to 21 ps, enough to break FF hold

@@ -489,8 +489,8 @@ together, since the cells inside differ from one layout to the next.
 Software tells the releases apart by ``ID`` (interface, section Registers). Version 0x03 has ``ERROR`` bit 2
 ``TILE_ABANDONED``, set together with ``ROW_FRAMING`` when a row with ``vu_first`` is taken inside a tile and
 abandons it. Version 0x02 reads that bit as 0, and software that finds it ignores the bit. Version 0x01 has no
-``CONFIG`` and answers 0x024 with ``apb_pslverr``. ``CONFIG`` resets to 0, the rule of release 1.1, and a core reset
-clears it, so software that never writes it sees release 1.1's scale rule.
+``CONFIG`` and answers 0x024 with ``apb_pslverr``. ``CONFIG`` resets to 0, the one rule of releases 1.0 to 1.1, and
+a core reset clears it, so software that never writes it sees the scale rule of those releases.
 
 Known weaknesses
 ----------------

@@ -147,16 +147,16 @@ release 2.0 on they are part of the RTL that is synthesized. The change touched 
 
 The patch's new flip-flops are scan flip-flops like every other register outside the synchronizers. The
 engineering change stitched each one into the chain whose flip-flops lay nearest, between two neighbours of that
-chain, so a few chains grew by some flip-flops and the chains stayed within 5% of each other. The run record of the
-change names the chains that grew.
+chain, so a few chains grew by some flip-flops and the chains stayed within 5% of each other. The chains that grew
+are named in run record Release 1.2 change, section Netlist.
 
 Release 2.1 adds ``ERROR`` bit 2 ``TILE_ABANDONED`` and ``ID`` version 0x03 as a metal-only engineering change on
-the release 2.0 layout. The main RTL stays release 2.0's, and the change's RTL is a patch. After the edge at which
-``row_framing_error`` sets, ``running`` is 1 when the row was a ``vu_first`` row taken inside a tile (it starts the
-new tile) and 0 when the row was discarded between tiles. The input stage therefore registers
-``row_framing_error && running`` as ``tile_abandoned``, at the edge at which the register file registers
-``row_framing_error`` as ``row_framing_seen``, and ``ERROR`` bit 2 takes it at the edge at which bit 0 takes
-``row_framing_seen``. The change takes only the spare cells of release 2.0:
+the release 2.0 layout. The change's RTL is a patch on release 2.0's, and from release 2.2 on it is part of the RTL
+that is synthesized. After the edge at which ``row_framing_error`` sets, ``running`` is 1 when the row was a
+``vu_first`` row taken inside a tile (it starts the new tile) and 0 when the row was discarded between tiles. The
+input stage therefore registers ``row_framing_error && running`` as ``tile_abandoned``, at the edge at which the
+register file registers ``row_framing_error`` as ``row_framing_seen``, and ``ERROR`` bit 2 takes it at the edge at
+which bit 0 takes ``row_framing_seen``. The change takes only the spare cells of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +348,10 @@ nets to the registers and SRAM buffers are left to the router. ``pclk`` has a sm
 
 The plan was a buffered run from the pin to a root at mid-strip, then a balanced tree of 2, 4 and 8 taps at equal
 wire lengths, each feeding the leaf tree of one 51 um column. It was built once on the same placement as the
-builder's tree (run ``clock-structure``). Its trunk alone took about 200 ps at SS, and the builder does not balance
-the separate tap trees against each other, so insertion reached 371 ps and register skew 81 ps, against 294 ps and
-24 ps for the builder's tree, and the port registers stood 56 ps from the mean. The builder's tree is therefore
-the one built.
+builder's tree (run ``clock-trunk``, run record Clock structure). Its trunk alone took about 200 ps at SS, and the
+builder does not balance the separate tap trees against each other, so insertion reached 371 ps and register skew
+81 ps, against 294 ps and 24 ps for the builder's tree, and the port registers stood 56 ps from the mean. The
+builder's tree is therefore the one built.
 
 .. list-table::
    :header-rows: 1
@@ -1157,8 +1157,8 @@ strap lies over the west 2.2 um of the bank, where its M4 pins are. Feeding M5 e
 strap halves the current in each M6 and M7 strap (2.3 to 1.2 and 1.8 to 0.9 mV), and both VDD M7 straps land within
 1.3 um of an M9 strap, which shortens the M8 path (0.8 to 0.25 mV). Halving the M6 pitch alone would leave the bank
 at about 1.28%, since its M6 straps would still reach M7 through one strap. Over the bank the change takes about
-24 of the 337 M6 tracks and 20 of the 261 M7 tracks, where signals used 2.7% of the M6 tracks in release 2.1, and
-none on M5. The grid elsewhere, the tile buffers' macro grid included, is unchanged.
+24 of the 337 M6 tracks and 20 of the 261 M7 tracks, where signals used 2.7% of the M6 tracks on the layout of run
+``release-2.0``, and none on M5. The grid elsewhere, the tile buffers' macro grid included, is unchanged.
 
 The top feeds each of the block's M9 straps at points at most 10 um apart. The block's own drop is measured, as the
 sign-off does, with the straps held at the supply along their length, and the drop along a strap between two feed
@@ -1421,9 +1421,10 @@ the channel, with no via on the pin. The 5:1 strip's turned banks need a copy of
 obstruction and supply stripes set back from the pin edge, because there every pin takes a via to M5 whose cover
 reaches into the kit's obstruction (integration notes, section Stash-bank memory layout). The derivative reads the
 kit's abstract as it is, in the flow and in the sign-off (design review, row D1), and CI checks that the
-derivative's database holds the kit's abstract of the bank. The caveat on the pin edge still stands for the
-derivative until the sign-off of its routed layout shows every upright bank pin reached with no short or spacing
-violation against the kit's abstract.
+derivative's database holds the kit's abstract of the bank. The sign-off of the derivative's routed layout shows
+every upright bank pin reached with no short or spacing violation against the kit's abstract (run record Derivative
+mxc_tall, section Stash bank pins on the kit's abstract), so the caveat on the pin edge does not apply to the
+derivative.
 
 Tile-buffer arrangement
 ~~~~~~~~~~~~~~~~~~~~~~~

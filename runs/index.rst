@@ -665,8 +665,8 @@ as the flow's. ``grade-a``, ``grade-b``, ``grade-b-rtl`` and ``nospare-rtl`` are
 ``speed-grade.rst`` and ``release-2.0`` in ``release-2.0.rst``. The runs of release 2.1, from ``eco-frozen`` on, are
 recorded in ``release-2.1.rst``, with the figures of the changed layout. ``eco-lt`` ran on the change before the
 buffer of review row V1 and failed ``electrical``; ``eco-frozen``, ``eco-lt`` and ``eco-el`` ran on the working tree
-of the commit named, whose table of connections each one's layout matches. The ``tb21`` runs were made by the
-bench's author in a worktree of 409a4e9 with the three patches. ``release-2.1-a`` is the first start of the release
+of the commit named, whose table of connections each one's layout matches. The ``tb21`` runs ran in a worktree of
+409a4e9 with the three patches. ``release-2.1-a`` is the first start of the release
 run, whose change's verdict could not be reached.
 
 The runs of release 2.2 are recorded in ``release-2.2.rst``. ``gate-checks-bind`` ran in a worktree of ef2eca0 with

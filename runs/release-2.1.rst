@@ -228,7 +228,7 @@ Tests
 -----
 
 The patched bench runs the cases of the change request in the twelve runs of the locked bench (``tb/README.rst``
-in the patched copy). Its author ran it in a worktree of 409a4e9 with the three patches: every run passed on the
+in the patched copy). It ran in a worktree of 409a4e9 with the three patches: every run passed on the
 patched RTL (run ``tb21-bench``) and failed on the release 2.0 RTL, only on ``ID`` and bit 2 (run
 ``tb21-on-r20``). A replay of the bench's ``ERROR`` reads through the patched model compared 262 values of
 ``TILE_ABANDONED`` and passed, and failed with the release 2.0 model. The gate-level bench on the changed netlist,
