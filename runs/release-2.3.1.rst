@@ -73,7 +73,12 @@ fault of the command.
 
 CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 629 s at
 875b102, the commit of these records. After the README, the closure record and the integration notes were rewritten (fb3a8eb, no
-change to anything that builds), it passed in 624 s in the same way.
+change to anything that builds), it passed in 624 s in the same way, and in 645 s at 7e77ff5, after the release
+statements and cross-document references of the documents were brought up to this release.
+
+The ``rtl`` row was tried again at 51f8f3e on its own (``signoff run signoff/mxc.toml --only rtl``, 191 s). It
+leaves ``u_row_quant.stage1_max[2][14]`` of the final netlist and ``stage1_max[89]`` of the RTL unpaired and reports
+15 of 11,006 registers differing, all ``stage2_max`` bits, as in the release run.
 
 Timing models
 -------------
