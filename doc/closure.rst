@@ -9,16 +9,18 @@ record Release 2.3.1). Under the release bars the sign-off command gives SIGNOFF
 passed, and SIGNOFF FAIL for ``mxc`` on the ``rtl`` check alone, a fault of the command listed in ``signoff/pending``,
 while the sign-off's ``equiv`` and ``make equivalence-final`` prove the netlist equal. The level ``mxc`` is therefore
 not signed off under the release bars. Every own check passes at both levels. Earlier signed-off releases are in their
-run records. Figures with no run named are ``release-2.3.1``'s, and where two stand together the first is ``mxc``'s.
+run records. Figures with no run named are ``release-2.3.1``'s (run record Release 2.3.1), and where two stand
+together the first is ``mxc``'s.
 
 How each class was closed
 -------------------------
 
 Setup
    At 889 ps setup came from pairing the tile buffer's macros by row part (run ``part-pairs``), the SLVT tree
-   (``slvt-tree``) and repair of every path within 75 ps of its limit, +58.9 to +92.4 ps (``margin75-timing``). At
-   800 ps no RTL or layout script changed for timing (run record Speed grade 1.25 GHz). Upright, the derivative's
-   stash banks lost up to 223 ps into their write pins on trial routes, so they stand upside down, and its facing
+   (``slvt-tree``) and repair of every path within 75 ps of its limit, from +58.9 ps (run ``trunk-layers-timing``) to
+   +92.4 ps (``margin75-timing``). At 800 ps no RTL or layout script changed for timing (run record Speed grade
+   1.25 GHz). Upright, the derivative's stash banks lost up to 223 ps into their write pins from placement to global
+   route (runs ``tall-trial-facing-v1`` and ``tall-trial-stacked-v1``), so they stand upside down, and its facing
    tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +83.6 and +92.2 ps.
 
 Hold
@@ -57,7 +59,7 @@ DRC and LVS
 
 Scan
    Sixteen chains are stitched by location after the first global placement and again along the tree, with 724 to 726
-   and 725 to 726 stages and 122 on ``pclk``. Every chain shifts on the final netlist (``make scan-shift``).
+   stages at both levels and 122 on ``pclk``. Every chain shifts on the final netlist (``make scan-shift``).
 
 Before and after
 ----------------

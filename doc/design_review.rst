@@ -129,8 +129,10 @@ was read the same way, against the requirements and the changed floorplan alone,
        overflow tracks at 10 um. The run measured 0 to 2, because the macros block only M1 to M4 and nets also run
        on M5 and M7 over them. The width gained one track on one seed.
      - The width is now derived from the cell area that the channel must hold (49% of its free rows at 14 um,
-       73% at 10 um). A comparison of 10, 12 and 14 um with hold repair done has not been run.
-     - run record Tile-buffer pairs, specification section Floorplan
+       73% at 10 um). A comparison of 10, 12 and 14 um through the clock tree's hold repair and global route ran
+       later on release 2.3.1's design: every width routed with free tracks, and 14 um took the fewest hold
+       buffers.
+     - run record Tile-buffer pairs, run record Tile-buffer channel width, specification section Floorplan
    * - T2
      - low
      - The turn puts the clock, enables and address of every tile-buffer macro at the foot of the channel, 39 to
@@ -142,7 +144,8 @@ was read the same way, against the requirements and the changed floorplan alone,
      - Placed utilization (54.2%) was recorded without setting it against the 53% target, and without saying
        whether taps count.
      - The target is held at the floorplan step from the synthesized cells with scan flops and the macros, taps
-       excluded (52.9% in run ``part-pairs``).
+       excluded (52.9% in run ``release-2.2``, run record Release 2.2, section Figures of the specification, read
+       again; the figure of run ``part-pairs`` was not recorded).
      - outline step of every run
    * - T4
      - low
@@ -556,7 +559,8 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
      - Slack-driven Vt recovery would pick the synchronizer stages first, and RVT lengthens their settling time.
      - The respin makes no Vt or size swap for power. ``make vt-report`` lists every synchronizer stage and fails
        where a settling stage is not LVT.
-     - ``make vt-report`` on run ``release-2.2``, seen to fail on a copy with one stage in RVT
+     - ``make vt-report`` on run ``release-2.2``, seen to fail on a copy of run ``release-2.3.1``'s final DEF with
+       one stage in RVT (run record Release 2.3.1, section Vt report on a bad copy)
    * - R6
      - low
      - The bench checks a set winning over a clear in the same cycle only against ``ROW_FRAMING``.
@@ -630,7 +634,7 @@ data, netlist, DEF and drop map, and gave rows V1 to V9. That reader ran no layo
      - low
      - The integration notes count 61 clock gates for the shift-mode reading of the kit's clock-gate Liberty; the
        respin adds seven, with about 850 registers more behind gates.
-     - The notes give the respin's count of 68 gates.
+     - The notes give the respin's count of 68 gates (run record Release 2.2, section Clock-gate count, read again).
      - integration notes, section Hand-off views; ``make check-views`` on run ``release-2.2``
 
 Release 2.3 derivative
@@ -661,7 +665,7 @@ V8. That reader ran the floorplan, spare-cell, base-layout and clock reports on 
      - The level selects the abstract in the flow (``flow/LEVEL.mk``) and in each level's sign-off configuration;
        the derivative reads the kit's. CI compares the derivative's bank master with the kit's abstract.
      - ``make check-bank-abstract`` in CI (seen to fail on the level ``mxc`` against the kit's abstract); sign-off
-       macros, routing and drc on run ``tall-2``
+       macros, routing and drc on run ``tall-s2``, a copy of run ``tall-2``'s layout
    * - D2
      - medium
      - Shared scripts could move release 2.2's layout: instance or cell names select the same banks in both levels,
@@ -707,13 +711,13 @@ V8. That reader ran the floorplan, spare-cell, base-layout and clock reports on 
      - Measured before any change: the stash banks read 0.47 to 0.53% of drop, and the worst of the layout is the
        scale bank at 1.11% on VDD and 1.20% on VSS (run ``tall-probe1``), within the goal of 1.35%. No M7 strap is
        added; the stripe over the pins stays and is listed.
-     - sign-off ir of runs ``tall-probe1`` and ``tall-2``; the release run
+     - sign-off ir of runs ``tall-probe1`` and ``tall-s2`` (run ``tall-2``'s layout); the release run
    * - V4
      - low
      - The trial route had 169 gcell edges over their adjusted capacity, 155 of them on M6, the only horizontal
        layer over the upright banks, against one edge for release 2.2.
      - None; every edge had free tracks, and the routed layout has no router violation. The figures are recorded.
-     - router violations and the sign-off's routing and drc checks on run ``tall-2``
+     - router violations and the sign-off's routing and drc checks on run ``tall-s2`` (run ``tall-2``'s layout)
    * - V5
      - low
      - The arrangement was chosen on nine of twelve path classes, counting the fill port to the banks, which both

@@ -10,9 +10,9 @@ The block is delivered at two levels, which lay out the same netlist. The level 
 415.152 x 85.320 um (35,420.8 um2), whose outline was frozen at RTL freeze (aefb550). The derivative ``mxc_tall``
 is 325.728 x 108.540 um, for a die whose clusters leave the block a shorter edge (section `Derivative mxc_tall`_).
 Both carry the cell name ``mxc``, so a die takes one level or the other. This is release 2.3.1, commit 1cf5209, and
-its figures come from the release run ``release-2.3.1`` unless another run is named. The ports and registers are
-specified in the Rockslide-MXC interface, and the budgets and the physical design in the Rockslide-MXC design
-specification.
+its figures come from the release run ``release-2.3.1`` (run record Release 2.3.1) unless another run is named. The
+ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical design in the
+Rockslide-MXC design specification.
 
 Hand-off views
 --------------
@@ -49,10 +49,10 @@ The port budgets count from the mean clock arrival at the block's registers. The
 that reference with the sign-off installation's helper when they are read, and the hand-off files name it instead.
 Each file sets the reference of its clock's budgets to the register clock pin that the sign-off run of the same
 layout chose as the one nearest the mean at that mode and corner, and a comment beside it gives the run, the mean
-and that pin's arrival. The pin is taken from the sign-off rather than chosen again, because many registers lie
-within 0.01 ps of the mean and their late arrivals differ by up to about 1 ps. It differs between SS and FF, so each
-mode has a file per corner. Each file ends with ``set_propagated_clock [all_clocks]``, because the clock tree is
-built.
+and that pin's arrival. The pin is taken from the sign-off rather than chosen again, because the constraints read
+alone can choose another pin, which the comment also names. How closely the registers gather around the mean, and how
+far their late arrivals differ, was not measured. The pin differs between SS and FF, so each mode has a file per
+corner. Each file ends with ``set_propagated_clock [all_clocks]``, because the clock tree is built.
 
 ``make check-views`` reads the views back against the netlist, the pins and the manifest, and times each SDC file
 with the netlist, the SPEF and the kit's Liberty in the open timer without the helper. Each file must give the
@@ -62,8 +62,8 @@ of each level give them within 0.01 ps.
 The check reads the kit's Liberty as the sign-off does, with the clock gates' falling-arc condition
 ``(ENA) + (!ENA * SE)`` taken out. With the kit's files as they are, the open timer passes no rising edge through a
 clock gate whose SE is held at 1, so in shift mode the registers behind the block's 68 clock gates go untimed (run
-``release-2.0`` read hold at FF 10.27 ps against the sign-off's 8.18 ps that way). A top that times the shift mode
-in the open timer needs the same copy of the Liberty.
+``release-2.0``, on a layout with 61 gates, read hold at FF 10.27 ps against the sign-off's 8.18 ps that way). A top
+that times the shift mode in the open timer needs the same copy of the Liberty.
 
 Pins
 ----
@@ -160,8 +160,9 @@ Interface                  Clock             Outside budget   Held by the neighb
 
 Every port is registered at the block's edge except ``fwd_ready`` and ``dma_spill_ready``. ``fwd_ready`` drives the
 load enable of the forward output register, and ``dma_spill_ready`` the enable of the spill output register's clock
-gate, which is checked about 75 ps ahead of the mean (design specification, section Timing budgets). Both must come
-from a register in the neighbour and stay within their budgets.
+gate, which is checked at the gate's own clock pin, estimated at about 75 ps ahead of the mean at SS (design
+specification, section Timing budgets). Both must come from a register in the neighbour and stay within their
+budgets.
 
 Timing models
 -------------
@@ -296,11 +297,11 @@ Scan
 
 The block has 16 scan chains of SDFH flip-flops, stitched along the clock tree so that neighbours share a leaf.
 Chains 0 to 14 hold the ``core_clk`` flip-flops, within 5% of each other, and chain 15 holds the ``pclk``
-flip-flops, so no chain mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops at
-``mxc`` and 725 to 726 at ``mxc_tall``, and chain 15 holds 122 at both (run ``release-2.3``). The spare flip-flops
-and the flip-flops of the two reset synchronizers are in no chain. Both ends of every core chain lie in the western
-third of the block. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so each
-chain inverts at every stage, and a chain of odd length returns its input inverted.
+flip-flops, so no chain mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops and
+chain 15 holds 122 at both levels. The spare flip-flops and the flip-flops of the two reset synchronizers are in no
+chain. Both ends of every core chain lie in the western third of the block. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. SDFH has only an inverted output, so each chain inverts at every stage, and a chain of odd length
+returns its input inverted.
 
 Shift holds ``scan_en`` and ``scan_mode`` at 1, which bypasses the reset synchronizers so that both resets act from
 their pins, and runs both clocks at 200 MHz. In function mode both are 0. Capture is not constrained or tested by
@@ -345,12 +346,13 @@ Stash-bank memory layout
 The four stash banks (``fakeram_256x128``) of ``mxc`` are placed turned, with their pins along a long edge. The
 kit's abstract covers the pins with its M4 obstruction and draws M4 supply stripes 48 nm behind the pin edge, and no
 via that the technology allows reaches such a pin without entering the obstruction. The layout therefore reads a
-copy of the abstract whose M4 obstruction and supply stripes stand 120 nm back from the pin edge. With the kit's own
-abstract the same layout shows 3,046 router violations on M4, all within 60 nm of a bank's pin edge. The memory that
-replaces the kit's abstract must keep a strip 120 nm deep along its whole 84.0 um pin edge free of its own M4 other
-than the signal pins, with its supply stripes ending 120 nm from the edge. M1 to M3 may stay obstructed and M5 and
-above open, as in the kit's abstract. The block's metal in the strip is the V4 vias on the pins with their M4
-covers, and M4 wires on the pin track.
+copy of the abstract whose M4 obstruction and supply stripes stand 120 nm back from the pin edge. Read with the kit's
+own abstract, a layout of the flow at df4871a, built before release 1.0, showed 3,046 router violations on M4, all
+within 60 nm of a bank's pin edge (run ``h3-kit-bank``, run record Stash bank abstract, section Sign-off with the
+kit's abstract). The memory that replaces the kit's abstract must keep a strip 120 nm deep along its whole 84.0 um
+pin edge free of its own M4 other than the signal pins, with its supply stripes ending 120 nm from the edge. M1 to M3
+may stay obstructed and M5 and above open, as in the kit's abstract. The block's metal in the strip is the V4 vias on
+the pins with their M4 covers, and M4 wires on the pin track.
 
 Derivative mxc_tall
 -------------------
@@ -405,9 +407,10 @@ Changes by release
 ------------------
 
 The figures of each row are those of the release's own run, named after it (``release-1.0`` and so on). Power is
-that outside the macros on the workload at TT, and the drop is the block's worst rail, followed by the shares of the
-2.5% limit that the block takes and leaves the top. A top takes the GDS, netlist, SPEF, timing models and constraints of one release
-together, since the cells inside differ from one layout to the next.
+that outside the macros on the workload at TT, and the drop is the block's worst rail, followed by the split of the
+2.5% limit between the block and the top, which is an allocation and not a measurement. A top takes the GDS, netlist,
+SPEF, timing models and constraints of one release together, since the cells inside differ from one layout to the
+next.
 
 .. list-table::
    :header-rows: 1

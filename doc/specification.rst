@@ -1,12 +1,13 @@
 Rockslide-MXC design specification
 ==================================
 
-Rockslide-MXC (module ``mxc``) converts BF16 activation tiles into MX FP4 at 1.25 GHz. A 32 x 32 tile arrives
-from the vector unit one row a cycle and is quantized twice. The forward copy is quantized along rows and leaves at
-once for the tensor engine. The backward copy is quantized along columns, transposed and kept in a stash of 32
-tiles, from which the tensor engine reads column blocks during the backward pass and to and from which the DMA
-engine moves whole tiles. The block is one flat ASAP7 level of about 48,000 placed cells and nine SRAM macros, laid
-out as a strip with the vector unit along its north edge and the tensor engine along its south edge.
+Rockslide-MXC (module ``mxc``) converts BF16 activation tiles into MX FP4 at 1.25 GHz. A 32 x 32 tile arrives from the
+vector unit one row a cycle and is quantized twice. The forward copy is quantized along rows and leaves at once for the
+tensor engine. The backward copy is quantized along columns, transposed and kept in a stash of 32 tiles, from which the
+tensor engine reads column blocks during the backward pass and to and from which the DMA engine moves whole tiles. The
+block is one flat ASAP7 level of about 43,000 placed cells (43,115 in run ``release-2.2``, against the requirements'
+estimate of 48,000) and nine SRAM macros, laid out as a strip with the vector unit along its north edge and the tensor
+engine along its south edge.
 
 Releases 1.0 to 1.2 ran at 1.125 GHz (889 ps). Release 2.0 is the 1.25 GHz speed grade, with release 1.2's function,
 ports, outline, pins and port budgets in nanoseconds on a layout of its own, which also carries spare cells for
@@ -307,13 +308,13 @@ registers reset synchronously, and datapath registers have no reset and are qual
 ``scan_mode`` both reset outputs follow the pin. The resulting behaviour and the minimum reset lengths are stated
 in the Rockslide-MXC interface, section Clocks and resets.
 
-Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with
-the address and data held stable until the acknowledge returns. Each crossing path is bounded by one
-``core_clk`` period (800 ps) with clock latency ignored, and has no hold check. The bound keeps the held data
-settled before the synchronized request, two destination cycles later, can use it. Each reset pin reaches only the
-first stage of its synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step
-with the clock of their domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan chains.
-The ``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
+Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with the
+address and data held stable until the acknowledge returns. Each crossing path is bounded by one ``core_clk`` period
+(800 ps) with clock latency ignored, and has no hold check. The bound keeps the held data settled before the
+synchronized request, two destination cycles later, can use it. Each reset pin reaches only the first stage of its
+synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step with the clock of their
+domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan chains. The
+``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
 
 A first synchronizer stage that goes metastable has the period less its own clock-to-output and the second stage's
 setup to resolve. At 800 ps and SS that is about 696 ps for LVT SDFHx1 stages (80.8 ps and 23.4 ps), against
@@ -336,10 +337,11 @@ Register groups are gated through ``mxc_clock_gate``, an ICGx1 whose test enable
 gating section below lists them. Before the tree is built the gates are sized to ICGx4 in SLVT, which saves the
 gated branches one level of buffers, and the builder would otherwise delay every ungated branch to match.
 
-The SRAM clock pins are taken off the clock net before the tree is built, since the builder puts macros on a tree
-of their own, which clocked them about 70 ps before the registers around them. Each SRAM then gets a BUFx12f of its
-own beside its clock pin, fed from the branch of one of its four nearest register leaves whose arrival comes
-nearest the middle of the arrivals at the registers that the SRAM exchanges data with, held within 20 ps of the mean.
+The SRAM clock pins are taken off the clock net before the tree is built, since the builder puts macros on a tree of
+their own, which clocked them ahead of the registers around them; by how much was not recorded. Each SRAM then gets a
+BUFx12f of its own beside its clock pin, fed from the branch of one of its four nearest register leaves whose arrival
+comes nearest the middle of the arrivals at the registers that the SRAM exchanges data with, held within 20 ps of the
+mean.
 
 Every clock net above the leaves, that is every net whose loads are buffers and clock gates alone, is routed on M5
 to M7 under a rule of double spacing. Double width is not possible on those layers, whose width tables allow only
@@ -462,10 +464,11 @@ limit is 320 ps.
 
 The data-path limit is the second-highest characterized point of the tables, so no cell is timed beyond its
 characterized range, and it bounds what a slow edge adds to a stage. A BUFx4 in LVT at SS driving 11.5 fF takes
-68.6 ps at an input transition of 160 ps, against 49.2 ps at 40 ps.
+68.6 ps at an input transition of 160 ps, against 49.2 ps at 40 ps (rising output, the kit's Liberty table).
 
 The clock-path limit of 70 ps lies between the characterized points of 40 and 80 ps and is set by what a slow clock
-pin costs. A register clock pin at 70 ps gives an SDFHx1 at SS about 9 ps more clock-to-output than one at 20 ps,
+pin costs. A register clock pin at 70 ps gives an SDFHx1 at SS about 9 ps more clock-to-output than one at 20 ps (9.1 ps
+rising and 9.3 ps falling, interpolated in the kit's Liberty tables),
 so a slow leaf shows as skew, which the tree keeps within 30 ps. Sign-off also holds every clock pin to 60 ps
 at TT. On the layout of run ``slvt-tree`` the worst clock pin read 62.7 ps at SS and 56.4 ps at TT, because the
 wires' resistance sets most of the transition, so a tree at the SS limit could miss the TT bar, and the tree is
@@ -483,8 +486,9 @@ test allows for it. Both clocks shift at 200 MHz, and ``scan_in`` and ``scan_out
 each direction, counted from the clock of their chain.
 
 A chain stitched before the clock tree links neighbours that hang on different leaves of it, and a scan connection
-has no logic to absorb their skew, so hold repair padded 4,178 of the 10,929 scan inputs of release 1.0 with 4,788
-buffers. Once the tree is built, and before timing repair, the chains are therefore stitched again along it. The
+has no logic to absorb their skew, so hold repair padded 4,172 of the 10,928 scan inputs of release 1.0 with 4,786
+buffers (run record Hold recovery, section Causes, and run record Release 1.0.1, section Scan flip-flops, read
+again). Once the tree is built, and before timing repair, the chains are therefore stitched again along it. The
 flip-flops of each clock are ordered by a depth-first walk of the tree from its root, nearest branch first, so that
 neighbours share a leaf buffer wherever possible and otherwise the deepest common branch; within a leaf they follow
 the nearest neighbour. The core walk is cut into 90 runs of equal length, and each core chain takes two runs from
@@ -508,13 +512,15 @@ input delay of 0 ps from the mean clock arrival, a vector-unit input at FF must 
 register, of which the 5% derates on the reference register's and the capture register's clock paths make about
 17 ps, the hold uncertainty 8 ps and the hold time about 6 ps. The SRAM data pins need 50 ps of hold.
 
-Each repair keeps a margin of hold slack in hand, which covers what the later stages lose. The margin is the
-largest loss of hold slack per endpoint from the repair after global routing to the extracted layout, over the
-endpoints within 30 ps of their limit after that repair, at either corner, rounded up to a whole picosecond. ``make
-hold-margin`` measures it on a built layout (``scripts/hold_margin.tcl``). The loss was 7.6 ps at FF on the layout
-of release 1.0, 6.9 ps once the scan chains were stitched along the tree, and 11.3 ps once the flip-flops took RVT,
-the first and the last at a stash bank's write data pin, so the margin is 12 ps. The loss from the repair after the
-clock tree is larger, up to 16.6 ps at an SRAM pin, but the repair after global routing takes it up.
+Each repair keeps a margin of hold slack in hand, which covers what the later stages lose. The margin is the largest
+loss of hold slack per endpoint from the repair after global routing to the extracted layout, over the endpoints within
+30 ps of their limit after that repair, at either corner, rounded up to a whole picosecond. ``make hold-margin``
+measures it on a built layout (``scripts/hold_margin.tcl``). The loss was 7.6 ps on the layout of release 1.0, 6.9 ps
+once the scan chains were stitched along the tree, and 11.3 ps once the flip-flops took RVT, the last at a stash bank's
+write data pin (run record Hold recovery, section Fixes), so the margin is 12 ps. The loss from the repair after the
+clock tree is larger, 12.7 ps at FF on the layout of ``mxc`` and 15.6 ps on the derivative in run ``release-2.3.1``,
+each at a fill port register (run record Release 2.3.1, section Hold margin of both levels), but the repair after global
+routing takes it up.
 
 Design repair runs again after hold repair at global routing, for the transitions that timing repair may have
 broken, and the reset inputs get their buffers then. Both can take hold slack back: design repair left
@@ -528,11 +534,14 @@ Synthesis maps to LVT cells. Repair may use SLVT cells up to 28% of all cells, a
 delay cells. Flip-flops are mapped to the DFFHQN family, which SDFH replaces.
 
 Flip-flops draw about half of the power outside the macros, most of it at the clock pin, where the RVT SDFHx1 draws
-about 7% less at TT than the LVT one (0.51 against 0.54 fJ a clock edge). After setup repair at the clock tree, every
+about 7% less at TT than the LVT one (0.497 against 0.534 fJ a falling clock edge at a 40 ps transition with every
+input high, in the kit's Liberty tables). After setup repair at the clock tree, every
 flip-flop whose data input and output both keep more setup slack than the repair margin and another 40 ps takes
-the RVT flavour, which costs about 15 ps of clock-to-output and setup at SS. The synchronizer stages and the spare
+the RVT flavour, which costs clock-to-output and setup time at SS (on path B of run record Release 1.1, section
+Setup against release 1.0, 29.5 ps more clock-to-output and 7.8 ps more setup). The synchronizer stages and the spare
 flip-flops are skipped. Repair never changes a scan flip-flop afterwards, so the 40 ps is kept wide. On the layout
-of run ``release-2.0`` that is 10,742 of the 10,999 flip-flops in the chains (10,899 of 10,928 at 889 ps). Their
+of run ``release-2.0`` that is 10,742 of the 10,999 flip-flops in the chains (run record Release 2.0, section
+Figures read again on the release layout; 10,899 of 10,928 at 889 ps in run record Hold recovery). Their
 slower clock-to-output also adds to every hold path that starts at them.
 
 Floorplan
@@ -666,16 +675,17 @@ port and the forward flow from north to south.
      - row quantizer, ``fwd_`` output registers, which spread west into zone 4 (see `Timing budgets`_)
      - ``vu_`` north, ``fwd_`` south
 
-The tile buffer is two facing pairs, one for each part of a row. The west pair holds elements 0 to 15 of both halves
-and the east pair elements 16 to 31, half 0 in the west macro (R180) and half 1 in the east macro (MX), so both face
-a shared channel, and the pairs stand 2.16 um apart. Both macros of a pair take the same write data and are read
-through one select, so each bit meets its two pins across the channel at the same height, and only the selected read
-data leaves the channel. Turned upside down, the macros have their read data pins at the top, next to the band above
-them. From the top of the pin edge down, a turned macro has ``rd_out`` from 46.75 to 34.49 um above its lower edge,
-``wd_in`` from 27.26 to 15.00 um, ``addr_in`` at 7.5 to 7.8 um and ``we_in``, ``ce_in`` and ``clk`` at 0.17 to
-0.29 um. The controls, the clock and their hold buffers therefore sit at the foot of the channel, 39 to 47 um below
-its mouth, and the two clock pins of a pair face each other there, so one leaf buffer at the foot drives both. The ``vu_`` pins run over zones 4 and 5 in element order, about 6.0 um for each column, so that each tracker
-sits under the pins of its own column. The east edge stays clear. Every SRAM faces its logic.
+The tile buffer is two facing pairs, one for each part of a row. The west pair holds elements 0 to 15 of both halves and
+the east pair elements 16 to 31, half 0 in the west macro (R180) and half 1 in the east macro (MX), so both face a
+shared channel, and the pairs stand 2.16 um apart. Both macros of a pair take the same write data and are read through
+one select, so each bit meets its two pins across the channel at the same height, and only the selected read data leaves
+the channel. Turned upside down, the macros have their read data pins at the top, next to the band above them. From the
+top of the pin edge down, a turned macro has ``rd_out`` from 46.75 to 34.49 um above its lower edge, ``wd_in`` from
+27.26 to 15.00 um, ``addr_in`` at 7.5 to 7.8 um and ``we_in``, ``ce_in`` and ``clk`` at 0.17 to 0.29 um. The controls,
+the clock and their hold buffers therefore sit at the foot of the channel, 39 to 47 um below its mouth, and the two
+clock pins of a pair face each other there, so one leaf buffer at the foot drives both. The ``vu_`` pins run over zones
+4 and 5 in element order, about 6.0 um for each column, so that each tracker sits under the pins of its own column. The
+east edge stays clear. Every SRAM faces its logic.
 
 .. list-table::
    :header-rows: 1
@@ -695,11 +705,15 @@ sits under the pins of its own column. The east edge stays clear. Every SRAM fac
      - what zones 1, 2, 4 and 5 leave of the trial core
    * - tile-buffer channel
      - 14 um
-     - its rows hold the 256 read registers with their select (115.7 um2) and five hold buffers (HB1xp67,
-       0.058 um2) on each of the 528 macro inputs (154.0 um2), 49% of the 554 um2 of free rows, against 73% of
-       367 um2 at 10 um. Routing does not decide the width, because the macros block only M1 to M4 and the about
-       530 nets through the mouth also run on M5 and M7 over the macros: at 10 um the run ``tile-buffer-pairs``
-       saw 0 to 2 overflow tracks, at 14 um 0 to 1
+     - its rows were sized for the 256 read registers with their select and about five hold buffers on each of
+       the 528 macro inputs, an estimate of half the 554 um2 of free rows, against three quarters of 367 um2 at
+       10 um. At global route of run ``release-2.3.1`` the channels hold 253.4 and 245.5 um2 of cells (46% and
+       44%), and in run ``channel-10`` at 10 um 178.0 and 160.7 um2 (49% and 44%), with 427 more hold buffers at
+       the clock tree and 5.0 ps less setup at SS (run record Tile-buffer channel width). Routing does not decide
+       the width, because the macros block only M1 to M4 and the nets through the mouth also run on M5 and M7 over
+       the macros: the trial floorplan's 10 um channels saw 0 to 2 overflow tracks over three seeds and its 14 um
+       channels 0 to 1 (run record Tile-buffer pairs), and every width of run record Tile-buffer channel width
+       routed globally with free tracks on every edge
    * - stash channel
      - 10 um
      - hold buffers for 276 inputs take 80 um2, 12% of its free rows, and the 534 pins escape on M5
@@ -856,16 +870,18 @@ outline, placement, base layers and clock tree). The engineering changes notes l
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the block's registers, with a minimum delay of 0 in both
-directions. Every port is registered at its edge with no logic between the pin and the flip-flop, except
-``fwd_ready`` and ``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a
-cycle. ``fwd_ready`` drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of
-the spill output register's clock gate, whose check is made at the gate's own clock pin, about 75 ps at SS ahead of
-the registers' mean (the ICGx4 and the BUFx16f and BUFx12f of its gated branch). On the layout of run
-``release-2.0`` the gate's clock pin is 82.7 ps ahead of the mean at SS and the enable keeps 88.6 ps of slack. In the table the time left inside
-is the period less the outside budget and the setup uncertainty. The last column also takes off 15 ps of
-clock derate (5% of the 300 ps insertion) and 30 ps for a port register's offset from the mean, for
-``dma_spill_ready`` also the 75 ps of the gated branch, and the data path inside carries its own 5% derate.
+Port budgets count from the mean clock arrival at the block's registers, with a minimum delay of 0 in both directions.
+Every port is registered at its edge with no logic between the pin and the flip-flop, except ``fwd_ready`` and
+``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a cycle. ``fwd_ready``
+drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of the spill output
+register's clock gate, whose check is made at the gate's own clock pin, about 75 ps at SS ahead of the registers' mean
+(the ICGx4 and the BUFx16f and BUFx12f of its gated branch). On the layout of run ``release-2.0`` the gate's clock pin
+arrives 68.9 ps ahead of the registers' mean at SS, midway between its early and late arrival, and its early arrival,
+with which the check captures, 82.3 ps ahead; the enable keeps 88.5 ps of setup slack in the sign-off (run record
+Release 2.0, section Figures read again on the release layout). In the table the time left inside is the period less the
+outside budget and the setup uncertainty. The last column also takes off 15 ps of clock derate (5% of the 300 ps
+insertion) and 30 ps for a port register's offset from the mean, for ``dma_spill_ready`` also the 75 ps of the gated
+branch, and the data path inside carries its own 5% derate.
 
 .. list-table::
    :header-rows: 1
@@ -889,7 +905,7 @@ clock derate (5% of the 300 ps insertion) and 30 ps for a port register's offset
      - 328
      - 283
      - output registers in zone 5 and the east of zone 4, x 315 to 407 um and 8 to 52 um above the south edge in
-       run ``release-2.0``
+       run ``release-2.0`` (run record Release 2.0, section Figures read again on the release layout)
    * - ``fwd_ready``
      - 800
      - 445
@@ -919,7 +935,8 @@ clock derate (5% of the 300 ps insertion) and 30 ps for a port register's offset
      - 2,500
      - 2,473
      - 2,438
-     - port registers in zone 1, ``pclk`` tree of about 100 ps
+     - port registers in zone 1, about 100 ps allowed for the ``pclk`` tree (its mean arrival is 52.1 ps at SS in
+       run ``release-2.3.1``, run record Timing models over a grid)
    * - ``scan_in``, ``scan_out``, function mode
      - 800, and 5,000 for chain 15
      - 400
@@ -1143,22 +1160,24 @@ each net are 5.4 um apart, within the 8 um that puts at least two of them across
 connection from M6 upward, in the macro grids too, has an explicit cut pitch that meets the via spacing rules. M8
 and M9, which have no resistance in the platform, get 0.401 ohm per square for the flow's own drop analysis.
 
-The scale bank draws 4.65 mW in the sign-off's analysis, its Liberty power of 3.53 mW and the estimate of 1.12 mW,
-or 18.4 uA/um2 over its 361 um2, 4.3 times the design point. The analysis draws a macro's current at its centre,
-where every M4 stripe of a net meets, so most of it reaches the grid through the central M5 strap. With the core
-grid over it (two M6 straps and one M7 strap of each net), the worst drop of the block was at the bank, 10.5 mV
-(1.50%) on VDD and 9.6 mV on VSS in run ``release-2.1``. Of the 10.5 mV, the M5 strap took 2.2, M6 2.3, M7 1.8 and
-M8 0.8 mV, and the M4 stripes and V4 vias, which the grid cannot change without straps at the pin edge, 2.4 mV.
-Release 2.2 gives the bank a macro grid of its own, by instance name. Over it the M6 straps of each net are 5.4 um
-apart (four of each net), and two M7 straps of each net, 10.8 um apart and 2.64 um inside its west edge, replace
-the core's one. The core M6 stops at the bank's halo, so the bank's M6 is fed by these M7 straps alone, and no new
-strap lies over the west 2.2 um of the bank, where its M4 pins are. Feeding M5 every 5.4 um instead of every
-10.8 um quarters that strap's drop (2.2 to about 0.6 mV) and halves the current in each V5 crossing, the second M7
-strap halves the current in each M6 and M7 strap (2.3 to 1.2 and 1.8 to 0.9 mV), and both VDD M7 straps land within
-1.3 um of an M9 strap, which shortens the M8 path (0.8 to 0.25 mV). Halving the M6 pitch alone would leave the bank
-at about 1.28%, since its M6 straps would still reach M7 through one strap. Over the bank the change takes about
-24 of the 337 M6 tracks and 20 of the 261 M7 tracks, where signals used 2.7% of the M6 tracks on the layout of run
-``release-2.0``, and none on M5. The grid elsewhere, the tile buffers' macro grid included, is unchanged.
+The scale bank draws 4.65 mW in the sign-off's analysis, its Liberty power of 3.53 mW (run ``release-2.0``'s power
+table, run record Release 2.0, section Figures read again on the release layout) and the estimate of 1.12 mW, or 18.4
+uA/um2 over its 361 um2, 4.3 times the design point. The analysis draws a macro's current at its centre, where every M4
+stripe of a net meets, so most of it reaches the grid through the central M5 strap. With the core grid over it (two M6
+straps and one M7 strap of each net), the worst drop of the block was at the bank, 10.5 mV (1.50%) on VDD and 9.6 mV on
+VSS in run ``release-2.1``. Of the 10.5 mV, the M5 strap took 2.2, M6 2.3, M7 1.8 and M8 0.8 mV, and the M4 stripes and
+V4 vias, which the grid cannot change without straps at the pin edge, 2.4 mV. Release 2.2 gives the bank a macro grid of
+its own, by instance name. Over it the M6 straps of each net are 5.4 um apart (four of each net), and two M7 straps of
+each net, 10.8 um apart and 2.64 um inside its west edge, replace the core's one. The core M6 stops at the bank's halo,
+so the bank's M6 is fed by these M7 straps alone, and no new strap lies over the west 2.2 um of the bank, where its M4
+pins are. Feeding M5 every 5.4 um instead of every 10.8 um cuts that strap's drop to a third (2.24 to 0.76 mV on VDD)
+and halves the current in each V5 crossing, the second M7 strap halves the current in each M6 and M7 strap (2.34 to 1.18
+and 1.80 to 0.92 mV), and both VDD M7 straps land within 1.3 um of an M9 strap, which shortens the M8 path (V7, M8 and
+V8 together 0.88 to 0.44 mV; run record Release 2.2, section Static drop, with the powers of run ``ir-1``). Halving the
+M6 pitch alone would leave the bank at about 1.28%, since its M6 straps would still reach M7 through one strap. Over the
+bank the change takes about 24 of the 337 M6 tracks and 20 of the 261 M7 tracks, where signals used 2.7% of the M6
+tracks on the layout of run ``release-2.0``, and it takes no M5 track. The grid elsewhere, the tile buffers' macro grid
+included, is unchanged.
 
 The top feeds each of the block's M9 straps at points at most 10 um apart. The block's own drop is measured, as the
 sign-off does, with the straps held at the supply along their length, and the drop along a strap between two feed
@@ -1247,7 +1266,8 @@ whole number of steps of eight sites.
    * - utilization at the floorplan
      - 52.8%, the synthesized cells with scan flip-flops (5,970.9 um2) and the macros (12,203.5 um2) over the
        34,421.2 um2 of the core, against 52.9% of the 5:1 core for the same cells. The floorplan check, which also
-       counts the tap cells, reads 53.2%
+       counts the tap cells, reads 53.2% (run record Release 2.3, section Figures of the specification, read
+       again)
 
 An upright stash bank is 84.0 um tall and stands in 312 rows (84.24 um). The core's 394 rows leave 82 rows under
 it, of which 78 (21.06 um) lie outside the bank's halo.
@@ -1331,7 +1351,9 @@ gives x from the die's west edge.
 
 Zone 3 is too narrow for the transpose and the column quantizer. In run ``tall-trial-facing`` the placer put 386
 of the column quantizer's 397 cells in the band above the tile buffer, beside the read registers, and of the
-transpose's 1,620 cells 796 above the scale bank, 178 in zone 3 and 583 west of the scale bank. Every SRAM faces its
+transpose's 1,620 cells 583 west of the bank pairs' east edge, 796 between there and the scale bank's east edge,
+178 in zone 3 and 63 in zone 4 (run record Derivative mxc_tall, section Tile buffer arrangement, trials run
+again). Every SRAM faces its
 logic.
 
 The stash channels get soft placement blockages 4 um deep across their south mouths (x 29.80 to 39.80 and 75.40 to
@@ -1413,7 +1435,9 @@ were made with each orientation, and the worst paths to the write data are these
      - -0.1
 
 The other way up, these paths lost 70 to 223 ps from placement to global route, and all four ended with negative
-slack. Upside down they lost 4 to 87 ps, and in the facing arrangement at most 34 ps.
+slack. Upside down they lost 4 to 87 ps, and in the facing arrangement at most 34 ps. The placement figures of the
+upside-down runs are in run record Derivative mxc_tall, section Tile buffer arrangement, trials run again, and the
+others in its section Stash bank orientation.
 
 The macro step lifts each bank by less than one M4 pitch, to a foot at y 23.448 um, so that the centre of every pin
 lies on an M4 track (the pins stand 0.288 um apart, six tracks). An upright pin is reached along its M4 track from
@@ -1494,15 +1518,16 @@ global router's parasitics and the clock not yet built (``scripts/zone_paths.tcl
      - 138.7
      - no
 
-The four classes whose ends lie in zones 1 and 2 are placed alike in both arrangements, so their differences, 15 to
-36 ps either way, show how far two placements of the same zones spread. The fill port to the banks, the worst class
-of both runs, is one of them and does not judge the arrangement. Differences of that size in the other classes do
-not decide either, and two of them (reread to column quantizer, column quantizer to transpose) favour the stacked
-pairs. The facing pairs are chosen on the three classes that they win by more than the spread, the trackers (+75.0
-ps), the tile buffer's reread (+87.2 ps) and the transpose to the banks (+65.8 ps), and on congestion. In the facing
-run 169 gcell edges exceed the global router's adjusted capacity, by 173 tracks, against 244 edges by 264 tracks in
-the stacked run. Of those tracks 155 and 220 are on M6. The wire is 569,218 um against 632,706 um, and no edge lacks
-free tracks in either run. The stacked arrangement stays selectable (``TILE_ARRANGEMENT``) for the record.
+The four classes whose ends lie in zones 1 and 2 are placed alike in both arrangements, so their differences, 15 to 36
+ps either way, show how far two placements of the same zones spread. The fill port to the banks, the worst class of both
+runs, is one of them and does not judge the arrangement. Differences of that size in the other classes do not decide
+either, and two of them (reread to column quantizer, column quantizer to transpose) favour the stacked pairs. The facing
+pairs are chosen on the three classes that they win by more than the spread, the trackers (+75.0 ps), the tile buffer's
+reread (+87.2 ps) and the transpose to the banks (+65.8 ps), and on congestion. In the facing run 169 gcell edges exceed
+the global router's adjusted capacity, by 173 tracks, against 244 edges by 264 tracks in the stacked run. Of those
+tracks 155 and 220 are on M6. The wire is 569,218 um against 632,706 um, and no edge lacks free tracks in either run
+(run record Derivative mxc_tall, section Tile buffer arrangement, trials run again). The stacked arrangement stays
+selectable (``TILE_ARRANGEMENT``) for the record.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1582,7 +1607,8 @@ the upright macros would connect to the core's M5 straps alone. The derivative g
 selected by the level. It adds M5 straps 2.7 um apart for each net, half the core pitch, connected down to the
 bank's M4 stripes and up to the core's M6. M6 keeps the core pitch of 10.8 um, since it is the one horizontal
 signal layer over the stash, where the banks block M1 to M4. In run ``tall-trial-facing`` 155 of the 173 tracks of
-overflow at global route were on M6.
+overflow at global route were on M6 (run record Derivative mxc_tall, section Tile buffer arrangement, trials run
+again).
 
 .. list-table::
    :header-rows: 1
@@ -1600,11 +1626,13 @@ overflow at global route were on M6.
      - 109 VDD and 110 VSS stripes, 0.096 um wide, 0.768 um apart for each net, across the bank's full width
    * - M5 straps over a bank, core grid alone
      - 16.72 um at 5.4 um takes three straps of each net, 327 VDD and 330 VSS V4 vias a bank (floorplan of run
-       ``tall-trial-facing``, which had the core grid alone over the banks)
+       ``tall-trial-facing``, which had the core grid alone over the banks; run record Derivative mxc_tall,
+       section Tile buffer arrangement, trials run again)
    * - M5 straps over a bank, its own grid
      - 16.72 um at 2.7 um takes seven straps of each net, laid from 0.3 um inside the bank's west edge. The east
        VDD strap, 16.69 um from that edge, lies past the M4 stripes' ends at 16.672 um and takes no via. Six VDD
-       straps make 654 V4 vias a bank, and seven VSS straps 770
+       straps make 654 V4 vias a bank, and seven VSS straps 770 (counted on the floorplan of run ``release-2.3.1``,
+       the same section)
    * - current in each V4 via
      - 4.8 mA over 654 vias is 7.3 uA on VDD (6.2 uA on VSS), against 14.6 uA with the core grid alone and
        17.4 uA in a tile-buffer macro (6.4 mA over six straps crossing 61 stripes, 366 vias). With the Liberty
@@ -1686,7 +1714,9 @@ Measured figures
 ----------------
 
 The estimates of this specification against the runs recorded in ``runs/``. Figures on SRAM paths rest on the
-macros' typical-only timing views and are estimates.
+macros' typical-only timing views and are estimates. The utilization and spare-cell figures of runs
+``release-2.2`` and ``release-2.3`` are in the sections Figures of the specification, read again, of their run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -1700,7 +1730,8 @@ macros' typical-only timing views and are estimates.
      - 30,575 synthesized, 43,115 placed with 460 spare and tie cells (``release-2.2``)
    * - outline at 53%
      - 407.38 x 82.08 um core
-     - 412.99 x 83.16 um core, frozen at RTL freeze, 52.9% at the floorplan and 55.9% placed (``release-2.2``)
+     - 412.99 x 83.16 um core, frozen at RTL freeze, 52.9% at the floorplan and 55.9% on the final layout
+       (``release-2.2``)
    * - turned bank pins reachable on M5
      - all
      - all 1,068, once the banks sit on M4 and M5 track crossings (``first-route``)
@@ -1727,7 +1758,7 @@ macros' typical-only timing views and are estimates.
      - 46 groups, 414 spare cells, 0.96% of the placed cells, 26.9 um (``release-2.2``)
    * - derivative: outline and utilization
      - 325.728 x 108.540 um, 52.9%
-     - 52.8% at the floorplan and 56.1% placed, 43,002 cells (``release-2.3``)
+     - 52.8% at the floorplan and 55.7% on the final layout, 43,002 cells (``release-2.3``)
    * - derivative: upright bank pins reachable on M4
      - all
      - every bank pin routed on the kit's abstract, no router violation, DRC clean (``release-2.3``)

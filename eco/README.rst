@@ -8,17 +8,23 @@ synthesized with the frozen synthesis script for the change's sign-off, and the 
 start's final database. The change has a sign-off configuration of its own with the locked limits, a ``[frozen]``
 table against the start's final DEF and the change's own goals.
 
-No change is open. The start is the release 2.2 layout, the main flow's final database.
+No change is open. A change starts from the final database of the level that make's ``LEVEL`` selects
+(``START_DB`` in ``flow/eco.mk``). In release 2.3.1 that is, by default, the final database of ``mxc``, whose layout is
+release 2.2's, rebuilt unchanged (run record Release 2.3.1, the final DEF's sha256 ``3302c16a...``). The stages have
+been run only at ``mxc``: for release 1.2 on the release 1.1 layout (run record Release 1.2 change) and for release
+2.1 on the release 2.0 layout (run records Release 2.1 and Release 2.2, run ``rebuild-2.1``). They have never been
+run with ``LEVEL=mxc_tall``, so no change has been made or timed on the derivative's layout or its spare cells, and
+the build folder ``build/eco`` is the same for both levels.
 
 Starting a change
 -----------------
 
-A metal-only change on the release 2.2 layout is started as follows.
+A metal-only change on the layout of ``mxc`` is started as follows.
 
 1. Write the RTL, model, testbench and case changes as patches in ``eco/patches``, numbered in the order they apply
    (``10-rtl.patch``, ``20-model.patch``, ``30-tb.patch``).
 2. Write the change's connection table in ``eco/`` by hand from the patched RTL: the nets that it reads, found from
-   register names of the release 2.2 netlist, and each new gate or flip-flop on the nearest free spare of its kind.
+   register names of the start's final netlist, and each new gate or flip-flop on the nearest free spare of its kind.
    Name it on make's command line or in ``flow/eco.mk`` as ``ECO_CONNECTIONS``, and the spare input that the failing
    equivalence copy moves as ``ECO_BAD_PIN``.
 3. Write the change's sign-off configuration in ``signoff/``, which includes the locked limits and reads the patched

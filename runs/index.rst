@@ -644,6 +644,61 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 43,115 / 43,002 placed
      - 6,984.7 / 6,952.0
 
+   * - ``channel-10``
+     - 630cd93 with 10 um tile-buffer channels
+     - trial, clock tree and global route
+     - +70.1
+     - 0
+     - +10.2 at FF
+     - 7
+     - not run
+     - 42,614 at global route
+     - 6,957.1
+
+   * - ``channel-12``
+     - 630cd93 with 12 um tile-buffer channels
+     - trial, clock tree and global route
+     - +72.3
+     - 0
+     - +9.4 at FF
+     - 1
+     - not run
+     - 43,721 at global route
+     - 7,000.4
+
+   * - ``channel-14``
+     - 630cd93, run ``release-2.3.1``'s placement
+     - trial global route of the placement
+     - +37.1
+     - 0
+     - +10.9 (ideal)
+     - 1
+     - not run
+     - 42,363 components
+     - not read
+
+   * - ``tall-trial-facing-rerun``
+     - 5816898 without the banks' grid
+     - derivative, facing tile pairs, trial global route again, as ``tall-trial-facing``
+     - +35.6
+     - 0
+     - +9.5 (ideal)
+     - 173
+     - not run
+     - 44,519 components
+     - not read
+
+   * - ``tall-trial-stacked-rerun``
+     - 5816898 without the banks' grid
+     - derivative, stacked tile pairs, trial global route again, as ``tall-trial-stacked``
+     - -0.1
+     - -0.1
+     - +8.0 (ideal)
+     - 264
+     - not run
+     - 45,957 components
+     - not read
+
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
 ``first-route`` and ``reset-hold`` are recorded in ``first-route.rst``, with the figures of each stage, and their
@@ -683,3 +738,8 @@ and final DEFs. The release run is recorded in ``release-2.3.rst``; its rows giv
 ``grid-2.3`` and ``grid-dense`` ran the model check, and ``grid-dense`` every view check, on release 2.3's layouts in
 a copy of that release run's build folder, and are recorded in ``timing-models.rst``. Their timing columns are the
 layouts' sign-off figures of ``release-2.3``. ``release-2.3.1`` is recorded in ``release-2.3.1.rst``.
+
+``channel-10``, ``channel-12`` and ``channel-14`` compare tile-buffer channel widths on release 2.3.1's design and
+are recorded in ``channel-width.rst``; the first two ran in copies of the tree with the width changed, and their
+timing is the flow's at global route after the clock tree, with propagated clocks. ``tall-trial-facing-rerun`` and
+``tall-trial-stacked-rerun`` ran the derivative's two trials again and are recorded in ``mxc-tall.rst``.

@@ -225,6 +225,57 @@ pin net is routed, the router reports no violation, and the sign-off's routing, 
 (``tall-s2``), so each upright pin is reached along its M4 track with no short or spacing violation against the
 kit's abstract. The pin-edge caveat of the changed copy therefore does not apply to the derivative.
 
+Tile buffer arrangement, trials run again
+-----------------------------------------
+
+The specification gives figures of runs ``tall-trial-facing`` and ``tall-trial-stacked`` that the sections above do
+not hold: the placement slacks of the stash paths, the placed cells of the column quantizer and the transpose by
+region, the M6 share of the overflow, the wire length and the V4 vias over a bank. Their databases were not kept, so
+both trials ran again as ``tall-trial-facing-rerun`` and ``tall-trial-stacked-rerun``: a copy of the tree at
+5816898 with ``flow/pdn.tcl`` of its parent (5816898 without the stash banks' grid, as above), with release
+2.3.1's synthesized netlist (RTL, constraints and synthesis script unchanged from 5816898 to 1cf5209), ``make groute
+LEVEL=mxc_tall TILE_ARRANGEMENT=facing`` and ``stacked`` at eight threads. Both gave the trials' figures of section
+Tile buffer arrangement again, every zone path at global route to 0.1 ps and the overflow to the track:
+
+.. code-block:: text
+
+   facing   [INFO GRT-9010] 169 gcell edges exceed the adjusted capacity by 173 tracks; all have free tracks.
+            [INFO GRT-0018] Total wirelength: 569218 um
+   stacked  [INFO GRT-9010] 244 gcell edges exceed the adjusted capacity by 264 tracks; all have free tracks.
+            [INFO GRT-0018] Total wirelength: 632706 um
+
+The final congestion report's last column gives the tracks over capacity by layer:
+
+.. code-block:: text
+
+   Layer     facing   stacked
+   M2             7         2
+   M3             1        19
+   M4             9         7
+   M5             1         7
+   M6           155       220
+   M7             0         9
+   Total        173       264
+
+The zone paths into the stash banks at placement and at global route:
+
+.. code-block:: text
+
+   facing   at placement    transpose to stash banks  slack 112.2   fill port to stash banks  slack  69.1
+            at global route transpose to stash banks  slack 108.3   fill port to stash banks  slack  35.6
+   stacked  at placement    transpose to stash banks  slack 109.3   fill port to stash banks  slack  86.6
+            at global route transpose to stash banks  slack  42.5   fill port to stash banks  slack  -0.1
+
+Placed cells by region in the facing trial, counted by instance name (``u_col_quant.``, ``u_transpose.``) from its
+placed DEF. Of the column quantizer's 397 cells 386 stand in zone 4 above the tile buffer's top at y 47.88 um, 9 in
+zone 4 below it and 2 in zone 3. Of the transpose's 1,620 cells 583 stand west of x 102.12 um (the east edge of the
+bank pairs), 796 between there and the scale bank's east edge at 121.00 um, 178 in zone 3 (121.00 to 131.49 um) and
+63 in zone 4.
+
+The V4 vias (``VIA45``) of the supply nets inside each stash bank's outline, from the floorplan DEFs: with the core
+grid alone (``tall-trial-facing-rerun``) 327 on VDD and 330 on VSS in each of the four banks; with the banks' own grid
+(run ``release-2.3.1``'s ``2_floorplan.def``, 1cf5209) 654 on VDD and 770 on VSS in each bank.
+
 What failed or was not checked
 ------------------------------
 

@@ -117,6 +117,16 @@ Continuous integration
 ``.ci/run`` in a fresh clone of ed8ddc0, which adds this record to the release commit, with an empty home folder,
 passed in 230 s.
 
+Scan flip-flops, read again
+---------------------------
+
+The specification counts the scan inputs of release 1.0, whose layout this run rebuilt. The run's ``make signoff``
+log, kept beside its build folder, gives the scan swap at the floorplan (nothing ran again):
+
+.. code-block:: text
+
+   scan swap: 10928 flops replaced by SDFH, 6 reset synchronizer flops kept out of the chains
+
 Not checked
 -----------
 

@@ -141,6 +141,50 @@ checks lock, design, bench, coverage and mutants, and the flow through placement
 spare cell check and its cases, the equivalence proof and the early sign-off. In a fresh clone of ab63395, which
 records this release, it passed in 247 s, with the pin comparison's cases as well.
 
+Figures read again on the release layout
+----------------------------------------
+
+The specification gives figures of this layout that the sections above do not hold. They were read again on the
+run's own build folder (run ``release-2.0``, 2a1c924), from its logs and sign-off reports, and where no report held
+them, measured again on its final database. No stage ran again.
+
+The scan swap, the chains after the restitch and the flip-flops taken to RVT, from the ``make signoff`` log:
+
+.. code-block:: text
+
+   scan swap: 10999 flops replaced by SDFH, 6 reset synchronizer flops kept out of the chains
+   chains hold all 10999 scan flops
+   post cts: 10742 flip-flops to RVT, each with more than 115 ps of setup slack at D and QN
+
+Its sixteen chain lines give 724 to 726 stages for chains 0 to 14 and 122 for chain 15.
+
+The spill output clock gate, from the sign-off's timing table (``signoff/full/timing/func/SS/sta.tsv``) and power
+table (``signoff/full/power/instances.tsv``, the scale bank's row, in W):
+
+.. code-block:: text
+
+   slack  max  setup  0  0.088547  u_dma_port.u_spill_output_gate.u_icg/ENA  dma_spill_ready
+   u_stash.u_scale_bank.u_macro  fakeram7_128x64  0.0033666561357676983  3.102238770225085e-5  0.00012889999197795987  0.003526578424498439
+
+The gate's clock arrival against the registers' mean was measured again with the router's timer on the final
+database and its SPEF, with the SS libraries and ``constraints/mxc_func.sdc`` of 2a1c924, read as that commit's
+``scripts/clock_report.tcl`` reads them, and the mean taken as that report takes it: the midway between early and
+late rising arrival over the 10,880 register clock pins of ``core_clk``, SRAMs left out. Setup at the gate's enable
+in the same run of the timer, with its own reference for the port budget (the sign-off resolves that reference apart,
+hence its 88.5 ps):
+
+.. code-block:: text
+
+   registers 10880, mean 252.4 ps; u_dma_port.u_spill_output_gate.u_icg/CLK early 170.1 late 196.9 midway 183.5 ps, 68.9 ps ahead of the mean
+   970.1 ^ u_dma_port.u_spill_output_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
+    91.2   slack (MET)
+
+So the gate's clock pin stands 68.9 ps ahead of the registers' mean by the clock report's measure, and its early
+arrival, with which the check captures, 82.3 ps ahead.
+
+The ``fwd_`` output registers (``u_row_quant.fwd_codes``, ``fwd_scale``, ``fwd_last`` and ``fwd_valid``, 138
+flip-flops), read from the final DEF: placed at x 315.09 to 406.94 um and y 8.10 to 52.11 um (cell origins).
+
 Open at the release
 -------------------
 

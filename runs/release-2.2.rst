@@ -383,6 +383,22 @@ equivalence with the RTL. The views' four constraint files give the sign-off's w
 2.0's (``eaae6f34...``), with 1,460 pins identical. CI (``.ci/run`` in a fresh clone with an empty home folder)
 passed in 327 s at b51928d, and in 337 s at 7c33116, the commit of these records.
 
+Figures of the specification, read again
+----------------------------------------
+
+The specification's spare-cell and utilization figures of this layout are read again from this run's ``make
+signoff`` log, kept beside its build folder, at b51928d: the spare step at placement, the clock tree stage's fixing of
+the spares, the Vt report (``make vt-report``) and the spare check (``make check-spares``) on the final DEF.
+
+.. code-block:: text
+
+   spare cells: 46 groups of 10 cells, 46 on the tile grid of 16 x 3 and 0 added for reach, flop SDFHx1_ASAP7_75t_L
+   pre cts: 460 spare cells fixed
+   utilization at the floorplan 52.9% (cells 5970.9 um2, macros 12203.5 um2)
+   utilization at the final 55.9% (cells 6984.7 um2, macros 12203.5 um2)
+   spare cells 414 and 46 tie cells, placed standard cells 43069 without taps, fill, decap and the spares' tie cells, share 0.96%
+   PASS spares: groups 46, cells 414, share 0.96%, every standard cell within 26.85 um of a group centre
+
 Failed or unchecked
 -------------------
 
@@ -401,3 +417,22 @@ Failed or unchecked
 - The drop's split by layer and the grid variants come from an analysis outside the project, and the specification's
   strap model was checked against the measured drop only at the scale bank.
 - No Vt or size swap was made for power, so none was timed.
+
+Clock-gate count, read again
+----------------------------
+
+Release 2.2's layout has 68 clock gates on ``core_clk``, seven more than release 2.0's 61. The own clock report of run
+``release-2.2``, ``flow/layout-reports/clock_func_SS.log`` in its build folder, counts their outputs:
+
+.. code-block:: text
+
+   core_clk clock gate output      68 pins, worst slew  39.7 ps at u_row_quant.stage_gate[4].u_gate2.u_icg/GCLK
+
+The same report of run ``release-2.0``, in that run's build folder:
+
+.. code-block:: text
+
+   core_clk clock gate output      61 pins, worst slew  39.9 ps at u_dma_port.g_spill_entry[2].g_quarter[2].u_quarter_gate.u_icg/GCLK
+
+The row of ``ICGx4_ASAP7_75t_SL`` cells in each run's ``signoff/full/timing/func/SS/sta.tsv`` lists 68 and 61
+instances. The lines were read from the two runs' kept build folders, and no check was run again.

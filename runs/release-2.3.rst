@@ -128,6 +128,30 @@ check-views``). ``doc/layout.png`` is unchanged, and ``doc/layout_tall.png`` is 
 CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 643 s at
 8baf39d and in 502 s at f224adb, the commit of these records.
 
+Figures of the specification, read again
+----------------------------------------
+
+The specification's utilization figures of the derivative are read again from this run's ``make signoff`` log (the
+Vt report, ``make vt-report``, of ``mxc_tall``), kept beside its build folder, at d31af9f:
+
+.. code-block:: text
+
+   utilization at the floorplan 52.8% (cells 5970.9 um2, macros 12203.5 um2)
+   utilization at the final 55.7% (cells 6952.0 um2, macros 12203.5 um2)
+
+The floorplan check counts the tap cells too. It was run again (``scripts/check_floorplan.py`` of d31af9f, the
+arguments of ``make check-floorplan LEVEL=mxc_tall``) on this run's floorplan DEF, ``2_floorplan.def`` of the
+derivative, sha256 ``4854cf6e...``, the same in run ``release-2.3.1``:
+
+.. code-block:: text
+
+   pass  utilization 53.2% (cells 6119 um2, macros 12203 um2), allowed 50 to 62%
+   FAIL  30610 instances unplaced
+
+The check is written for a placed DEF, and the one failure is the floorplan's unplaced cells. On the placed DEF of
+run ``release-2.3.1`` the same check reads ``utilization 55.1% (cells 6773 um2, macros 12203 um2)`` and fails
+nothing.
+
 Failed or unchecked
 -------------------
 
