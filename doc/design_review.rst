@@ -130,8 +130,8 @@ was read the same way, against the requirements and the changed floorplan alone,
        on M5 and M7 over them. The width gained one track on one seed.
      - The width is now derived from the cell area that the channel must hold (49% of its free rows at 14 um,
        73% at 10 um). A comparison of 10, 12 and 14 um through the clock tree's hold repair and global route ran
-       later on release 2.3.1's design: every width routed with free tracks, and 14 um took the fewest hold
-       buffers.
+       later on release 2.3.1's design: every width routed globally with free tracks on every edge, and 14 um took
+       the fewest hold buffers.
      - run record Tile-buffer pairs, run record Tile-buffer channel width, specification section Floorplan
    * - T2
      - low
@@ -714,8 +714,8 @@ V8. That reader ran the floorplan, spare-cell, base-layout and clock reports on 
      - sign-off ir of runs ``tall-probe1`` and ``tall-s2`` (run ``tall-2``'s layout); the release run
    * - V4
      - low
-     - The trial route had 169 gcell edges over their adjusted capacity, 155 of them on M6, the only horizontal
-       layer over the upright banks, against one edge for release 2.2.
+     - The trial route had 169 gcell edges over their adjusted capacity by 173 tracks, 155 of those tracks on M6,
+       the only horizontal layer over the upright banks, against one edge for release 2.2.
      - None; every edge had free tracks, and the routed layout has no router violation. The figures are recorded.
      - router violations and the sign-off's routing and drc checks on run ``tall-s2`` (run ``tall-2``'s layout)
    * - V5

@@ -343,13 +343,13 @@ nets.
 Stash-bank memory layout
 ------------------------
 
-The four stash banks (``fakeram_256x128``) of ``mxc`` are placed turned, with their pins along a long edge. The
-kit's abstract covers the pins with its M4 obstruction and draws M4 supply stripes 48 nm behind the pin edge, and no
-via that the technology allows reaches such a pin without entering the obstruction. The layout therefore reads a
-copy of the abstract whose M4 obstruction and supply stripes stand 120 nm back from the pin edge. Read with the kit's
-own abstract, a layout of the flow at df4871a, built before release 1.0, showed 3,046 router violations on M4, all
-within 60 nm of a bank's pin edge (run ``h3-kit-bank``, run record Stash bank abstract, section Sign-off with the
-kit's abstract). The memory that replaces the kit's abstract must keep a strip 120 nm deep along its whole 84.0 um
+The four stash banks (``fakeram_256x128``) of ``mxc`` are placed turned, with their pins along a long edge. The kit's
+abstract covers the pins with its M4 obstruction and draws M4 supply stripes 48 nm behind the pin edge, and no via that
+the technology allows reaches such a pin without entering the obstruction. The layout therefore reads a copy of the
+abstract whose M4 obstruction and supply stripes stand 120 nm back from the pin edge. Read with the kit's own abstract,
+a layout of the flow at df4871a, built before release 1.0, failed the sign-off's routing check with 3,046 violations on
+M4, all within 60 nm of a bank's pin edge (run ``h3-kit-bank``, run record Stash bank abstract, section Sign-off with
+the kit's abstract). The memory that replaces the kit's abstract must keep a strip 120 nm deep along its whole 84.0 um
 pin edge free of its own M4 other than the signal pins, with its supply stripes ending 120 nm from the edge. M1 to M3
 may stay obstructed and M5 and above open, as in the kit's abstract. The block's metal in the strip is the V4 vias on
 the pins with their M4 covers, and M4 wires on the pin track.

@@ -308,13 +308,13 @@ registers reset synchronously, and datapath registers have no reset and are qual
 ``scan_mode`` both reset outputs follow the pin. The resulting behaviour and the minimum reset lengths are stated
 in the Rockslide-MXC interface, section Clocks and resets.
 
-Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with the
-address and data held stable until the acknowledge returns. Each crossing path is bounded by one ``core_clk`` period
-(800 ps) with clock latency ignored, and has no hold check. The bound keeps the held data settled before the
-synchronized request, two destination cycles later, can use it. Each reset pin reaches only the first stage of its
-synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step with the clock of their
-domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan chains. The
-``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
+Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with
+the address and data held stable until the acknowledge returns. Each crossing path is bounded by one
+``core_clk`` period (800 ps) with clock latency ignored, and has no hold check. The bound keeps the held data
+settled before the synchronized request, two destination cycles later, can use it. Each reset pin reaches only the
+first stage of its synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step
+with the clock of their domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan chains.
+The ``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
 
 A first synchronizer stage that goes metastable has the period less its own clock-to-output and the second stage's
 setup to resolve. At 800 ps and SS that is about 696 ps for LVT SDFHx1 stages (80.8 ps and 23.4 ps), against
@@ -466,14 +466,14 @@ The data-path limit is the second-highest characterized point of the tables, so 
 characterized range, and it bounds what a slow edge adds to a stage. A BUFx4 in LVT at SS driving 11.5 fF takes
 68.6 ps at an input transition of 160 ps, against 49.2 ps at 40 ps (rising output, the kit's Liberty table).
 
-The clock-path limit of 70 ps lies between the characterized points of 40 and 80 ps and is set by what a slow clock
-pin costs. A register clock pin at 70 ps gives an SDFHx1 at SS about 9 ps more clock-to-output than one at 20 ps (9.1 ps
-rising and 9.3 ps falling, interpolated in the kit's Liberty tables),
-so a slow leaf shows as skew, which the tree keeps within 30 ps. Sign-off also holds every clock pin to 60 ps
-at TT. On the layout of run ``slvt-tree`` the worst clock pin read 62.7 ps at SS and 56.4 ps at TT, because the
-wires' resistance sets most of the transition, so a tree at the SS limit could miss the TT bar, and the tree is
-built to both. The clock report reads the transition at every pin of each clock tree (buffers, clock gates, SRAM
-clock pins and register clock pins) at SS, TT and FF in both modes, and fails where one is over the limit.
+The clock-path limit of 70 ps lies between the characterized points of 40 and 80 ps and is set by what a slow clock pin
+costs. A register clock pin at 70 ps gives an LVT SDFHx1 at SS about 9 ps more clock-to-output than one at 20 ps, and an
+RVT one about 15 ps (9.1 and 9.3 ps, and 14.9 and 15.0 ps, rising and falling, interpolated in the kit's Liberty
+tables), so a slow leaf shows as skew, which the tree keeps within 30 ps. Sign-off also holds every clock pin to 60 ps
+at TT. On the layout of run ``slvt-tree`` the worst clock pin read 62.7 ps at SS and 56.4 ps at TT, because the wires'
+resistance sets most of the transition, so a tree at the SS limit could miss the TT bar, and the tree is built to both.
+The clock report reads the transition at every pin of each clock tree (buffers, clock gates, SRAM clock pins and
+register clock pins) at SS, TT and FF in both modes, and fails where one is over the limit.
 
 Scan
 ----
@@ -675,17 +675,16 @@ port and the forward flow from north to south.
      - row quantizer, ``fwd_`` output registers, which spread west into zone 4 (see `Timing budgets`_)
      - ``vu_`` north, ``fwd_`` south
 
-The tile buffer is two facing pairs, one for each part of a row. The west pair holds elements 0 to 15 of both halves and
-the east pair elements 16 to 31, half 0 in the west macro (R180) and half 1 in the east macro (MX), so both face a
-shared channel, and the pairs stand 2.16 um apart. Both macros of a pair take the same write data and are read through
-one select, so each bit meets its two pins across the channel at the same height, and only the selected read data leaves
-the channel. Turned upside down, the macros have their read data pins at the top, next to the band above them. From the
-top of the pin edge down, a turned macro has ``rd_out`` from 46.75 to 34.49 um above its lower edge, ``wd_in`` from
-27.26 to 15.00 um, ``addr_in`` at 7.5 to 7.8 um and ``we_in``, ``ce_in`` and ``clk`` at 0.17 to 0.29 um. The controls,
-the clock and their hold buffers therefore sit at the foot of the channel, 39 to 47 um below its mouth, and the two
-clock pins of a pair face each other there, so one leaf buffer at the foot drives both. The ``vu_`` pins run over zones
-4 and 5 in element order, about 6.0 um for each column, so that each tracker sits under the pins of its own column. The
-east edge stays clear. Every SRAM faces its logic.
+The tile buffer is two facing pairs, one for each part of a row. The west pair holds elements 0 to 15 of both halves
+and the east pair elements 16 to 31, half 0 in the west macro (R180) and half 1 in the east macro (MX), so both face
+a shared channel, and the pairs stand 2.16 um apart. Both macros of a pair take the same write data and are read
+through one select, so each bit meets its two pins across the channel at the same height, and only the selected read
+data leaves the channel. Turned upside down, the macros have their read data pins at the top, next to the band above
+them. From the top of the pin edge down, a turned macro has ``rd_out`` from 46.75 to 34.49 um above its lower edge,
+``wd_in`` from 27.26 to 15.00 um, ``addr_in`` at 7.5 to 7.8 um and ``we_in``, ``ce_in`` and ``clk`` at 0.17 to
+0.29 um. The controls, the clock and their hold buffers therefore sit at the foot of the channel, 39 to 47 um below
+its mouth, and the two clock pins of a pair face each other there, so one leaf buffer at the foot drives both. The ``vu_`` pins run over zones 4 and 5 in element order, about 6.0 um for each column, so that each tracker
+sits under the pins of its own column. The east edge stays clear. Every SRAM faces its logic.
 
 .. list-table::
    :header-rows: 1
@@ -935,8 +934,8 @@ branch, and the data path inside carries its own 5% derate.
      - 2,500
      - 2,473
      - 2,438
-     - port registers in zone 1, about 100 ps allowed for the ``pclk`` tree (its mean arrival is 52.1 ps at SS in
-       run ``release-2.3.1``, run record Timing models over a grid)
+     - port registers in zone 1, about 100 ps allowed for the ``pclk`` tree (its mean arrival at SS is 52.1 ps at
+       ``mxc`` and 60.8 ps at ``mxc_tall`` in run ``release-2.3.1``, run record Timing models over a grid)
    * - ``scan_in``, ``scan_out``, function mode
      - 800, and 5,000 for chain 15
      - 400
@@ -1349,7 +1348,8 @@ gives x from the die's west edge.
      - 14 um
      - as in release 2.2
 
-Zone 3 is too narrow for the transpose and the column quantizer. In run ``tall-trial-facing`` the placer put 386
+Zone 3 is too narrow for the transpose and the column quantizer. In run ``tall-trial-facing-rerun``, which gave run
+``tall-trial-facing``'s global route again, the placer put 386
 of the column quantizer's 397 cells in the band above the tile buffer, beside the read registers, and of the
 transpose's 1,620 cells 583 west of the bank pairs' east edge, 796 between there and the scale bank's east edge,
 178 in zone 3 and 63 in zone 4 (run record Derivative mxc_tall, section Tile buffer arrangement, trials run
@@ -1421,13 +1421,13 @@ were made with each orientation, and the worst paths to the write data are these
      - -2.1
      - 67.0
      - -155.8
-   * - ``tall-trial-facing``
+   * - ``tall-trial-facing`` (placement: its rerun)
      - R180, MX
      - 112.2
      - 108.3
      - 69.1
      - 35.6
-   * - ``tall-trial-stacked``
+   * - ``tall-trial-stacked`` (placement: its rerun)
      - R180, MX
      - 109.3
      - 42.5
@@ -1524,10 +1524,10 @@ runs, is one of them and does not judge the arrangement. Differences of that siz
 either, and two of them (reread to column quantizer, column quantizer to transpose) favour the stacked pairs. The facing
 pairs are chosen on the three classes that they win by more than the spread, the trackers (+75.0 ps), the tile buffer's
 reread (+87.2 ps) and the transpose to the banks (+65.8 ps), and on congestion. In the facing run 169 gcell edges exceed
-the global router's adjusted capacity, by 173 tracks, against 244 edges by 264 tracks in the stacked run. Of those
-tracks 155 and 220 are on M6. The wire is 569,218 um against 632,706 um, and no edge lacks free tracks in either run
-(run record Derivative mxc_tall, section Tile buffer arrangement, trials run again). The stacked arrangement stays
-selectable (``TILE_ARRANGEMENT``) for the record.
+the global router's adjusted capacity, by 173 tracks, against 244 edges by 264 tracks in the stacked run. In the reruns
+of both, 155 and 220 of those tracks are on M6, and the wire is 569,218 um against 632,706 um, and no edge lacks free
+tracks in either run (run record Derivative mxc_tall, section Tile buffer arrangement, trials run again). The stacked
+arrangement stays selectable (``TILE_ARRANGEMENT``) for the record.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1602,13 +1602,12 @@ The derivative keeps the core grid of `Power grid`_, with its layers, widths, pi
 own grid of release 2.2. The M9 straps run the full 108.54 um height, 24 of each net, each net every 13.5 um. The
 top feeds them at points at most 10 um apart, as it feeds the block's.
 
-Upright, the stash banks have east-to-west M4 supply stripes like the tile-buffer macros, which the default grid of
-the upright macros would connect to the core's M5 straps alone. The derivative gives them a grid of its own,
-selected by the level. It adds M5 straps 2.7 um apart for each net, half the core pitch, connected down to the
-bank's M4 stripes and up to the core's M6. M6 keeps the core pitch of 10.8 um, since it is the one horizontal
-signal layer over the stash, where the banks block M1 to M4. In run ``tall-trial-facing`` 155 of the 173 tracks of
-overflow at global route were on M6 (run record Derivative mxc_tall, section Tile buffer arrangement, trials run
-again).
+Upright, the stash banks have east-to-west M4 supply stripes like the tile-buffer macros, which the default grid of the
+upright macros would connect to the core's M5 straps alone. The derivative gives them a grid of its own, selected by the
+level. It adds M5 straps 2.7 um apart for each net, half the core pitch, connected down to the bank's M4 stripes and up
+to the core's M6. M6 keeps the core pitch of 10.8 um, since it is the one horizontal signal layer over the stash, where
+the banks block M1 to M4. In run ``tall-trial-facing`` and its rerun 155 of the 173 tracks of overflow at global route
+were on M6 (run record Derivative mxc_tall, section Tile buffer arrangement, trials run again).
 
 .. list-table::
    :header-rows: 1
@@ -1626,7 +1625,7 @@ again).
      - 109 VDD and 110 VSS stripes, 0.096 um wide, 0.768 um apart for each net, across the bank's full width
    * - M5 straps over a bank, core grid alone
      - 16.72 um at 5.4 um takes three straps of each net, 327 VDD and 330 VSS V4 vias a bank (floorplan of run
-       ``tall-trial-facing``, which had the core grid alone over the banks; run record Derivative mxc_tall,
+       ``tall-trial-facing-rerun``, which had the core grid alone over the banks; run record Derivative mxc_tall,
        section Tile buffer arrangement, trials run again)
    * - M5 straps over a bank, its own grid
      - 16.72 um at 2.7 um takes seven straps of each net, laid from 0.3 um inside the bank's west edge. The east
@@ -1714,9 +1713,9 @@ Measured figures
 ----------------
 
 The estimates of this specification against the runs recorded in ``runs/``. Figures on SRAM paths rest on the
-macros' typical-only timing views and are estimates. The utilization and spare-cell figures of runs
-``release-2.2`` and ``release-2.3`` are in the sections Figures of the specification, read again, of their run
-records.
+macros' typical-only timing views and are estimates. The utilization figures of runs
+``release-2.2`` and ``release-2.3``, and the spare-cell figures of run ``release-2.2``, are in the sections Figures of
+the specification, read again, of their run records.
 
 .. list-table::
    :header-rows: 1

@@ -52,12 +52,19 @@ build folder, at 630cd93. All three are one placement each, on one seed.
      - 42,614, 6,957.1 um2
      - 43,721, 7,000.4 um2
      - 43,064, 6,982.5 um2
+   * - Standard cells in the west and east channel at placement, taps left out
+     - 164.2 and 146.1 um2
+     - 199.4 and 169.9 um2
+     - 229.0 and 220.2 um2
    * - Standard cells in the west and east channel at global route, taps left out, share of the rows between halos
      - 178.0 and 160.7 um2 of 366.9 um2, 49% and 44%
      - 228.8 and 182.1 um2 of 460.5 um2, 50% and 40%
      - 253.4 and 245.5 um2 of 554.1 um2, 46% and 44%
 
-Every edge over the adjusted capacity still had free tracks in all three. The trial global routes' lines:
+Every edge over the adjusted capacity still had free tracks in all three. The lines of the trial global routes,
+from each run's ``5_0_groute.log`` (runs ``channel-10`` and ``channel-12`` at 630cd93 with the width changed, run
+``channel-14`` at 630cd93 on release 2.3.1's placement), each ``GRT-9011`` line cut after its first clause and the
+two slack lines joined, and the component count of ``channel-14``'s ``5_0_groute.def``:
 
 .. code-block:: text
 
@@ -69,42 +76,72 @@ Every edge over the adjusted capacity still had free tracks in all three. The tr
    channel-14  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
                [INFO GRT-9011] Tightest area (153.9, 58.1) (156.2, 60.4) um: 97% of what detailed routing can fill
                worst slack max 37.1 / worst slack min 10.9
+               COMPONENTS 42363 ;
 
-and the stage reports of the global route after the clock tree (``5_1_grt_corners.rpt``):
+The hold buffers of the clock tree stage, its log's ``RSZ-0032`` lines (``4_1_cts.log``), summed in the table:
 
 .. code-block:: text
 
-   channel-10     corner slow  worst slack setup 70.1 tns 0.0 hold 32.7 tns 0.0
-                  corner fast  worst slack setup 166.6 tns 0.0 hold 10.2 tns 0.0
-   channel-12     corner slow  worst slack setup 72.3 tns 0.0 hold 31.9 tns 0.0
-                  corner fast  worst slack setup 166.3 tns 0.0 hold 9.4 tns 0.0
-   release-2.3.1  corner slow  worst slack setup 75.1 tns 0.0 hold 31.8 tns 0.0
-                  corner fast  worst slack setup 161.0 tns 0.0 hold 12.8 tns 0.0
+   channel-10     [INFO RSZ-0032] Inserted 27 hold buffers.
+                  [INFO RSZ-0032] Inserted 2399 hold buffers.
+   channel-12     [INFO RSZ-0032] Inserted 206 hold buffers.
+                  [INFO RSZ-0032] Inserted 2217 hold buffers.
+   release-2.3.1  [INFO RSZ-0032] Inserted 82 hold buffers.
+                  [INFO RSZ-0032] Inserted 1917 hold buffers.
 
-The hold buffer counts add the clock tree log's ``RSZ-0032`` lines (27 and 2,399 at 10 um, 206 and 2,217 at 12 um,
-82 and 1,917 in run ``release-2.3.1``). The channel areas were read from each stage's DEF by a short script that
-sums the standard cells whose centre lies between the two facing macros and below their top (46.8 um above the
-core's foot), tap cells left out, against the rows between the 1.08 um halos. At placement the same channels held
-164.2 and 146.1 um2 (10 um), 199.4 and 169.9 um2 (12 um) and 229.0 and 220.2 um2 (14 um).
+The global route after the clock tree: the last ``GRT-9010`` line of its log (``5_1_grt.log``, after the repair), its
+first ``GRT-0018`` line, and the stage report (``5_1_grt_corners.rpt``):
+
+.. code-block:: text
+
+   channel-10     [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
+                  [INFO GRT-0018] Total wirelength: 564466 um
+                  corner slow  worst slack setup 70.1 tns 0.0 hold 32.7 tns 0.0
+                  corner fast  worst slack setup 166.6 tns 0.0 hold 10.2 tns 0.0
+                  cells 42614, area 6957.1 um2
+   channel-12     [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+                  [INFO GRT-0018] Total wirelength: 564037 um
+                  corner slow  worst slack setup 72.3 tns 0.0 hold 31.9 tns 0.0
+                  corner fast  worst slack setup 166.3 tns 0.0 hold 9.4 tns 0.0
+                  cells 43721, area 7000.4 um2
+   release-2.3.1  [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+                  [INFO GRT-0018] Total wirelength: 561474 um
+                  corner slow  worst slack setup 75.1 tns 0.0 hold 31.8 tns 0.0
+                  corner fast  worst slack setup 161.0 tns 0.0 hold 12.8 tns 0.0
+                  cells 43064, area 6982.5 um2
+
+The channel areas were read from each stage's DEF, at 630cd93, by a short script written for this reading and not kept
+in the project. It sums the standard cells whose centre lies between the two facing macros of a pair and below their top
+(46.8 um above the core's foot), tap cells left out, against the rows between the 1.08 um halos. Its lines, condensed to
+one line for each stage with the west channel first:
+
+.. code-block:: text
+
+   channel-10, 3_place   1249 cells, 164.2 um2 and 1159 cells, 146.1 um2 of 366.9 um2 of rows
+   channel-10, 5_1_grt   1422 cells, 178.0 um2 and 1378 cells, 160.7 um2 of 366.9 um2 of rows
+   channel-12, 3_place   1400 cells, 199.4 um2 and 1254 cells, 169.9 um2 of 460.5 um2 of rows
+   channel-12, 5_1_grt   1806 cells, 228.8 um2 and 1432 cells, 182.1 um2 of 460.5 um2 of rows
+   release-2.3.1, 3_place  1546 cells, 229.0 um2 and 1529 cells, 220.2 um2 of 554.1 um2 of rows
+   release-2.3.1, 5_1_grt  1898 cells, 253.4 um2 and 1920 cells, 245.5 um2 of 554.1 um2 of rows
 
 Diagnosis
 ---------
 
 At 10 um the channel's mouth is where the trial global route is tightest (x 262.2 to 264.5 um at the top of the
-west pair), and its congestion map shows the vertical demand running up both channels through their mouths. The
-narrower channel holds fewer cells (178 against 253 um2 in the west channel), so the placer puts more of the read
-registers, the select and the macro inputs' hold buffers outside it, and hold repair at the clock tree took 427
-more buffers than at 14 um. The router still found free tracks on every edge, and setup and hold at global route
-stayed positive at both corners, 5.0 ps and 2.6 ps below the 14 um layout's. 12 um sits between them on hold buffers
+west pair's channel). The narrower channel holds fewer cells (178 against 253 um2 in the west channel), so more of
+them stand outside it, which is the likely reason that hold repair at the clock tree took 427 more buffers than at
+14 um; the cells outside the channel were not counted by kind. The router still found free tracks on every edge,
+and setup and hold at global route stayed positive at both corners, with setup at SS and hold at FF 5.0 ps and
+2.6 ps below the 14 um layout's. 12 um sits between them on hold buffers
 and setup, and has the fewest edges over the adjusted capacity. One placement each is too few to rank widths that
 differ by a few picoseconds: run record Tile-buffer pairs saw 0 to 2 tracks between three seeds of one floorplan.
 
 Outcome
 -------
 
-No width fails at global route. The 14 um width stays: it needs the fewest hold buffers at the clock tree and keeps
-the most setup and hold slack of the three at global route, and the 8 um that 10 um would give zone 3 are not needed
-there. The layout and its flow settings do not change; the trials ran only on copies of the tree.
+No width fails at global route. The 14 um width stays: it needs the fewest hold buffers at the clock tree and keeps the
+most setup slack at SS and hold slack at FF of the three at global route, and the 8 um that 10 um would give zone 3 are
+not needed there. The layout and its flow settings do not change; the trials ran only on copies of the tree.
 
 Not checked
 -----------

@@ -235,16 +235,42 @@ both trials ran again as ``tall-trial-facing-rerun`` and ``tall-trial-stacked-re
 5816898 with ``flow/pdn.tcl`` of its parent (5816898 without the stash banks' grid, as above), with release
 2.3.1's synthesized netlist (RTL, constraints and synthesis script unchanged from 5816898 to 1cf5209), ``make groute
 LEVEL=mxc_tall TILE_ARRANGEMENT=facing`` and ``stacked`` at eight threads. Both gave the trials' figures of section
-Tile buffer arrangement again, every zone path at global route to 0.1 ps and the overflow to the track:
+Tile buffer arrangement again: every zone path at global route to 0.1 ps and the overflow to the track.
+
+The zone paths at global route, from ``scripts/zone_paths.tcl`` in each rerun's global route log
+(``5_0_groute.log``), each line cut after its slack:
+
+.. code-block:: text
+
+   class                                   facing   stacked
+   vu ports to input registers              258.8     255.4
+   input registers to trackers              274.9     199.9
+   input registers to row quant             116.5     109.9
+   input registers to tile buffer           173.1     164.6
+   tile buffer reread                       429.7     342.5
+   reread to column quant                    72.1      95.2
+   column quant to transpose                184.5     197.2
+   transpose to stash banks                 108.3      42.5
+   fill port to stash banks                  35.6      -0.1
+   bank read to backward read               429.2     448.6
+   bank read to spill port                  263.8     237.6
+   unskew to bwd ports                      154.0     138.7
+
+The same log's overflow, wire, worst slacks with ideal clocks and, from each rerun's ``5_0_groute.def``, the
+component count:
 
 .. code-block:: text
 
    facing   [INFO GRT-9010] 169 gcell edges exceed the adjusted capacity by 173 tracks; all have free tracks.
             [INFO GRT-0018] Total wirelength: 569218 um
+            worst slack max 35.6 / tns max 0.0 / worst slack min 9.5
+            COMPONENTS 44519 ;
    stacked  [INFO GRT-9010] 244 gcell edges exceed the adjusted capacity by 264 tracks; all have free tracks.
             [INFO GRT-0018] Total wirelength: 632706 um
+            worst slack max -0.1 / tns max -0.1 / worst slack min 8.0
+            COMPONENTS 45957 ;
 
-The final congestion report's last column gives the tracks over capacity by layer:
+The final congestion report of the same log, its last column (tracks over capacity) by layer, put side by side:
 
 .. code-block:: text
 
@@ -257,24 +283,59 @@ The final congestion report's last column gives the tracks over capacity by laye
    M7             0         9
    Total        173       264
 
-The zone paths into the stash banks at placement and at global route:
+The zone paths into the stash banks at placement, from ``scripts/zone_paths.tcl`` in the same logs:
 
 .. code-block:: text
 
-   facing   at placement    transpose to stash banks  slack 112.2   fill port to stash banks  slack  69.1
-            at global route transpose to stash banks  slack 108.3   fill port to stash banks  slack  35.6
-   stacked  at placement    transpose to stash banks  slack 109.3   fill port to stash banks  slack  86.6
-            at global route transpose to stash banks  slack  42.5   fill port to stash banks  slack  -0.1
+   facing   transpose to stash banks  slack 112.2   fill port to stash banks  slack  69.1
+   stacked  transpose to stash banks  slack 109.3   fill port to stash banks  slack  86.6
 
-Placed cells by region in the facing trial, counted by instance name (``u_col_quant.``, ``u_transpose.``) from its
-placed DEF. Of the column quantizer's 397 cells 386 stand in zone 4 above the tile buffer's top at y 47.88 um, 9 in
-zone 4 below it and 2 in zone 3. Of the transpose's 1,620 cells 583 stand west of x 102.12 um (the east edge of the
-bank pairs), 796 between there and the scale bank's east edge at 121.00 um, 178 in zone 3 (121.00 to 131.49 um) and
-63 in zone 4.
+The placed cells by region and the supply vias over the banks were counted from the DEFs, at 630cd93, by short
+scripts written for this reading and not kept in the project. Cells are counted by instance name (``u_col_quant.``,
+``u_transpose.``) at their origin in the facing rerun's ``3_place.def``:
 
-The V4 vias (``VIA45``) of the supply nets inside each stash bank's outline, from the floorplan DEFs: with the core
-grid alone (``tall-trial-facing-rerun``) 327 on VDD and 330 on VSS in each of the four banks; with the banks' own grid
-(run ``release-2.3.1``'s ``2_floorplan.def``, 1cf5209) 654 on VDD and 770 on VSS in each bank.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Region
+     - column quantizer
+     - transpose
+   * - zone 2 west of x 102.12 um, the east edge of the bank pairs
+     - 0
+     - 583
+   * - x 102.12 to 121.00 um, the scale bank's east edge
+     - 0
+     - 796
+   * - zone 3, x 121.00 to 131.49 um
+     - 2
+     - 178
+   * - zone 4 above the tile buffer's top at y 47.88 um
+     - 386
+     - 63
+   * - zone 4 below y 47.88 um
+     - 9
+     - 0
+   * - all
+     - 397
+     - 1,620
+
+The V4 vias (``VIA45``) of each supply net inside each stash bank's outline, from the floorplan DEFs; each of the
+four banks gives the same counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Floorplan
+     - VDD
+     - VSS
+   * - ``tall-trial-facing-rerun``, the core grid alone
+     - 327
+     - 330
+   * - run ``release-2.3.1`` (``2_floorplan.def`` at 1cf5209), the banks' own grid
+     - 654
+     - 770
 
 What failed or was not checked
 ------------------------------

@@ -156,7 +156,26 @@ The scan swap, the chains after the restitch and the flip-flops taken to RVT, fr
    chains hold all 10999 scan flops
    post cts: 10742 flip-flops to RVT, each with more than 115 ps of setup slack at D and QN
 
-Its sixteen chain lines give 724 to 726 stages for chains 0 to 14 and 122 for chain 15.
+Its sixteen chain lines, each cut after the stage count:
+
+.. code-block:: text
+
+   chain 0: 726 stages, ...
+   chain 1: 725 stages, ...
+   chain 2: 724 stages, ...
+   chain 3: 726 stages, ...
+   chain 4: 724 stages, ...
+   chain 5: 726 stages, ...
+   chain 6: 726 stages, ...
+   chain 7: 726 stages, ...
+   chain 8: 725 stages, ...
+   chain 9: 724 stages, ...
+   chain 10: 725 stages, ...
+   chain 11: 724 stages, ...
+   chain 12: 726 stages, ...
+   chain 13: 724 stages, ...
+   chain 14: 726 stages, ...
+   chain 15: 122 stages, ...
 
 The spill output clock gate, from the sign-off's timing table (``signoff/full/timing/func/SS/sta.tsv``) and power
 table (``signoff/full/power/instances.tsv``, the scale bank's row, in W):
@@ -166,12 +185,12 @@ table (``signoff/full/power/instances.tsv``, the scale bank's row, in W):
    slack  max  setup  0  0.088547  u_dma_port.u_spill_output_gate.u_icg/ENA  dma_spill_ready
    u_stash.u_scale_bank.u_macro  fakeram7_128x64  0.0033666561357676983  3.102238770225085e-5  0.00012889999197795987  0.003526578424498439
 
-The gate's clock arrival against the registers' mean was measured again with the router's timer on the final
-database and its SPEF, with the SS libraries and ``constraints/mxc_func.sdc`` of 2a1c924, read as that commit's
-``scripts/clock_report.tcl`` reads them, and the mean taken as that report takes it: the midway between early and
-late rising arrival over the 10,880 register clock pins of ``core_clk``, SRAMs left out. Setup at the gate's enable
-in the same run of the timer, with its own reference for the port budget (the sign-off resolves that reference apart,
-hence its 88.5 ps):
+The gate's clock arrival against the registers' mean was measured again at 630cd93, by a short script for the router's
+timer written for this reading and not kept in the project, on the final database and its SPEF, with the SS libraries
+and ``constraints/mxc_func.sdc`` of 2a1c924, read as that commit's ``scripts/clock_report.tcl`` reads them, and the mean
+taken as that report takes it: the midway between early and late rising arrival over the 10,880 register clock pins of
+``core_clk``, SRAMs left out. Setup at the gate's enable in the same run of the timer, with its own reference for the
+port budget (the sign-off resolves that reference apart, hence its 88.5 ps):
 
 .. code-block:: text
 
@@ -182,8 +201,12 @@ hence its 88.5 ps):
 So the gate's clock pin stands 68.9 ps ahead of the registers' mean by the clock report's measure, and its early
 arrival, with which the check captures, 82.3 ps ahead.
 
-The ``fwd_`` output registers (``u_row_quant.fwd_codes``, ``fwd_scale``, ``fwd_last`` and ``fwd_valid``, 138
-flip-flops), read from the final DEF: placed at x 315.09 to 406.94 um and y 8.10 to 52.11 um (cell origins).
+The ``fwd_`` output registers (``u_row_quant.fwd_codes``, ``fwd_scale``, ``fwd_last`` and ``fwd_valid``), read from
+the final DEF at 630cd93 by a short script (count, then the least and greatest x and y of the cell origins in um):
+
+.. code-block:: text
+
+   138 315.09 406.944 8.1 52.11
 
 Open at the release
 -------------------

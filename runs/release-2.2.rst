@@ -399,6 +399,32 @@ the spares, the Vt report (``make vt-report``) and the spare check (``make check
    spare cells 414 and 46 tie cells, placed standard cells 43069 without taps, fill, decap and the spares' tie cells, share 0.96%
    PASS spares: groups 46, cells 414, share 0.96%, every standard cell within 26.85 um of a group centre
 
+Clock-gate count, read again
+----------------------------
+
+Release 2.2's layout has 68 clock gates on ``core_clk``, seven more than release 2.0's 61. The own clock report of run
+``release-2.2``, ``flow/layout-reports/clock_func_SS.log`` in its build folder, counts their outputs:
+
+.. code-block:: text
+
+   core_clk clock gate output      68 pins, worst slew  39.7 ps at u_row_quant.stage_gate[4].u_gate2.u_icg/GCLK
+
+The same report of run ``release-2.0``, in that run's build folder:
+
+.. code-block:: text
+
+   core_clk clock gate output      61 pins, worst slew  39.9 ps at u_dma_port.g_spill_entry[2].g_quarter[2].u_quarter_gate.u_icg/GCLK
+
+The row of ``ICGx4_ASAP7_75t_SL`` cells in each run's ``signoff/full/timing/func/SS/sta.tsv``, counted at 630cd93
+(``awk -F'\t' '$1 == "cell" && $2 ~ /ICG/ {print $2, NF - 3}'``), finds no other clock-gate cell:
+
+.. code-block:: text
+
+   ICGx4_ASAP7_75t_SL 68   (release-2.2)
+   ICGx4_ASAP7_75t_SL 61   (release-2.0)
+
+The lines were read from the two runs' kept build folders, and no check was run again.
+
 Failed or unchecked
 -------------------
 
@@ -417,22 +443,3 @@ Failed or unchecked
 - The drop's split by layer and the grid variants come from an analysis outside the project, and the specification's
   strap model was checked against the measured drop only at the scale bank.
 - No Vt or size swap was made for power, so none was timed.
-
-Clock-gate count, read again
-----------------------------
-
-Release 2.2's layout has 68 clock gates on ``core_clk``, seven more than release 2.0's 61. The own clock report of run
-``release-2.2``, ``flow/layout-reports/clock_func_SS.log`` in its build folder, counts their outputs:
-
-.. code-block:: text
-
-   core_clk clock gate output      68 pins, worst slew  39.7 ps at u_row_quant.stage_gate[4].u_gate2.u_icg/GCLK
-
-The same report of run ``release-2.0``, in that run's build folder:
-
-.. code-block:: text
-
-   core_clk clock gate output      61 pins, worst slew  39.9 ps at u_dma_port.g_spill_entry[2].g_quarter[2].u_quarter_gate.u_icg/GCLK
-
-The row of ``ICGx4_ASAP7_75t_SL`` cells in each run's ``signoff/full/timing/func/SS/sta.tsv`` lists 68 and 61
-instances. The lines were read from the two runs' kept build folders, and no check was run again.

@@ -78,8 +78,7 @@ statements and cross-document references of the documents were brought up to thi
 
 The ``rtl`` row was tried again at 51f8f3e on its own (``signoff run signoff/mxc.toml --only rtl``, 191 s). It
 leaves ``u_row_quant.stage1_max[2][14]`` of the final netlist and ``stage1_max[89]`` of the RTL unpaired and reports
-15 of 11,006 registers differing, all ``stage2_max`` bits, as in the release run. It was tried again at 630cd93
-(204 s) with the same result: the same unpaired pair and the same 15 bits.
+15 of 11,006 registers differing, all ``stage2_max`` bits, as in the release run.
 
 Timing models
 -------------
@@ -139,11 +138,11 @@ were taken, and the logic class carries most of it.
 Figures of the hand-off documents
 ---------------------------------
 
-The README, the closure record and the integration notes give the figures below as this run's. The lines are copied
-from the run's own logs and reports, which are kept in its build folder, and no check was run again for this section.
-Paths are inside the build folder, and where a quoted line names the folder's own location it is shortened to
-``...``. The own checks (``make own-checks``) print their lines into the log of ``make
-signoff``, for ``mxc`` first and then for ``mxc_tall``. Times in the sign-off's reports are in ns.
+The README, the closure record and the integration notes give the figures below as this run's. The lines are copied from
+the run's own logs and reports, which are kept in its build folder, and no check was run again for this section; only
+the build folder's size was read afresh, at 630cd93 (below). Paths are inside the build folder, and where a quoted line
+names the folder's own location it is shortened to ``...``. The own checks (``make own-checks``) print their lines into
+the log of ``make signoff``, for ``mxc`` first and then for ``mxc_tall``. Times in the sign-off's reports are in ns.
 
 The sign-off's figures and its mutant and static drop items for ``mxc``, in ``signoff/full/report.json``:
 
@@ -236,7 +235,7 @@ The trunk nets, from ``flow/layout-reports/clock_routing.log`` and ``flow-tall/l
    pass  every one of 167 trunk nets, 24 of them into clock gates, has wire, a rule of at least twice the spacing on M5-M6-M7, drawn at its width where it widens, and no wire or via off those layers outside its pin windows
    pass  every one of 169 trunk nets, 27 of them into clock gates, has wire, a rule of at least twice the spacing on M5-M6-M7, drawn at its width where it widens, and no wire or via off those layers outside its pin windows
 
-``make vt-report`` printed, with the outline of each level:
+``make vt-report`` printed, with the outline of each level (the SLVT and total rows of its table):
 
 .. code-block:: text
 
@@ -304,7 +303,12 @@ The trunk nets, from ``flow/layout-reports/clock_routing.log`` and ``flow-tall/l
    scan shift: PASS, 16 chains of 122 to 726 stages
 
 Chain 12 of ``mxc_tall`` holds 724 stages, so the core chains hold 724 to 726 stages at both levels. The same chain
-holds 724 stages in the log of run ``release-2.3``, whose record gives 725 to 726.
+holds 724 stages in the ``make signoff`` log of run ``release-2.3``, kept beside its build folder, whose record gives
+725 to 726 (the line cut after the stage count):
+
+.. code-block:: text
+
+   chain 12: 724 stages, ...
 
 ``make check-spares`` printed:
 
@@ -389,7 +393,15 @@ The clock gates, line 38 of ``flow/layout-reports/clock_func_SS.log`` and of
    core_clk clock gate output      68 pins, worst slew  41.6 ps at u_dma_port.g_spill_entry[2].g_quarter[2].u_quarter_gate.u_icg/GCLK
 
 The row of ``ICGx4_ASAP7_75t_SL`` cells in ``signoff/full/timing/func/SS/sta.tsv`` and in
-``signoff/tall/timing/func/SS/sta.tsv`` lists 68 instances, and no other clock-gate cell has a row there.
+``signoff/tall/timing/func/SS/sta.tsv``, the same at both levels, cut after its first instance name with its tabs shown
+as spaces, followed by a count of the instance names on the row (``awk -F'\t' '$1 == "cell" && $2 ~ /ICG/ {print $2, NF
+- 3}'``, read at 630cd93), which finds no other clock-gate cell:
+
+.. code-block:: text
+
+   cell ICGx4_ASAP7_75t_SL 0.0176949 u_apb_regs.u_fill_count_gate.u_icg ...
+   ICGx4_ASAP7_75t_SL 68   (signoff/full)
+   ICGx4_ASAP7_75t_SL 68   (signoff/tall)
 
 The build folder as kept after the run, read with ``du -sh`` for this section rather than taken from a report:
 
@@ -398,8 +410,12 @@ The build folder as kept after the run, read with ``du -sh`` for this section ra
    6.4G    (the build folder)
 
 No log or report of the run gives the spread of the registers' clock arrivals near the mean. The comments of the
-views' constraint files give only the mean and the arrival at the chosen pin, for example 261.2 and 261.3 ps in
-``flow/views/mxc_func_SS.sdc``.
+views' constraint files give only the mean and the arrival at the chosen pin, as in ``flow/views/mxc_func_SS.sdc``:
+
+.. code-block:: text
+
+   # core_clk budgets count from this register clock pin, which the sign-off chose as the one nearest the
+   # mean at SS: mean arrival 261.2 ps, this pin 261.3 ps here (run release-2.3.1; read alone, these constraints chose u_tile_buf.scale_gate[1].half_scales[112]$_DFF_P_/CLK).
 
 Hold margin of both levels
 --------------------------
@@ -408,8 +424,9 @@ The specification compares the hold loss after the clock tree's repair with the 
 release run ran ``make hold-margin`` on the derivative alone (section The derivative's measurements). The same
 comparison was run again on this run's layout of ``mxc``: ``scripts/hold_margin.tcl`` of 630cd93 (unchanged since
 1cf5209) with the arguments of ``make hold-margin``, on the run's ``4_cts.odb``, ``5_1_grt.odb`` and ``6_final.odb``
-with its SPEF, in a folder apart from the build folder. The lines of each stage against the extracted final layout,
-over the endpoints within 30 ps of their limit at the stage:
+with its SPEF, in a folder apart from the build folder. The lines of ``mxc`` come from that run, and those of
+``mxc_tall`` from the release run's own ``make hold-margin LEVEL=mxc_tall`` log at 1cf5209; each compares a stage
+with the extracted final layout, over the endpoints within 30 ps of their limit at the stage:
 
 .. code-block:: text
 
@@ -421,13 +438,22 @@ over the endpoints within 30 ps of their limit at the stage:
              hold margin: largest loss within 30 ps at grt 7.67 ps, margin 8 ps
 
 The lines are those at FF. At SS no endpoint of ``mxc`` lay within 30 ps of its limit at either stage, and the
-derivative had three at global route, with a largest loss of 3.05 ps. The flow's hold repair margin of 12 ps stays
+derivative had three at global route:
+
+.. code-block:: text
+
+   mxc       slow    stage within 30        no endpoints            (cts and grt)
+   mxc_tall  slow    stage within 30             3    -8.11   -8.11   -4.43   -3.16    3.05    3.05    3.05   (grt)
+             largest 3.05 ps at u_dma_port.fill_port_data[3]$_DFF_P_/D, 29.10 ps at the stage and 26.05 ps routed
+
+The flow's hold repair margin of 12 ps stays
 above the rule's 10 and 8 ps at both levels.
 
 Vt report on a bad copy
 -----------------------
 
-The Vt report (``scripts/vt_report.py``, the arguments of ``make vt-report``) passes on this run's final DEF of
+The Vt report (``scripts/vt_report.py`` of 630cd93, unchanged since 1cf5209, with the arguments of ``make
+vt-report``) passes on this run's final DEF of
 ``mxc`` and fails on a copy of it in which one synchronizer settling stage,
 ``u_apb_regs.u_acknowledge_sync.sync_stage1``, was given the RVT master of its cell (``SDFHx1_ASAP7_75t_R``), with
 exit status 1:
@@ -436,6 +462,20 @@ exit status 1:
 
    synchronizer u_apb_regs.u_acknowledge_sync.sync_stage1$_DFF_P_ SDFHx1_ASAP7_75t_R RVT
    FAIL  synchronizer stage u_apb_regs.u_acknowledge_sync.sync_stage1$_DFF_P_ is RVT, not LVT
+
+The rtl row at 630cd93
+----------------------
+
+The ``rtl`` row of ``mxc`` was tried again at 630cd93 (``signoff run signoff/mxc.toml --only rtl``, 204 s) on a build
+folder of the same layout, whose final DEF has this run's sha256 ``3302c16a...``, with the same result. The summary
+line, the first part of the failing item and the two notes on unpaired registers:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 204 s
+           fail registers: 15 of 11006 registers' next states differ from the RTL: u_row_quant.stage2_max[0], ...
+           note: 1 registers of the RTL have no partner: u_row_quant.stage1_max[89]
+           note: 1 registers of the final netlist have no partner: u_row_quant.stage1_max[2][14]
 
 Failed or unchecked
 -------------------

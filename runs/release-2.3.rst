@@ -139,9 +139,9 @@ Vt report, ``make vt-report``, of ``mxc_tall``), kept beside its build folder, a
    utilization at the floorplan 52.8% (cells 5970.9 um2, macros 12203.5 um2)
    utilization at the final 55.7% (cells 6952.0 um2, macros 12203.5 um2)
 
-The floorplan check counts the tap cells too. It was run again (``scripts/check_floorplan.py`` of d31af9f, the
-arguments of ``make check-floorplan LEVEL=mxc_tall``) on this run's floorplan DEF, ``2_floorplan.def`` of the
-derivative, sha256 ``4854cf6e...``, the same in run ``release-2.3.1``:
+The floorplan check counts the tap cells too. It was run again at 630cd93 (``scripts/check_floorplan.py``, unchanged
+since d31af9f, with the arguments of ``make check-floorplan LEVEL=mxc_tall``) on this run's floorplan DEF,
+``2_floorplan.def`` of the derivative, sha256 ``4854cf6e...``, the same in run ``release-2.3.1``:
 
 .. code-block:: text
 
@@ -149,8 +149,15 @@ derivative, sha256 ``4854cf6e...``, the same in run ``release-2.3.1``:
    FAIL  30610 instances unplaced
 
 The check is written for a placed DEF, and the one failure is the floorplan's unplaced cells. On the placed DEF of
-run ``release-2.3.1`` the same check reads ``utilization 55.1% (cells 6773 um2, macros 12203 um2)`` and fails
-nothing.
+run ``release-2.3.1`` (``3_place.def`` of the derivative, at 630cd93) the same check exits 0 with 58 ``pass`` lines;
+its utilization line and the lines that are not a pass:
+
+.. code-block:: text
+
+   pass  utilization 55.1% (cells 6773 um2, macros 12203 um2), allowed 50 to 62%
+   info  48 spare flops, 48 of them wholly tied and held out of the chains
+   open  scan chains are not stitched yet, so their count, balance, clocks and ends are not judged
+   check_floorplan: 0 failed
 
 Failed or unchecked
 -------------------
