@@ -477,6 +477,13 @@ line, the first part of the failing item and the two notes on unpaired registers
            note: 1 registers of the RTL have no partner: u_row_quant.stage1_max[89]
            note: 1 registers of the final netlist have no partner: u_row_quant.stage1_max[2][14]
 
+Continuous integration of the figures' sources
+----------------------------------------------
+
+After the figures of the hand-off documents were given their sources (2150395 and 96b6852, documents and run records
+only), CI (``.ci/run`` in a fresh clone with an empty home folder) passed in 688 s at 2150395 and in 711 s at
+96b6852.
+
 Failed or unchecked
 -------------------
 
