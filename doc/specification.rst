@@ -5,8 +5,8 @@ Rockslide-MXC (module ``mxc``) converts BF16 activation tiles into MX FP4 at 1.2
 vector unit one row a cycle and is quantized twice. The forward copy is quantized along rows and leaves at once for the
 tensor engine. The backward copy is quantized along columns, transposed and kept in a stash of 32 tiles, from which the
 tensor engine reads column blocks during the backward pass and to and from which the DMA engine moves whole tiles. The
-block is one flat ASAP7 level of about 43,000 placed cells (43,115 in run ``release-2.2``, against the requirements'
-estimate of 48,000) and nine SRAM macros, laid out as a strip with the vector unit along its north edge and the tensor
+block is one flat ASAP7 level of about 43,000 placed cells (43,115 in run ``release-2.2``, against the estimate of
+48,000 in section `Measured figures`_) and nine SRAM macros, laid out as a strip with the vector unit along its north edge and the tensor
 engine along its south edge.
 
 Releases 1.0 to 1.2 ran at 1.125 GHz (889 ps). Release 2.0 is the 1.25 GHz speed grade, with release 1.2's function,
