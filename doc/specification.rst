@@ -6,8 +6,8 @@ vector unit one row a cycle and is quantized twice. The forward copy is quantize
 tensor engine. The backward copy is quantized along columns, transposed and kept in a stash of 32 tiles, from which the
 tensor engine reads column blocks during the backward pass and to and from which the DMA engine moves whole tiles. The
 block is one flat ASAP7 level of about 43,000 placed cells (43,115 in run ``release-2.2``, against the estimate of
-48,000 in section `Measured figures`_) and nine SRAM macros, laid out as a strip with the vector unit along its north edge and the tensor
-engine along its south edge.
+48,000 in section `Measured figures`_) and nine SRAM macros, laid out as a strip with the vector unit along its north
+edge and the tensor engine along its south edge.
 
 Releases 1.0 to 1.2 ran at 1.125 GHz (889 ps). Release 2.0 is the 1.25 GHz speed grade, with release 1.2's function,
 ports, outline, pins and port budgets in nanoseconds on a layout of its own, which also carries spare cells for
