@@ -309,10 +309,12 @@ registers reset synchronously, and datapath registers have no reset and are qual
 in the Rockslide-MXC interface, section Clocks and resets.
 
 Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with
-the address and data held stable until the acknowledge returns. Each crossing path is bounded by one
-``core_clk`` period (800 ps) with clock latency ignored, and has no hold check. The bound keeps the held data
-settled before the synchronized request, two destination cycles later, can use it. Each reset pin reaches only the
-first stage of its synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step
+the address and data held stable until the acknowledge returns. The core side acts on the synchronized request only
+while the core is out of reset. A core reset clears the acknowledge while the request may still be up, and the
+read data of an access that the core had already acknowledged must stay as it was loaded. Each crossing path is
+bounded by one ``core_clk`` period (800 ps) with clock latency ignored, and has no hold check. The bound keeps the
+held data settled before the synchronized request, two destination cycles later, can use it. Each reset pin reaches
+only the first stage of its synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step
 with the clock of their domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan chains.
 The ``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
 

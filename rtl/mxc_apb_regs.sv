@@ -212,7 +212,9 @@ module mxc_apb_regs (
     .q   (request_sync)
   );
 
-  assign fire = request_sync && !acknowledge;
+  // held off in reset, because the reset clears acknowledge while the request is still up, and a second load
+  // would change read data that the apb side may already be taking
+  assign fire = request_sync && !acknowledge && !core_rst;
   assign write = fire && hold_write;
 
   always_ff @(posedge core_clk) begin
