@@ -21,16 +21,19 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.25 GHz. Every interface except APB is synchronous to its rising edge.
+     - Core clock, up to 1.25 GHz. Every interface except APB is synchronous to its rising edge.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asynchronous to both clocks.
    * - ``pclk``
      - in
-     - APB clock, 200 MHz, asynchronous to ``core_clk``.
+     - APB clock, up to 200 MHz and no faster than ``core_clk``, asynchronous to ``core_clk``.
    * - ``presetn``
      - in
      - APB reset, active low, asynchronous to both clocks.
+
+Cycle counts across the clock crossing hold over the whole range of both clocks. Times in ns in this document are
+given at 1.25 GHz and 200 MHz.
 
 Both resets are sampled by two-stage synchronizers in their own domain, for assertion as well as release. Both
 clocks must run while either reset is asserted.
@@ -64,19 +67,22 @@ completes at edge 4 at the earliest.
      - the synchronizer and the two-step entry, and the core side must see the request withdrawn and drop its
        acknowledge before the APB side leaves reset
 
-A core reset alone clears the whole core side: rows, codes and responses in flight are dropped, the slot valid
-bits, error flags and counters read 0, and the stash memories keep their contents, which are no longer marked
-valid. The APB side keeps running. An APB access to a core register that starts while the core is in reset completes with
-``apb_pslverr`` high and read data 0, and ``STATUS.CORE_READY`` reads 0. In terms of the APB side, an access to a
-core register whose setup phase comes while ``STATUS.CORE_READY`` reads 0 completes so, and a write then changes
-nothing. ``CORE_READY`` is the core's state seen through a two-stage synchronizer in the APB domain. It reads 1 from
-at most 4 ``pclk`` cycles after the core leaves reset, and from then on core-register accesses are served. An access that is open when the core reset
-starts completes either normally, if the core had already acknowledged it, or with ``apb_pslverr`` and read data 0. After the reset the block discards rows until a row with ``vu_first`` and fill beats until a beat with
-``dma_fill_first``, so a vector unit or DMA engine that was not reset resumes at the next tile.
+A core reset alone clears the whole core side: rows, codes and responses in flight are dropped, the slot valid bits,
+error flags and counters read 0, and the stash memories keep their contents, which are no longer marked valid. The APB
+side keeps running. An APB access to a core register that starts while the core is in reset completes with
+``apb_pslverr`` high and read data 0, and ``STATUS.CORE_READY`` reads 0. In terms of the APB side, an access to a core
+register whose setup phase comes while ``STATUS.CORE_READY`` reads 0 completes so, and a write then changes nothing.
+``CORE_READY`` is the core's state seen through a two-stage synchronizer in the APB domain. It reads 0 from at most 3
+``pclk`` cycles after the core enters reset, and 1 from at most 4 ``pclk`` cycles after the core leaves reset, and from
+then on core-register accesses are served. An access that is open when the core reset starts completes either normally,
+if the core had already acknowledged it, or with ``apb_pslverr`` and read data 0. After the reset the block discards
+rows until a row with ``vu_first`` and fill beats until a beat with ``dma_fill_first``, so a vector unit or DMA engine
+that was not reset resumes at the next tile.
 
-An APB reset alone leaves the core running. An APB write to a core register that is open when the APB reset starts
-either takes effect or does not. An access that the APB master keeps offering through the reset is served once the
-reset ends.
+An APB reset alone leaves the core running and ``STATUS.CORE_READY`` at 1, so core-register accesses are served from
+the first access after it. An APB write to a core register that is open when the APB reset starts either takes
+effect or does not. An access that the APB master keeps offering through the APB reset starts in the first cycle
+after the APB side leaves reset and then follows the ``CORE_READY`` rule above.
 
 In ``scan_mode`` the synchronizers are bypassed and both resets act directly from the pins.
 
@@ -111,12 +117,12 @@ Vector unit link
      - 5
      - Stash slot of the tile, read with ``vu_first`` only.
 
-A row is transferred at a rising edge where ``vu_valid`` and ``vu_ready`` are both high. A tile is exactly 32 rows,
-the first marked by ``vu_first``. The block counts rows. ``vu_ready`` is registered. It falls only when the forward
-output is held back by ``fwd_ready`` long enough to fill the forward pipeline and its output buffer, or during a
-reset. A build with 16 column-quantizer lanes also lowers it to take one tile every 64 cycles. The delivered block
-has 32 lanes. With ``fwd_ready`` held high, ``vu_ready`` stays high and the block takes one row every cycle, one tile
-every 32 cycles.
+A row is transferred at a rising edge where ``vu_valid`` and ``vu_ready`` are both high. A tile is exactly 32 rows, the
+first marked by ``vu_first``. The block counts rows. ``vu_ready`` is registered. It falls only when the forward output
+is held back by ``fwd_ready`` long enough to fill the forward pipeline and its output buffer, or during a reset. With 32
+lanes it is high again at the fourth edge after the last edge at which ``fwd_valid`` was high with ``fwd_ready`` low. A
+build with 16 column-quantizer lanes also lowers it to take one tile every 64 cycles. The delivered block has 32 lanes.
+With ``fwd_ready`` held high, ``vu_ready`` stays high and the block takes one row every cycle, one tile every 32 cycles.
 
 Row framing:
 
@@ -352,7 +358,8 @@ Fill framing:
 An abandoned fill writes every beat taken before the beat that ended it, and never the beat that ended it. Those
 words stay in the slot, and the slot's valid bit stays clear. A beat
 that carries both ``dma_fill_first`` and ``dma_fill_last`` abandons any fill in progress, sets
-``ERROR.FILL_FRAMING`` and is not written, so its slot keeps its contents and valid bit.
+``ERROR.FILL_FRAMING`` and is not written, so its slot keeps its contents and valid bit. The block then waits for a
+fill, so a following beat without ``dma_fill_first`` is discarded without an error.
 
 Tile transfer format
 --------------------
@@ -404,8 +411,9 @@ APB port
 Accesses follow the APB protocol (setup phase, then access phase until ``apb_pready``). The inputs are registered
 at the pins, so an access to an APB-side register completes in the second cycle of its access phase. An access
 to a core register is passed to the core domain by a request and acknowledge handshake and completes once the
-acknowledge has returned, 6 to 8 ``pclk`` cycles into the access phase while the core runs. An unmapped address completes
-with ``apb_pslverr`` and read data 0. Writes to read-only registers are ignored and complete without error. Write
+acknowledge has returned, 6 to 8 ``pclk`` cycles into the access phase while the core runs. An access to an
+unmapped address completes in the second cycle of its access phase, as one to an APB-side register does, with
+``apb_pslverr`` and read data 0. Writes to read-only registers are ignored and complete without error. Write
 strobes and protection bits are not used.
 
 Registers
@@ -433,14 +441,15 @@ Registers
      - ``STATUS``
      - APB
      - read
-     - 0
+     - 0 after a core reset, 1 after an APB reset alone
      - Bit 0 ``CORE_READY``: the core is out of reset, as seen through a synchronizer in the APB domain.
    * - 0x010
      - ``SLOT_VALID``
      - core
      - read, write 1 to clear
      - 0
-     - Bit s: slot s holds a complete tile, written by a tile from the vector unit or by a fill.
+     - Bit s: slot s holds a complete tile, written by a tile from the vector unit or by a fill. After a fill and a
+       tile that overlap on slot s the bit is set over undefined contents (see `Requests on one slot`_).
    * - 0x014
      - ``ERROR``
      - core
@@ -475,7 +484,8 @@ Registers
      - Bit 0 ``SCALE_RULE``: the scale rule of each tile, sampled when its row 0 is taken (see `Scale rules`_).
 
 Unused bits read 0 and ignore writes. A write 1 to clear and a setting event in the same core cycle leave the bit
-set.
+set. ``ERROR.ROW_FRAMING`` and ``ERROR.TILE_ABANDONED`` set at the third ``core_clk`` edge after the edge that takes
+their row, and ``ERROR.FILL_FRAMING`` at the second edge after the edge that takes its beat.
 
 ``ERROR.TILE_ABANDONED`` is set when a row with ``vu_first`` is taken inside a tile, so that the partial tile is
 abandoned. The same row sets ``ERROR.ROW_FRAMING``, and both bits set at the same edge, so a read sees both or
@@ -621,10 +631,11 @@ Stash
 -----
 
 The stash holds 32 tiles in slots 0 to 31. A tile from the vector unit is written to the slot named with its
-``vu_first`` once its last row has been taken, and with 32 column-quantizer lanes its last word lands within 64
-``core_clk`` cycles of the edge at which row 31 was taken. ``SLOT_VALID`` bit s clears when the tile's first word is written and sets with its last,
-and ``TILE_COUNT`` counts. A fill's last word lands within 128 ``core_clk`` cycles of the edge at which its beat 16
-was taken.
+``vu_first`` once its last row has been taken. Its last word lands within 64 ``core_clk`` cycles of the edge at
+which row 31 was taken with 32 column-quantizer lanes, and within 128 with 16 lanes. ``SLOT_VALID`` bit s clears
+when the tile's first word is written and sets with its last, and ``TILE_COUNT`` counts. A fill's last word lands
+within 128 ``core_clk`` cycles of the edge at which its beat 16 was taken. The words of an abandoned fill land
+within 128 ``core_clk`` cycles of the edge at which the beat that ended it was taken.
 
 The stash keeps its contents through both resets.
 
@@ -650,7 +661,8 @@ Requests on one slot
        was written before the spill was taken is new.
    * - A fill and a tile from the vector unit written to slot s at the same time, that is with their first-to-last
        word writes overlapping
-     - The slot's contents are undefined until it is written again. Its valid bit follows whichever finishes last.
+     - Not allowed: software must keep the two apart. Where they overlap anyway, the slot's contents are undefined
+       until it is written again, and its valid bit follows whichever finishes last.
    * - Two spills of one slot, or backward reads of one slot
      - Each returns the contents, unchanged.
    * - APB write 1 to clear ``SLOT_VALID`` bit s while a tile or fill to s is being written
@@ -665,8 +677,9 @@ Waiting for the banks
 ---------------------
 
 The block keeps the column group (columns 4q to 4q+3 of one slot) that the last bank access of the backward read
-port fetched, until the next fetch, an element or scale write to that slot, or a core reset. A request for the kept
-group needs no bank access. Every other request needs one, so a request that names another slot or column group
+port fetched, until the next fetch, an element or scale write to that slot, or a core reset. A write at or before
+the edge that takes a request drops the group for that request, and a write after that edge does not. A request for
+the kept group needs no bank access. Every other request needs one, so a request that names another slot or column group
 than the request taken before it always does.
 
 A request that needs a bank access waits while a write pair or an aged DMA access holds the banks. From the edge

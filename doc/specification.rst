@@ -250,8 +250,11 @@ rate.
      - 1 of every 4 (25%)
    * - bank grants for one spill or fill
      - 20 (16 beats of two words, 4 scale words)
-   * - spill or fill while tiles stream in
-     - about 27 cycles a tile, or 40 with in-order backward reads at one a cycle
+   * - fill while tiles stream in
+     - about 27 cycles a tile, or about 37 with in-order backward reads at one a cycle
+   * - spill while tiles stream in
+     - 32 cycles a tile, or about 43 with in-order backward reads at one a cycle, since one spill runs at a time and
+       takes 26 cycles with the banks free
    * - backward read latency
      - 5 cycles without contention, 7 at most
 
