@@ -126,6 +126,8 @@ foreach net [lsort -unique $ties] {
   }
 }
 
+source flow/port_buffers.tcl
+
 # the port buffers join the supply nets by the rules of the power grid
 global_connect
 
