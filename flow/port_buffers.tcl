@@ -1,8 +1,9 @@
 # Timing-driven placement keeps its own repair, and that repair can take away the buffer that port buffering put
 # on an input and leave logic on the pin, which the sign-off's electrical check refuses (fwd_ready on the layout of
 # 40e0170). Each input that meets logic gets its buffer back here, and every input net is then kept from later
-# repair, so that each input meets only its buffer or a pin register up to the final layout. Clock inputs and the
-# inputs held by case analysis are left as port buffering leaves them.
+# repair, so that each input meets only its buffer or a pin register up to the final layout. An inverter that setup
+# repair put at the pin in place of the buffer is a single stage as well and stays. Clock inputs and the inputs held
+# by case analysis are left as port buffering leaves them.
 set block [ord::get_db_block]
 
 proc port_load_kind {iterm} {
@@ -13,6 +14,9 @@ proc port_load_kind {iterm} {
   set name [$master getName]
   if {[string match BUF* $name]} {
     return buffer
+  }
+  if {[string match INV* $name]} {
+    return inverter
   }
   if {[string match DFF* $name] || [string match SDF* $name]} {
     return register
