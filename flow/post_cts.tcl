@@ -56,6 +56,7 @@ foreach entry $::sram_clock_pins {
   lappend sram_buffers [list $inst_name [get_name $sram_buffer]]
   lappend sram_branches $branches
 }
+source flow/clock_buffer_rails.tcl
 detailed_placement
 
 # port budgets count from the mean clock arrival, which exists only once the tree is built, so the constraints are
