@@ -49,11 +49,14 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 # repair waits for the constraints to be read against the built tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
 # The tree is built of SLVT BUFx12f and BUFx16f alone. Left to choose, the builder padded branches with cells down
-# to BUFx2, and a BUFx2 in the trunk cost 48 ps at SS. Tree cells stand at most 100 um apart, three spans for the
+# to BUFx2, and a BUFx2 in the trunk cost 48 ps at SS. Tree cells stand at most 90 um apart, three spans for the
 # 206 um from the middle of the strip to either end. At 120 um the routed tree's insertion at SS was 16 ps shorter,
-# but the slew at a trunk pin reached 59.4 ps at TT against the limit of 60 ps, and at 110 um 62.0 ps.
+# but the slew at a trunk pin reached 59.4 ps at TT against the limit of 60 ps, and at 110 um 62.0 ps. At 100 um, the
+# spacing up to release 2.3.1, a clock gate's branch net reached 60.8 ps at TT on the strip and 80.1 ps at SS on the
+# derivative, over the constraints' 70 ps, on the layouts of 701305e. At 80 um the derivative's register skew rose
+# to 35 to 45 ps, and an aim of 60 ps for the builder's own slew (-max_slew) left 85.1 ps at an SRAM buffer.
 export CTS_ARGS = -max_skew 25 -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
-  -distance_between_buffers 100
+  -distance_between_buffers 90
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 # the clock nets above the leaves take a rule and layers of their own before global routing
