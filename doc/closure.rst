@@ -136,12 +136,11 @@ What is open
 Equivalence check of mxc
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's ``rtl`` check leaves ``u_row_quant.stage1_max[2][14]`` of the final netlist and ``stage1_max[89]`` of
-the RTL, the same register, unpaired and reports the 15 bits of ``stage2_max`` behind it as differing. It passed on
-run ``gates-2`` of the same RTL, from which the register differs only by a pair of inverters in its D cone. ``equiv``
-and ``make equivalence-final`` prove the netlist equal, so the row stands in ``signoff/pending`` as a fault of the
-command (``tool:``), read for releases 2.0 to 2.2. It failed again in runs ``release-2.3`` and ``release-2.3.1``, and
-``mxc_tall`` passes.
+Up to release 2.3.1 the sign-off's ``rtl`` check failed on ``mxc``'s layout by leaving one row-quantizer register of
+the final netlist and its RTL partner unpaired, while ``equiv`` and ``make equivalence-final`` proved the netlist
+equal, so the item stood in ``signoff/pending`` as a fault of the command. On release 2.4's layouts the check passes
+at both levels, and the row is removed. The fault was not found, so it can come back on another netlist, and
+``make equivalence-final`` still runs at every sign-off.
 
 Mutants and bench
 ~~~~~~~~~~~~~~~~~

@@ -434,7 +434,7 @@ Registers
      - read
      - 0x4D58_4303
      - Bits 31 to 8 identify the block (0x4D5843, "MXC"). Bits 7 to 0 are the version of this register layout:
-       0x03 in releases 2.1 to 2.3.1, which have ``ERROR.TILE_ABANDONED``; 0x02 in releases 1.2 and 2.0, which
+       0x03 in releases 2.1 to 2.4, which have ``ERROR.TILE_ABANDONED``; 0x02 in releases 1.2 and 2.0, which
        have ``CONFIG`` but not that bit (it reads 0 and software ignores it); 0x01 in releases 1.0 to 1.1, which
        have no ``CONFIG`` and always use scale rule 0.
    * - 0x004

@@ -333,9 +333,11 @@ Clock tree
 ----------
 
 ``core_clk`` enters on the west edge at mid-height. Its tree is built by the tree builder from SLVT BUFx12f and
-BUFx16f cells alone, placed at most 100 um apart, so that the 206 um from the pin to the middle of the strip and on to
+BUFx16f cells alone, placed at most 90 um apart, so that the 206 um from the pin to the middle of the strip and on to
 either end takes three spans. A smaller buffer in the trunk cost 48 ps at SS, which is why no other sizes are
-offered. The builder balances the branches to a skew target of 25 ps and estimates the clock wires with the
+offered. Up to release 2.3.1 the cells stood at most 100 um apart; on the layouts of release 2.4 that let a clock
+gate's branch net reach 60.8 ps of slew at TT on the strip and 80.1 ps at SS on the derivative (run record Release
+2.4, section Layouts on the way). The builder balances the branches to a skew target of 25 ps and estimates the clock wires with the
 resistance of M5.
 
 Register groups are gated through ``mxc_clock_gate``, an ICGx1 whose test enable is ``scan_en``, as the clock
@@ -347,6 +349,13 @@ their own, which clocked them ahead of the registers around them; by how much wa
 BUFx12f of its own beside its clock pin, fed from the branch of one of its four nearest register leaves whose arrival
 comes nearest the middle of the arrivals at the registers that the SRAM exchanges data with, held within 20 ps of the
 mean.
+
+A clock buffer switches every cycle and draws more current than any other cell, so once the tree is built each cell
+that drives a clock net is moved along its row until both of its supply rails are fed as well as at the middle of a
+row between two M5 straps, that is with no more than 1.35 um of rail to its vias, the two sides taken in parallel.
+This moves only cells at a row end beside a macro, where a strap of one net can fall just outside the row. At the
+west end of a tile-buffer channel row the first VSS via stands 5.3 um in, and a buffer there read 1.39% of static
+drop against the block's goal of 1.35%.
 
 Every clock net above the leaves, that is every net whose loads are buffers and clock gates alone, is routed on M5
 to M7 under a rule of double spacing. Double width is not possible on those layers, whose width tables allow only
@@ -876,8 +885,10 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the block's registers, with a minimum delay of 0 in both directions.
 Every port is registered at its edge with no logic between the pin and the flip-flop, except ``fwd_ready`` and
-``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a cycle. ``fwd_ready``
-drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of the spill output
+``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a cycle. Every input
+pin still meets a single buffer or inverter first, which the flow puts back after global placement where placement's
+own repair took it away (``fwd_ready`` on a layout of release 2.4), and no later repair changes an input's net.
+``fwd_ready`` drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of the spill output
 register's clock gate, whose check is made at the gate's own clock pin, about 75 ps at SS ahead of the registers' mean
 (the ICGx4 and the BUFx16f and BUFx12f of its gated branch). On the layout of run ``release-2.0`` the gate's clock pin
 arrives 68.9 ps ahead of the registers' mean at SS, midway between its early and late arrival, and its early arrival,
@@ -1655,7 +1666,7 @@ each rail by the sign-off's analysis (measured figures: see `Measured figures`_)
 Clock tree, scan and spares of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built as in `Clock tree`_, by the same builder, from SLVT BUFx12f and BUFx16f cells at most 100 um
+The tree is built as in `Clock tree`_, by the same builder, from SLVT BUFx12f and BUFx16f cells at most 90 um
 apart, with the same skew target and the same routing rule for the nets above the leaves. ``core_clk`` enters the
 west edge at mid-height, at y 54.012 um, where the core's middle is at 54.27 um. The core is 323.6 um wide, so
 161.8 um lie between the pin and the middle of the core and as much between the middle and either end, two spans
@@ -1665,8 +1676,7 @@ The SRAM buffers are hooked up as in release 2.2, except that at most two of the
 net (``SRAM_BUFFERS_PER_NET``). The clock pins of the four stash banks and the scale bank all lie along the rows
 under the banks. On the derivative's first routed layout, without the bound, four of the five SRAM buffers there
 (banks 1 to 3 and the scale bank) took their input from one net above the leaves, and the slew at the scale bank's
-SRAM buffer reached 73.7 ps at SS against the limit of 70 ps. The level ``mxc`` sets no bound and keeps release
-2.2's tree.
+SRAM buffer reached 73.7 ps at SS against the limit of 70 ps. The level ``mxc`` sets no bound.
 
 Scan has 16 chains by the rule of `Scan`_: chain 15 holds the ``pclk`` flip-flops and chains 0 to 14 the
 ``core_clk`` flip-flops, within 5% of each other, stitched along the tree with both ends of every core chain in the
