@@ -98,6 +98,11 @@ proc edges {points} {
       if {[llength [over_limits]]} { lappend outside [lindex $values $axis] } else { lappend inside [lindex $values $axis] }
     }
     if {![llength $outside]} continue
+    if {![llength $inside]} {
+      apply_point [join $centre /]
+      fail "flat timing breaks a transition limit at every point of axis $axis with the others at the centre\
+        [join $centre /], so the block has no range to compare the models in: [over_limits]"
+    }
     set step [lindex $steps $axis]
     set low [expr {round([tcl::mathfunc::max {*}$inside] / $step)}]
     set high [expr {round([tcl::mathfunc::min {*}$outside] / $step)}]
