@@ -1,16 +1,15 @@
 Rockslide-MXC closure record
 ============================
 
-Release 2.3.1 hands over two layouts of one netlist at 800 ps (1.25 GHz). The level ``mxc`` is release 2.2's layout in
-the 5:1 strip of 415.152 x 85.320 um, rebuilt unchanged in releases 2.3 and 2.3.1 (final DEF ``3302c16a...``). The
-derivative ``mxc_tall`` is release 2.3's layout in a 3:1 outline of 325.728 x 108.540 um (final DEF ``5141e07f...``).
-Run ``release-2.3.1`` built both from commit 1cf5209 in a fresh clone with an empty build folder at eight threads (run
-record Release 2.3.1). Under the release bars the sign-off command gives SIGNOFF PASS for ``mxc_tall`` with 29 checks
-passed, and SIGNOFF FAIL for ``mxc`` on the ``rtl`` check alone, a fault of the command listed in ``signoff/pending``,
-while the sign-off's ``equiv`` and ``make equivalence-final`` prove the netlist equal. The level ``mxc`` is therefore
-not signed off under the release bars. Every own check passes at both levels. Earlier signed-off releases are in their
-run records. Figures with no run named are ``release-2.3.1``'s (run record Release 2.3.1), and where two stand
-together the first is ``mxc``'s.
+Release 2.4 hands over two layouts of one netlist at 800 ps (1.25 GHz), both laid out anew from synthesis after a
+fix of the core-register crossing: ``mxc`` in the 5:1 strip of 415.152 x 85.320 um (final DEF ``9f920a55...``) and
+the derivative ``mxc_tall`` in a 3:1 outline of 325.728 x 108.540 um (final DEF ``052081ff...``). Run
+``release-2.4`` built both from commit 0f8d36c in a fresh clone with an empty build folder at eight threads (run record
+Release 2.4). Under the release bars the sign-off command gives SIGNOFF PASS at both levels. Every own check passes
+at ``mxc``, which is signed off. At ``mxc_tall`` the own clock report reads 61.6 ps of clock slew at TT at one SRAM
+buffer against the plan's 60 ps, so the derivative is not signed off (`Hold and clock margins`_). Earlier releases
+are in their run records. Figures with no run named are ``release-2.4``'s (run record Release 2.4), and where two
+stand together the first is ``mxc``'s.
 
 How each class was closed
 -------------------------
@@ -21,17 +20,19 @@ Setup
    +92.4 ps (``margin75-timing``). At 800 ps no RTL or layout script changed for timing (run record Speed grade
    1.25 GHz). Upright, the derivative's stash banks lost up to 223 ps into their write pins from placement to global
    route (runs ``tall-trial-facing-v1`` and ``tall-trial-stacked-v1``), so they stand upside down, and its facing
-   tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +83.6 and +92.2 ps.
+   tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +88.9 and +75.5 ps.
 
 Hold
    Hold is repaired at both corners with RVT buffers and the kit's delay cells, keeping 12 ps in hand, and once more
    on the final global routes, after the chains are stitched again along the tree (run record Hold recovery). Each
-   reset input takes three RVT buffers for the shift mode (run ``reset-hold``). Hold at FF is +9.8 and +4.4 ps.
+   reset input takes three RVT buffers for the shift mode (run ``reset-hold``). Hold at FF is +8.6 and +6.9 ps.
 
 Port budgets
    Budgets count from the mean clock arrival, known only once the tree is built, so the flow reads the constraints
-   again after the tree. In the sign-off the port registers lie within 14.3 and 14.2 ps of the mean against 30 ps, and
-   the models keep at least 93.0 and 93.9 ps of setup and 12.3 and 8.8 ps of hold (``make port-timing``).
+   again after the tree. Every input pin meets a single buffer or inverter, which the flow puts back after global
+   placement where placement's repair took it (``fwd_ready``, run ``candidate-2.4a``). In the sign-off the port
+   registers lie within 15.7 and 14.1 ps of the mean against 30 ps, and the models keep at least 90.9 and 79.2 ps
+   of setup and 11.2 and 11.4 ps of hold (``make port-timing``).
 
 Transitions
    The limits are 70 ps on clock and 160 ps on data paths. Design repair runs with both scan inputs free, since the
@@ -39,14 +40,18 @@ Transitions
    Four SRAM buffers on one net of the derivative reached 73.7 ps (run ``tall-1``), so at most two share a net there.
 
 Clock tree
-   The tree builder's tree of SLVT BUFx12f and BUFx16f at most 100 um apart, with SLVT ICGx4 gates (``slvt-tree``),
-   has 167 and 169 trunk nets held to M5 to M7 under double spacing (run ``net-layers``). Insertion at SS is 288.8 and
-   251.4 ps against 300, register skew 20.2 and 22.9 ps against 30, and clock slew at TT 52.9 and 56.2 ps against 60.
+   The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 187 trunk nets
+   held to M5 to M7 under double spacing (run ``net-layers``). Its cells stand at most 90 um apart since release 2.4,
+   where 100 um let a gate's branch net reach 60.8 ps at TT and 80.1 ps at SS (run ``candidate-2.4c``). Insertion at
+   SS is 287.9 and 268.1 ps against 300, register skew 23.2 and 21.3 ps against 30, and clock slew at TT 55.3 ps
+   against 60 at ``mxc`` and 61.6 ps at ``mxc_tall``, which misses it.
 
 Power and static drop
    Release 2.2 gated seven register groups that the workload changes rarely and gave the scale bank a grid of its own,
    which took power outside the macros from 26.33 to 24.72 mW and the drop from 1.50% to 1.04% (run record Release
-   2.2). The derivative adds an M5 grid of its stash banks, for 24.41 mW and 1.20% (goals 25.3 mW, 1.35%).
+   2.2). The derivative adds an M5 grid of its stash banks. Clock cells at a row end move in until their rails are
+   fed as well as mid-row, since one at a channel row's end read 1.39% (run ``candidate-2.4b``). Release 2.4 reads
+   24.30 and 24.90 mW and 0.99% and 1.20% (goals 25.3 mW, 1.35%).
 
 Routing
    Signals stay on M1 to M7 and the supply on M8 and M9, with 0 router violations. ``mxc``'s global route leaves one
@@ -59,7 +64,7 @@ DRC and LVS
 
 Scan
    Sixteen chains are stitched by location after the first global placement and again along the tree, with 724 to 726
-   stages at both levels and 122 on ``pclk``. Every chain shifts on the final netlist (``make scan-shift``).
+   stages at ``mxc``, 725 to 726 at ``mxc_tall`` and 122 on ``pclk``. Every chain shifts on the final netlist (``make scan-shift``).
 
 Before and after
 ----------------
@@ -76,36 +81,44 @@ Run                Level     Period  Setup at SS   Hold at FF   Power     Drop  
 ``release-1.1``    mxc       889     +102.8        +9.5         23.28     1.36%  3,736       43,255
 ``release-2.0``    mxc       800     +69.7         +8.2         26.32     1.50%  4,054       44,951
 ``release-2.3.1``  mxc       800     +83.6         +9.8         24.72     1.04%  3,459       43,115
+``release-2.4``    mxc       800     +88.9         +8.6         24.30     0.99%  2,794       42,100
 ``tall-1``         mxc_tall  800     +77.8 (flow)  +9.9 (flow)  not read  1.20%  not read    not read
 ``release-2.3.1``  mxc_tall  800     +92.2         +4.4         24.41     1.20%  2,076       43,002
+``release-2.4``    mxc_tall  800     +75.5         +6.9         24.90     1.20%  2,860       44,397
 =================  ========  ======  ============  ===========  ========  =====  ==========  ========
 
 Worst paths
 -----------
 
-The excerpts are from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of run ``release-2.3.1``'s sign-off
-in ``build/signoff/full`` and ``build/signoff/tall`` (ns). At ``mxc`` the worst setup path is a spill input through
-two delay cells, at ``mxc_tall`` 16 cells into the row quantizer's first maximum stage. The worst hold paths, the same
-in shift, are fill inputs behind a delay cell at ``mxc`` and a pair of repair's inverters at ``mxc_tall``.
+The excerpts are from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of run ``release-2.4``'s sign-off
+in ``build/signoff/full`` and ``build/signoff/tall`` (ns), the first path of the ``core_clk`` group. At both levels
+the worst setup path is a fill data input through its port buffer, which hold repair made a delay cell, and a second
+delay cell, and the worst hold path, the same in shift, is another fill data input, behind its port buffer and a
+delay cell at ``mxc`` and behind a pair of repair's inverters and its port buffer at ``mxc_tall``.
 
 .. code-block:: text
 
-   Startpoint: dma_spill_req_slot[0] (input port clocked by core_clk)
-   Endpoint: u_dma_port.spill_request_slot[0]$_DFF_P_
-        1    0.5519    0.0206    0.0569    0.9170 v hold13462/Y (HB2xp67_ASAP7_75t_R)
-                                           0.0836   slack (MET)
-   Startpoint: u_in_stage.row_group[2].head[114]$_DFF_P_
-   Endpoint: u_row_quant.stage1_max[5][4]$_DFF_P_
-                       0.0208    0.0001    0.8700 ^ u_row_quant.stage1_max[5][4]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                                           0.0922   slack (MET)
-   Startpoint: dma_fill_last (input port clocked by core_clk)
-   Endpoint: u_dma_port.fill_last$_DFF_P_
-        1    0.5902    0.0116    0.0362    0.2145 v hold13349/Y (HB3xp67_ASAP7_75t_R)
-                                           0.0098   slack (MET)
-   Startpoint: dma_fill_data[22] (input port clocked by core_clk)
-   Endpoint: u_dma_port.fill_port_data[22]$_DFF_P_
-        1    5.8144    0.0194    0.0123    0.1627 v rebuffer1923/Y (INVx2_ASAP7_75t_L)
-                                           0.0044   slack (MET)
+   Startpoint: dma_fill_data[244] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[244]$_DFF_P_
+        1    1.0643    0.0233    0.0358    0.7933 v input297/Y (HB1xp67_ASAP7_75t_R)
+        1    0.5849    0.0317    0.1061    0.8994 v hold14440/Y (HB4xp67_ASAP7_75t_R)
+                                           0.0889   slack (MET)
+   Startpoint: dma_fill_data[154] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[154]$_DFF_P_
+        1    1.6981    0.0331    0.0432    0.7770 v input197/Y (HB1xp67_ASAP7_75t_R)
+        1    0.5912    0.0318    0.1095    0.8865 v hold18064/Y (HB4xp67_ASAP7_75t_R)
+                                           0.0755   slack (MET)
+   Startpoint: dma_fill_data[20] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[20]$_DFF_P_
+        1    3.1083    0.0106    0.0132    0.1748 v input259/Y (BUFx2_ASAP7_75t_L)
+        1    0.5915    0.0116    0.0327    0.2075 v hold14879/Y (HB3xp67_ASAP7_75t_R)
+                                           0.0086   slack (MET)
+   Startpoint: dma_fill_data[221] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[221]$_DFF_P_
+        1    2.2056    0.0157    0.0099    0.1575 ^ rebuffer10661/Y (INVx1_ASAP7_75t_L)
+        1    7.8272    0.0150    0.0066    0.1641 v rebuffer10662/Y (INVx4_ASAP7_75t_L)
+        1    5.6465    0.0172    0.0216    0.1857 v input272/Y (BUFx2_ASAP7_75t_L)
+                                           0.0069   slack (MET)
 
 Tracker loop
 ------------
@@ -116,9 +129,9 @@ parasitics. It printed, for ``mxc`` and then ``mxc_tall``, paths from one bit of
 
 .. code-block:: text
 
-   tracker loop: worst setup slack 144.4 ps at the slow corner with derates, 480 endpoints, from column[24].u_tracker.amax[1]$_DFFE_PP_/QN to column[24].u_tracker.amax[4]$_DFFE_PP_/D
+   tracker loop: worst setup slack 147.7 ps at the slow corner with derates, 480 endpoints, from column[13].u_tracker.amax[1]$_DFFE_PP_/QN to column[13].u_tracker.amax[4]$_DFFE_PP_/D
    tracker loop: pass
-   tracker loop: worst setup slack 114.7 ps at the slow corner with derates, 480 endpoints, from column[11].u_tracker.amax[1]$_DFFE_PP_/QN to column[11].u_tracker.amax[14]$_DFFE_PP_/D
+   tracker loop: worst setup slack 123.5 ps at the slow corner with derates, 480 endpoints, from column[24].u_tracker.amax[1]$_DFFE_PP_/QN to column[24].u_tracker.amax[4]$_DFFE_PP_/D
    tracker loop: pass
 
 What rests on estimates
@@ -161,11 +174,20 @@ Mutants and bench
 Hold and clock margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Hold at FF keeps 9.8 and 4.4 ps. The 12 ps hold repair margin covers the largest loss from global route to the
-extracted layout, 7.1 ps on release 2.0's layout (run ``grade-b``) and 7.7 ps on the derivative (``make
-hold-margin``). No top has been timed flat, so a top should time hold across the boundary. Insertion at SS at ``mxc``
-is 288.8 ps against 300, and the mean moved 5.7 ps from release 2.0's (261.2 against 255.5 ps). The derivative's
-sign-off skew is 27.0 ps against 30, and its clock slew at TT 56.2 ps against 60.
+The derivative's clock slew at TT reaches 61.6 ps at the input of SRAM buffer ``clkbuf_sram11204`` against the
+plan's 60 ps, and 69.5 ps at SS against the constraints' 70 ps. The net above it feeds four leaf buffers and two SRAM
+buffers, 99 and 113 um from its driver, which the SRAM buffers chose for their registers' arrival. Tree cells 80 um
+apart took register skew to 35 to 45 ps, one SRAM buffer a net took SRAM skew to -37.2 ps, a reach of 90 um for
+the SRAM buffers' nets took it to -37.7 ps, and the builder's own slew aim of 60 ps left 85.1 ps at an SRAM buffer of
+``mxc`` (run record Release 2.4, section Layouts on the way). The item stands in ``signoff/pending``. The placement
+estimate reads the worst of these nets at about 41 ps, half the routed figure, so the flow cannot see them before
+routing.
+
+Hold at FF keeps 8.6 and 6.9 ps. The 12 ps hold repair margin covers the largest loss from global route to the
+extracted layout at ``mxc``, 7.6 ps (``make hold-margin``), but not at ``mxc_tall``, where it is 13.7 ps, so hold there
+was repaired on global routes with 1.7 ps less in hand than the loss took. No top has been timed flat, so a top should time hold across
+the boundary. Insertion at SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps, 3.7 ps earlier than
+release 2.3.1's 261.2 ps. The derivative's sign-off skew is 25.4 ps against 30.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -187,8 +209,11 @@ derivative's R180 banks one VDD M5 stripe stands over the pin column with no M4 
 Timing models
 ~~~~~~~~~~~~~
 
-There is no TT model. The models are compared with flat timing one axis at a time about the centre, with the far
-corners, by the timer that wrote them, and by arrivals and checks, not by the output transitions given to a top. They
+The derivative's models are not compared with flat timing in release 2.4: with the constraints' derates, flat timing
+at SS puts the inputs of the two SRAM buffers of `Hold and clock margins`_ at 72.8 and 72.6 ps against the 70 ps
+clock-path limit at every point of the grid, so the block has no range to compare them in, and ``make model-flat``
+fails (``model_flat`` in ``signoff/pending``). Their port timing passes. There is no TT model. The models of ``mxc``
+are compared with flat timing one axis at a time about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by the output transitions given to a top. They
 keep a hold check on the two reset inputs, which the constraints remove. A top timing the shift mode flat in the open
 timer must read the kit's clock-gate Liberty without its falling-arc condition, as the sign-off does (integration
 notes, section Hand-off views).
@@ -229,4 +254,5 @@ Release  Commit   Change                                                       R
 2.2      b51928d  new layout with seven clock gates and the scale bank's grid  ``runs/release-2.2.rst``
 2.3      d31af9f  ``mxc`` as 2.2, and the derivative ``mxc_tall``              ``runs/release-2.3.rst``
 2.3.1    1cf5209  layouts as 2.3, timing models of both modes over a range     ``runs/release-2.3.1.rst``
+2.4      0f8d36c  core-register read across a core reset, new layouts          ``runs/release-2.4.rst``
 =======  =======  ===========================================================  ==========================

@@ -9,8 +9,8 @@ and the DMA engine and the APB fabric reach it from the west. The east edge has 
 The block is delivered at two levels, which lay out the same netlist. The level ``mxc`` is the 5:1 strip of
 415.152 x 85.320 um (35,420.8 um2), whose outline was frozen at RTL freeze (aefb550). The derivative ``mxc_tall``
 is 325.728 x 108.540 um, for a die whose clusters leave the block a shorter edge (section `Derivative mxc_tall`_).
-Both carry the cell name ``mxc``, so a die takes one level or the other. This is release 2.3.1, commit 1cf5209, and
-its figures come from the release run ``release-2.3.1`` (run record Release 2.3.1) unless another run is named. The
+Both carry the cell name ``mxc``, so a die takes one level or the other. This is release 2.4, commit 0f8d36c, and
+its figures come from the release run ``release-2.4`` (run record Release 2.4) unless another run is named. The
 ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical design in the
 Rockslide-MXC design specification.
 
@@ -56,7 +56,7 @@ corner. Each file ends with ``set_propagated_clock [all_clocks]``, because the c
 
 ``make check-views`` reads the views back against the netlist, the pins and the manifest, and times each SDC file
 with the netlist, the SPEF and the kit's Liberty in the open timer without the helper. Each file must give the
-sign-off's worst setup and hold slack of its mode and corner within 0.5 ps. In run ``release-2.3.1`` the four files
+sign-off's worst setup and hold slack of its mode and corner within 0.5 ps. In run ``release-2.4`` the four files
 of each level give them within 0.01 ps.
 
 The check reads the kit's Liberty as the sign-off does, with the clock gates' falling-arc condition
@@ -136,8 +136,8 @@ started, which takes a gap of about 31 cycles in the vector unit's input at one 
 Scale rules).
 
 The clock tree inside the block is built from the ``core_clk`` pin. At ``mxc`` its mean insertion to the registers
-is 261.2 ps at SS and 176.2 ps at FF in the sign-off of run ``release-2.3.1``, as in runs ``release-2.2`` and
-``release-2.3``, since the layout is release 2.2's, rebuilt unchanged. The derivative's figures are in section
+is 257.5 ps at SS and 172.1 ps at FF in the sign-off of run ``release-2.4``, 3.7 and 4.1 ps earlier than in release
+2.3.1, whose layout release 2.4 replaces. The derivative's figures are in section
 `Derivative mxc_tall`_. The port budgets below count from that mean, so the top must balance the neighbours' clocks
 to it rather than to the pin.
 
@@ -179,83 +179,72 @@ loads of 1, 3, 6 and 12 fF, each axis swept with the others at 20 ps and 3 fF, w
 points between these values (run record Timing models over a grid, section The check).
 
 The models hold over the range in which flat timing keeps the constraints' transition limits, and the check compares
-them at the edges of that range and at the far corner that the edges make:
+them at the edges of that range and at the far corner that the edges make. At ``mxc`` the range reaches 144 ps at the
+data inputs at both corners, 60 ps at the clock ports at SS and 59 ps at FF, and the full 12 fF of output load,
+against the constraints' limits of 160 ps and 70 ps. A 160 ps data edge or a 70 ps clock edge at a port is over the
+limit by the time it reaches the first cell, since the port's own wire slows it: the input buffer ``input106`` then
+sees 175.3 ps and the ``core_clk`` root buffer 79.8 ps at SS. These points lie outside the block's range and are not
+compared.
 
-=====================  =================  ==========================  ========================
-Port                   Constraints limit  ``mxc``                     ``mxc_tall``
-=====================  =================  ==========================  ========================
-data input transition  160 ps             145 ps                      129 ps
-clock port transition  70 ps              56 ps at SS, 55 ps at FF    61 ps at SS, 60 ps at FF
-output load            none               11.0 fF at SS, 12 fF at FF  12 fF
-=====================  =================  ==========================  ========================
+Within the range the models of ``mxc`` lie within -0.4 and +0.7 ps of flat timing, and the two modes give the same
+worst figures. The worst over every compared point, in ps, with the port and edge:
 
-A 160 ps data edge or a 70 ps clock edge at a port is over the limit by the time it reaches the first cell, since
-the port's own wire slows it. At ``mxc`` the input buffer of ``apb_pwdata[8]`` then sees 174.2 ps and the
-``core_clk`` root buffer 83.9 ps, and at 12 fF the spill data outputs reach 171.9 ps at SS. At ``mxc_tall``
-``dma_fill_data[158]`` is the first input over, at 190.4 ps, and the ``pclk`` root buffer sees 78.6 ps. These points
-lie outside the block's range and are not compared.
+=======  ==========================================================  ===========================================================
+Corner   Lowest                                                      Highest
+=======  ==========================================================  ===========================================================
+SS       -0.4, ``dma_spill_data[1]`` fall, data 20 ps, clock 10 ps   +0.7, ``bwd_rsp_codes[28]`` fall, data 10 ps, clock 20 ps
+FF       -0.3, ``apb_prdata[24]`` fall, load 12 fF                   +0.5, ``bwd_rsp_codes[35]`` fall, data 10 ps, clock 20 ps
+=======  ==========================================================  ===========================================================
 
-Within the range the models lie within -0.4 and +0.7 ps of flat timing at ``mxc`` and within -0.5 and +0.6 ps at
-``mxc_tall``. The two modes give the same worst figures, and they differ only at the reset inputs, by at most
-0.2 ps. The worst over every compared point, in ps, with the port and arc:
-
-============  ======  ============  ========================================  ========================================
-Level         Corner  Inputs        Lowest                                    Highest
-============  ======  ============  ========================================  ========================================
-``mxc``       SS      -0.3 to +0.3  -0.4, ``apb_prdata[11]`` max, 9 fF        +0.7, ``fwd_codes[94]`` min, clock 30 ps
-``mxc``       FF      -0.2 to +0.2  -0.3, ``apb_prdata[4]`` max, edge corner  +0.6, ``scan_out[10]`` max, 12 fF
-``mxc_tall``  SS      -0.3 to +0.2  -0.5, ``bwd_rsp_codes[11]`` max, clock    +0.6, ``fwd_codes[50]`` min, clock 15 ps
-                                    15 ps
-``mxc_tall``  FF      -0.2 to +0.2  -0.2, ``fwd_codes[12]`` max, edge corner  +0.5, ``scan_out[2]`` max, 2 fF
-============  ======  ============  ========================================  ========================================
-
-The inputs column covers setup and hold of every input, and max and min are the clock-to-output arcs. The
-differences by group are in run record Timing models over a grid, section Differences by group.
+The models of ``mxc_tall`` have no range to be compared in. With the constraints' derates, flat timing of its
+hand-off netlist and SPEF at SS puts the inputs of two SRAM clock buffers over the 70 ps clock-path limit at every
+point, 72.8 ps at ``clkbuf_sram11207/A`` and 72.6 ps at ``clkbuf_sram11204/A`` (the sign-off reads 69.5 ps there
+without derates), so ``make model-flat`` fails on the derivative and its models are not compared with flat timing.
 
 ``make port-timing`` times each model as the only cell of a top at its own corner, under the clocks and case
 analysis of its mode's constraints (``constraints/mxc_func.sdc`` or ``constraints/mxc_shift.sdc``), and holds every
 port group to the input and output delays of those files. Each margin is the worst over the group against its
 budget, counted from the mean arrival of its clock at the block's registers, which the check reads again from the
-final layout with its SPEF and without derates. That mean is 260.9 ps at SS and 176.0 ps at FF for ``core_clk`` and 52.1
-and 34.1 ps for ``pclk`` at ``mxc``, and 215.9, 143.9, 60.8 and 38.8 ps at ``mxc_tall``. Every budget of both modes
-is met at both levels, and the least margins of each level and mode are these:
+final layout with its SPEF and without derates. That mean is 257.1 ps at SS and 171.9 ps at FF for ``core_clk`` and
+52.0 and 33.9 ps for ``pclk`` at ``mxc``, and 229.5, 152.6, 61.8 and 39.3 ps at ``mxc_tall``. Every budget of both
+modes is met at both levels, and the least margins of each level and mode are these:
 
 ============  ==========  ===================================  ==============================
 Level         Mode        Least setup margin                   Least hold margin
 ============  ==========  ===================================  ==============================
-``mxc``       functional  93.0 ps, spill inputs at SS          12.3 ps, fill inputs at FF
-``mxc``       scan shift  2265.3 ps, APB outputs at SS         12.3 ps, fill inputs at FF
-``mxc_tall``  functional  93.9 ps, spill outputs at SS         8.8 ps, fill inputs at FF
-``mxc_tall``  scan shift  2262.9 ps, ``core_rst_n`` at SS      8.8 ps, fill inputs at FF
+``mxc``       functional  90.9 ps, spill outputs at SS         11.2 ps, APB inputs at FF
+``mxc``       scan shift  2274.0 ps, APB outputs at SS         11.2 ps, APB inputs at FF
+``mxc_tall``  functional  79.2 ps, fill inputs at SS           11.4 ps, fill inputs at FF
+``mxc_tall``  scan shift  2309.3 ps, APB outputs at SS         11.4 ps, fill inputs at FF
 ============  ==========  ===================================  ==============================
 
-The functional models of ``mxc`` by group, in ps at SS / FF, follow. The tables of both levels and modes are in
-run record Timing models over a grid, section Port timing by group.
+The ``make port-timing`` target ends with ``make model-flat`` and so fails on the derivative, though its own tables
+pass there. The functional models of ``mxc`` by group, in ps at SS / FF:
 
 =================  ======  ============  =============  =============  ===============  ===========
 Inputs             Budget  Clock         Setup          Hold           Setup margin     Hold margin
 =================  ======  ============  =============  =============  ===============  ===========
-``vu_*``           400     ``core_clk``  0.8 / -53.2    162.6 / 133.9  113.6 / 248.4    62.8 / 18.1
-``fwd_ready``      445     ``core_clk``  -41.8 / -45.7  174.6 / 137.9  105.0 / 193.3    54.4 / 16.2
-``bwd_*``          445     ``core_clk``  -33.4 / -65.3  150.2 / 126.0  101.1 / 215.1    76.9 / 26.8
-``dma_spill_*``    480     ``core_clk``  -62.3 / -61.6  178.5 / 135.9  93.0 / 176.7     46.0 / 15.8
-``dma_fill_*``     480     ``core_clk``  -60.9 / -79.3  179.5 / 140.3  94.2 / 192.8     46.7 / 12.3
-``apb_*``          2500    ``pclk``      79.5 / 28.3    9.1 / 11.6     2338.8 / 2406.1  38.5 / 15.8
-``scan_in[15]``    400     ``pclk``      64.2 / 22.2    -9.1 / 6.4     4457.2 / 4516.8  46.3 / 15.6
-``scan_in[14:0]``  400     ``core_clk``  -11.6 / -55.0  160.9 / 128.6  126.1 / 250.8    62.8 / 22.6
+``vu_*``           400     ``core_clk``  -4.8 / -53.1   155.2 / 125.9  120.7 / 251.5    69.3 / 23.3
+``fwd_ready``      445     ``core_clk``  -31.7 / -42.5  172.9 / 126.6  99.0 / 194.4     52.4 / 23.6
+``bwd_*``          445     ``core_clk``  -54.6 / -74.4  149.3 / 128.5  124.5 / 227.9    74.2 / 20.5
+``dma_spill_*``    480     ``core_clk``  -64.7 / -62.4  169.1 / 133.9  97.8 / 180.4     54.4 / 15.0
+``dma_fill_*``     480     ``core_clk``  -61.0 / -76.1  173.6 / 138.6  96.7 / 194.1     52.5 / 11.6
+``apb_*``          2500    ``pclk``      81.7 / 28.9    12.4 / 14.3    2338.3 / 2405.2  31.6 / 11.2
+``scan_in[15]``    400     ``pclk``      73.3 / 22.8    -16.4 / 5.2    4448.6 / 4516.7  53.0 / 16.4
+``scan_in[14:0]``  400     ``core_clk``  -19.0 / -57.6  184.9 / 135.8  134.8 / 256.4    37.7 / 12.7
 =================  ======  ============  =============  =============  ===============  ===========
 
 ==================  ======  ============  ===================  ===================  ===============  ============
 Outputs             Budget  Clock         Clock-to-output max  Clock-to-output min  Setup margin     Hold margin
 ==================  ======  ============  ===================  ===================  ===============  ============
-``vu_ready``        400     ``core_clk``  473.7 / 289.9        401.9 / 250.4        130.2 / 241.9    136.0 / 65.6
-``fwd_*``           445     ``core_clk``  447.1 / 280.8        325.0 / 212.1        111.8 / 206.0    59.2 / 27.3
-``bwd_*``           445     ``core_clk``  445.7 / 266.8        339.9 / 210.1        113.2 / 220.0    74.0 / 25.3
-``dma_spill_*``     480     ``core_clk``  427.6 / 258.3        337.3 / 210.6        96.4 / 193.5     71.4 / 25.8
-``dma_fill_ready``  480     ``core_clk``  420.4 / 264.3        359.7 / 227.8        103.5 / 187.5    93.9 / 42.9
-``apb_*``           2500    ``pclk``      252.0 / 133.9        171.4 / 95.3         2265.3 / 2368.6  113.0 / 54.0
-``scan_out[15]``    400     ``pclk``      208.2 / 108.9        177.6 / 94.2         4409.0 / 4493.6  119.1 / 52.8
-``scan_out[14:0]``  400     ``core_clk``  489.1 / 305.8        364.0 / 227.8        114.8 / 226.0    98.1 / 43.0
+``vu_ready``        400     ``core_clk``  492.1 / 295.5        413.5 / 253.6        110.7 / 233.5    149.2 / 72.0
+``fwd_*``           445     ``core_clk``  441.6 / 274.0        323.8 / 209.9        116.2 / 210.0    59.5 / 28.3
+``bwd_*``           445     ``core_clk``  447.0 / 268.7        350.3 / 218.4        110.8 / 215.4    86.0 / 36.8
+``dma_spill_*``     480     ``core_clk``  431.9 / 259.2        339.3 / 210.0        90.9 / 189.8     74.9 / 28.4
+``dma_fill_ready``  480     ``core_clk``  421.7 / 259.9        359.8 / 224.0        101.1 / 189.1    95.5 / 42.3
+``apb_*``           2500    ``pclk``      242.8 / 131.9        169.0 / 94.5         2274.0 / 2370.3  111.0 / 53.5
+``scan_out[15]``    400     ``pclk``      233.9 / 124.1        198.3 / 106.1        4382.9 / 4478.0  140.3 / 65.2
+``scan_out[14:0]``  400     ``core_clk``  485.7 / 297.2        361.7 / 219.5        117.0 / 231.8    97.4 / 37.9
 ==================  ======  ============  ===================  ===================  ===============  ============
 
 In the functional mode the reset inputs have no budget and are not timed here, since ``constraints/mxc_func.sdc``
@@ -273,23 +262,23 @@ writer's hold tables, since the constraints remove that check and the writer, wh
 ``-to``, keeps it. A top therefore sees a hold check on ``core_rst_n`` and ``presetn`` that the block's own
 constraints do not make.
 
-The scan shift models are written from ``constraints/mxc_shift.sdc`` with the same derating and rebuilt tables.
-Their tables equal the functional ones to 0.02 ps except at the two reset inputs, which act on the registers
-directly with ``scan_mode`` at 1, and at ``core_clk``, whose clock tree path and pulse width figures differ by up to
-1.0 ps. They hold the scan ports and the reset inputs to the 2000 ps budgets of the shift constraints and the
-functional groups to their functional budgets, which leaves the ``core_clk`` groups more than 4,200 ps of setup at
-the 5 ns shift period and every functional group the hold margins above. The scan ports and reset inputs of ``mxc``
-in that mode, in ps at SS / FF:
+The scan shift models are written from ``constraints/mxc_shift.sdc`` with the same derating and rebuilt tables. In
+release 2.3.1 their tables equalled the functional ones to 0.02 ps except at the two reset inputs, which act on the
+registers directly with ``scan_mode`` at 1, and at ``core_clk`` (run record Timing models over a grid), which was not
+measured again on release 2.4's views. They hold the scan ports and the reset inputs to the 2000 ps budgets of the
+shift constraints and the functional groups to their functional budgets, which leaves the ``core_clk`` groups more
+than 4,200 ps of setup at the 5 ns shift period and every functional group the hold margins above. The scan ports
+and reset inputs of ``mxc`` in that mode, in ps at SS / FF:
 
 ==================  ======  ============  ===============  ============
 Port                Budget  Clock         Setup margin     Hold margin
 ==================  ======  ============  ===============  ============
-``scan_in[15]``     2000    ``pclk``      2857.2 / 2916.8  46.3 / 15.6
-``scan_in[14:0]``   2000    ``core_clk``  2726.1 / 2850.8  62.8 / 22.6
-``core_rst_n``      2000    ``core_clk``  2315.5 / 2594.0  66.0 / 28.6
-``presetn``         2000    ``pclk``      2781.2 / 2871.8  41.3 / 13.4
-``scan_out[15]``    2000    ``pclk``      2809.0 / 2893.6  119.1 / 52.8
-``scan_out[14:0]``  2000    ``core_clk``  2714.8 / 2826.0  98.1 / 43.0
+``scan_in[15]``     2000    ``pclk``      2848.6 / 2916.7  53.0 / 16.4
+``scan_in[14:0]``   2000    ``core_clk``  2734.8 / 2856.4  37.7 / 12.7
+``core_rst_n``      2000    ``core_clk``  2398.8 / 2639.3  57.2 / 20.8
+``presetn``         2000    ``pclk``      2780.8 / 2871.5  42.8 / 14.9
+``scan_out[15]``    2000    ``pclk``      2782.9 / 2878.0  140.3 / 65.2
+``scan_out[14:0]``  2000    ``core_clk``  2717.0 / 2831.8  97.4 / 37.9
 ==================  ======  ============  ===============  ============
 
 Scan
@@ -297,8 +286,8 @@ Scan
 
 The block has 16 scan chains of SDFH flip-flops, stitched along the clock tree so that neighbours share a leaf.
 Chains 0 to 14 hold the ``core_clk`` flip-flops, within 5% of each other, and chain 15 holds the ``pclk``
-flip-flops, so no chain mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops and
-chain 15 holds 122 at both levels. The spare flip-flops and the flip-flops of the two reset synchronizers are in no
+flip-flops, so no chain mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops at
+``mxc`` and 725 to 726 at ``mxc_tall``, and chain 15 holds 122 at both levels. The spare flip-flops and the flip-flops of the two reset synchronizers are in no
 chain. Both ends of every core chain lie in the western third of the block. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. SDFH has only an inverted output, so each chain inverts at every stage, and a chain of odd length
 returns its input inverted.
@@ -310,17 +299,17 @@ the project.
 Power and static drop
 ---------------------
 
-Each instance of ``mxc`` draws 88.9 mW at TT on the bench's sustained workload at 1.25 GHz, 24.7 mW of it outside
-the macros, in run ``release-2.3.1`` (as in runs ``release-2.2`` and ``release-2.3``). The macros' 64.1 mW are
+Each instance of ``mxc`` draws 88.5 mW at TT on the bench's sustained workload at 1.25 GHz, 24.3 mW of it outside
+the macros, in run ``release-2.4``. The macros' 64.2 mW are
 estimates, since the macros have no power views. Each counts at its Liberty power plus 4.45 mW for a tile-buffer
 macro, 3.34 mW for a stash bank and 1.12 mW for the scale bank, the estimates of the design specification (section
 Power grid) scaled with the access rate to 1.25 GHz. A top's drop analysis should take the macros the same way. The
-48 instances together draw 4.27 W.
+48 instances together draw 4.25 W.
 
 The limit on static drop, 2.5% of the supply on each rail, is shared between the levels, since their drops add. The
 block takes 1.5% (10.5 mV at 0.70 V) of it and leaves the top 1.0% (7 mV). The block's own drop, measured as the
-sign-off measures it, from its M9 straps held at the supply along their whole length, is 0.98% (6.9 mV) on VDD,
-worst at a tile-buffer macro, and 1.04% (7.3 mV) on VSS, worst at a leaf clock buffer, in run ``release-2.3.1``.
+sign-off measures it, from its M9 straps held at the supply along their whole length, is 0.99% (6.9 mV) on VDD and
+0.96% (6.7 mV) on VSS, both worst at a tile-buffer macro, in run ``release-2.4``.
 
 The top's grid, from the bumps to the block's M9 straps, must keep within its 1.0%, and it must feed each of the
 block's M9 straps at points at most 10 um apart along its length. The drop along a strap between two feed points is
@@ -389,12 +378,11 @@ router violation, and the sign-off's routing, macros and DRC checks pass (runs `
 pin-edge requirement of section `Stash-bank memory layout`_ does not apply to this level.
 
 The clock tree is built from the ``core_clk`` pin at mid-height of the west edge. Its mean insertion to the
-registers is 216.2 ps at SS and 144.1 ps at FF in the sign-off of run ``release-2.3.1``, as in run ``release-2.3``.
-The derivative is about 90 um shorter than the strip, so a top that takes it sees the block's registers clocked
-45.0 ps earlier at SS and 32.1 ps earlier at FF than with ``mxc``, and balances its own tree to the level that it
-takes.
+registers is 229.9 ps at SS and 152.8 ps at FF in the sign-off of run ``release-2.4``. The derivative is about 90 um
+shorter than the strip, so a top that takes it sees the block's registers clocked 27.6 ps earlier at SS and 19.3 ps
+earlier at FF than with ``mxc``, and balances its own tree to the level that it takes.
 
-In run ``release-2.3.1`` power outside the macros is 24.41 mW on the workload at TT, and the block's static drop is
+In run ``release-2.4`` power outside the macros is 24.90 mW on the workload at TT, and the block's static drop is
 1.11% on VDD and 1.20% on VSS, both at the scale bank and within the block's goal of 1.35%, so the top keeps its
 1.0% as for ``mxc``. The stash banks read 0.47 to 0.53% and the tile buffer 0.87 to 0.97% (run ``tall-probe1``, the
 same grid). The models' range, their differences from flat timing and their port timing are given beside those of
@@ -488,6 +476,13 @@ next.
      - the same at both levels
      - 2.3's
      - 2.3's
+   * - 2.4, 0f8d36c
+     - 2.2's, with a core-register read across a core reset mended
+     - 2.0's
+     - new layouts of both levels
+     - the same at both levels
+     - 257.5 / 172.1 ps, ``mxc_tall`` 229.9 / 152.8 ps
+     - 24.30 mW, 0.99%, ``mxc_tall`` 24.90 mW, 1.20%, 1.5% / 1.0%
 
 Software tells the releases apart by ``ID`` (interface, section Registers). Version 0x03 has ``ERROR`` bit 2
 ``TILE_ABANDONED``, set together with ``ROW_FRAMING`` when a row with ``vu_first`` is taken inside a tile and
@@ -498,23 +493,22 @@ a core reset clears it, so software that never writes it sees the scale rule of 
 Known weaknesses
 ----------------
 
-- The level ``mxc`` is not signed off under the release bars. The sign-off's ``rtl`` check fails on one register
-  pair of the row quantizer, a fault of the command that is listed in ``signoff/pending``, while the equivalence
-  checks pass. The derivative passes the same check (run ``release-2.3.1``).
+- The derivative ``mxc_tall`` is not signed off: its clock slew at TT reaches 61.6 ps at one SRAM clock buffer's
+  input against the plan's 60 ps (69.5 ps at SS, within the constraints' 70 ps). The level ``mxc`` is signed off.
 - Paths into and out of the SRAMs, and the macros' share of the power and the static drop, are estimates, since the
   kit's macros have typical-only timing views and no power views.
 - The stash banks of ``mxc`` were laid out against a changed abstract (section `Stash-bank memory layout`_).
-- Hold at FF has 9.8 ps of margin inside ``mxc`` and 4.4 ps inside ``mxc_tall`` in the sign-off of run
-  ``release-2.3.1``. No top of this block has been timed flat, so a top should time hold across the boundary with
+- Hold at FF has 8.6 ps of margin inside ``mxc`` and 6.9 ps inside ``mxc_tall`` in the sign-off of run
+  ``release-2.4``. No top of this block has been timed flat, so a top should time hold across the boundary with
   the block's netlist and SPEF.
 - One mutant of the sign-off's draw (the scale-bank enable stuck at 1) survives at both levels in run
-  ``release-2.3.1``. A proof shows that it changes no handshake or status output and no data output while its valid
+  ``release-2.4``. A proof shows that it changes no handshake or status output and no data output while its valid
   is high, and assertions in the RTL catch it in simulation. Its spill data differs while ``dma_spill_valid`` is low
   after a reset.
 - The RTL carries concurrent assertions, which Yosys reads only with ``read_slang --ignore-assertions``.
 - The timing models hold over the ports' range in section `Timing models`_, which ends below the constraints'
   transition limits. They were compared with flat timing one axis at a time about the centre, with the far corners
-  and the edge corner, by arrival times and checks alone, and by the timer that wrote them (run ``release-2.3.1``).
+  and the edge corner, by arrival times and checks alone, and by the timer that wrote them (run ``release-2.4``).
   There is no TT model.
 - Capture mode of the scan chains has no constraints and no test.
 - The synchronizers have no MTBF figure, since the kit gives no resolution time constant for its flip-flops.

@@ -699,6 +699,61 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 45,957 components
      - not read
 
+   * - ``bench-old-rtl``
+     - 8af93d5 with the bench of 40e0170
+     - bench, ``test=reset_core`` fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
+     - not read
+
+   * - ``candidate-2.4a``
+     - 40e0170
+     - final, sign-off of ``mxc``: electrical fails
+     - +86.6
+     - 0
+     - +7.2 at FF
+     - not read
+     - 0
+     - 43,592 placed
+     - 6,993.2
+
+   * - ``candidate-2.4b``
+     - f368eda, 1873199 for ``mxc_tall``
+     - final, sign-off: ``mxc`` misses the drop goal
+     - +85.2
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+
+   * - ``candidate-2.4c``
+     - 701305e
+     - final, sign-off: own clock report misses
+     - +84.1, +88.0
+     - 0
+     - +9.0, +5.8 at FF
+     - not read
+     - 0
+     - 43,185 and 44,400 placed
+     - 6,998.4 and 7,072.3
+
+   * - ``candidate-2.4d``
+     - 5f43428
+     - final, sign-off with ``--record``
+     - +88.9, +75.5
+     - 0
+     - +8.6, +6.9 at FF
+     - 7 and 418 over the adjusted capacity, none short
+     - 0
+     - 42,100 and 44,397 placed
+     - 6,943.9 and 7,037.9
+
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
 ``first-route`` and ``reset-hold`` are recorded in ``first-route.rst``, with the figures of each stage, and their
@@ -743,3 +798,7 @@ layouts' sign-off figures of ``release-2.3``. ``release-2.3.1`` is recorded in `
 are recorded in ``channel-width.rst``; the first two ran in copies of the tree with the width changed, and their
 timing is the flow's at global route after the clock tree, with propagated clocks. ``tall-trial-facing-rerun`` and
 ``tall-trial-stacked-rerun`` ran the derivative's two trials again and are recorded in ``mxc-tall.rst``.
+
+The runs of release 2.4 are recorded in ``release-2.4.rst``. ``bench-old-rtl`` ran the locked bench of release 2.4 on
+the RTL before the fix. ``candidate-2.4a`` to ``candidate-2.4d`` each laid out both levels from synthesis; their
+WNS is the sign-off's setup at SS of ``mxc`` (and of ``mxc_tall`` where two stand), and the trials of release 2.4 that read only the clock report are given in the record alone.
