@@ -805,8 +805,8 @@ reset-xcheck: $(CHECK_DB)
 	python3 scripts/reset_xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --platform $(PLATFORM_DIR) \
 	  --simulator '$(SIM_NETLIST)' --work $(CHECK_WORK)/reset
 
-# The final netlist against the RTL by the equivalence checker, with scan held off. It stands in for the sign-off's
-# rtl check, which leaves one register pair of the release 2.0 layout without a partner (signoff/pending).
+# The final netlist against the RTL by the equivalence checker, with scan held off. It backs the sign-off's rtl check,
+# which failed on the layouts of releases 2.0 to 2.3.1 by leaving one register pair unpaired, for a reason not found.
 equivalence-final: $(CHECK_DB)
 	mkdir -p $(CHECK_WORK)/equivalence-final
 	$(EQUIV_CMD) --design $(DESIGN_JSON) --netlist $(CHECK_RESULTS)/6_final.v --work $(CHECK_WORK)/equivalence-final \

@@ -7,7 +7,9 @@ the derivative ``mxc_tall`` in a 3:1 outline of 325.728 x 108.540 um (final DEF 
 ``release-2.4`` built both from commit 0f8d36c in a fresh clone with an empty build folder at eight threads (run record
 Release 2.4). Under the release bars the sign-off command gives SIGNOFF PASS at both levels. Every own check passes
 at ``mxc``, which is signed off. At ``mxc_tall`` the own clock report reads 61.6 ps of clock slew at TT at one SRAM
-buffer against the plan's 60 ps, so the derivative is not signed off (`Hold and clock margins`_). Earlier releases
+buffer against the plan's 60 ps, and the check of the timing models against flat timing cannot run, since the same
+net is over the 70 ps clock-path limit there with the constraints' derates. The derivative is therefore not signed
+off (`Hold and clock margins`_, `Timing models`_). Earlier releases
 are in their run records. Figures with no run named are ``release-2.4``'s (run record Release 2.4), and where two
 stand together the first is ``mxc``'s.
 
@@ -32,7 +34,8 @@ Port budgets
    again after the tree. Every input pin meets a single buffer or inverter, which the flow puts back after global
    placement where placement's repair took it (``fwd_ready``, run ``candidate-2.4a``). In the sign-off the port
    registers lie within 15.7 and 14.1 ps of the mean against 30 ps, and the models keep at least 90.9 and 79.2 ps
-   of setup and 11.2 and 11.4 ps of hold (``make port-timing``).
+   of setup and 11.2 and 11.4 ps of hold in the tables of ``make port-timing``, a target that fails on the
+   derivative because it ends with the model check.
 
 Transitions
    The limits are 70 ps on clock and 160 ps on data paths. Design repair runs with both scan inputs free, since the
@@ -40,11 +43,11 @@ Transitions
    Four SRAM buffers on one net of the derivative reached 73.7 ps (run ``tall-1``), so at most two share a net there.
 
 Clock tree
-   The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 187 trunk nets
-   held to M5 to M7 under double spacing (run ``net-layers``). Its cells stand at most 90 um apart since release 2.4,
-   where 100 um let a gate's branch net reach 60.8 ps at TT and 80.1 ps at SS (run ``candidate-2.4c``). Insertion at
-   SS is 287.9 and 268.1 ps against 300, register skew 23.2 and 21.3 ps against 30, and clock slew at TT 55.3 ps
-   against 60 at ``mxc`` and 61.6 ps at ``mxc_tall``, which misses it.
+   The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 187 trunk
+   nets, held to M5 to M7 under double spacing by the rule of run ``net-layers``. Its cells stand at most 90 um apart
+   since release 2.4, where 100 um let a gate's branch net reach 60.8 ps at TT and 80.1 ps at SS (run
+   ``candidate-2.4c``). Insertion at SS is 287.9 and 268.1 ps against 300, register skew 23.2 and 21.3 ps against 30,
+   and clock slew at TT 55.3 ps against 60 at ``mxc`` and 61.6 ps at ``mxc_tall``, which misses it.
 
 Power and static drop
    Release 2.2 gated seven register groups that the workload changes rarely and gave the scale bank a grid of its own,
@@ -54,9 +57,10 @@ Power and static drop
    24.30 and 24.90 mW and 0.99% and 1.20% (goals 25.3 mW, 1.35%).
 
 Routing
-   Signals stay on M1 to M7 and the supply on M8 and M9, with 0 router violations. ``mxc``'s global route leaves one
-   gcell edge over its adjusted capacity (run record Release 2.2). The derivative's trial routes left 169 gcell edges
-   over it with facing pairs and 244 with stacked ones.
+   Signals stay on M1 to M7 and the supply on M8 and M9, with 0 router violations. Release 2.4's global route leaves
+   7 tracks over the adjusted capacity at ``mxc`` and 418 tracks on 395 gcell edges at ``mxc_tall``, none short of
+   tracks. The derivative's trial routes of release 2.3 left 169 gcell edges over it with facing pairs and 244 with
+   stacked ones.
 
 DRC and LVS
    The kit's deck finds nothing beyond a stock block's markers, and LVS matches. ``mxc``'s stash banks read a changed
@@ -64,7 +68,8 @@ DRC and LVS
 
 Scan
    Sixteen chains are stitched by location after the first global placement and again along the tree, with 724 to 726
-   stages at ``mxc``, 725 to 726 at ``mxc_tall`` and 122 on ``pclk``. Every chain shifts on the final netlist (``make scan-shift``).
+   stages at ``mxc``, 725 to 726 at ``mxc_tall`` and 122 on ``pclk``. Every chain shifts on the final netlist (``make
+   scan-shift``).
 
 Before and after
 ----------------
@@ -179,15 +184,15 @@ plan's 60 ps, and 69.5 ps at SS against the constraints' 70 ps. The net above it
 buffers, 99 and 113 um from its driver, which the SRAM buffers chose for their registers' arrival. Tree cells 80 um
 apart took register skew to 35 to 45 ps, one SRAM buffer a net took SRAM skew to -37.2 ps, a reach of 90 um for
 the SRAM buffers' nets took it to -37.7 ps, and the builder's own slew aim of 60 ps left 85.1 ps at an SRAM buffer of
-``mxc`` (run record Release 2.4, section Layouts on the way). The item stands in ``signoff/pending``. The placement
-estimate reads the worst of these nets at about 41 ps, half the routed figure, so the flow cannot see them before
-routing.
+``mxc`` (run record Release 2.4, section Layouts on the way). The item stands in ``signoff/pending``. In run
+``trial-dist80-single`` the placement estimate read 41.0 ps at a branch input that read 90.9 ps once routed, so the
+flow does not see such nets before routing.
 
-Hold at FF keeps 8.6 and 6.9 ps. The 12 ps hold repair margin covers the largest loss from global route to the
-extracted layout at ``mxc``, 7.6 ps (``make hold-margin``), but not at ``mxc_tall``, where it is 13.7 ps, so hold there
-was repaired on global routes with 1.7 ps less in hand than the loss took. No top has been timed flat, so a top should time hold across
-the boundary. Insertion at SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps, 3.7 ps earlier than
-release 2.3.1's 261.2 ps. The derivative's sign-off skew is 25.4 ps against 30.
+Hold at FF keeps 8.6 and 6.9 ps. The 12 ps hold repair margin covers the largest loss from global route to the extracted
+layout at ``mxc``, 7.6 ps (``make hold-margin``), but not at ``mxc_tall``, where it is 13.7 ps, so hold there was
+repaired on global routes with 1.7 ps less in hand than the loss took. No top has been timed flat, so a top should time
+hold across the boundary. Insertion at SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps, 3.7 ps earlier
+than release 2.3.1's 261.2 ps. The derivative's sign-off skew is 25.4 ps against 30.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -209,14 +214,15 @@ derivative's R180 banks one VDD M5 stripe stands over the pin column with no M4 
 Timing models
 ~~~~~~~~~~~~~
 
-The derivative's models are not compared with flat timing in release 2.4: with the constraints' derates, flat timing
-at SS puts the inputs of the two SRAM buffers of `Hold and clock margins`_ at 72.8 and 72.6 ps against the 70 ps
-clock-path limit at every point of the grid, so the block has no range to compare them in, and ``make model-flat``
-fails (``model_flat`` in ``signoff/pending``). Their port timing passes. There is no TT model. The models of ``mxc``
-are compared with flat timing one axis at a time about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by the output transitions given to a top. They
-keep a hold check on the two reset inputs, which the constraints remove. A top timing the shift mode flat in the open
-timer must read the kit's clock-gate Liberty without its falling-arc condition, as the sign-off does (integration
-notes, section Hand-off views).
+The derivative's models are not compared with flat timing in release 2.4. With the constraints' derates, flat timing at
+SS puts the inputs of the two SRAM buffers of `Hold and clock margins`_ at 72.8 and 72.6 ps against the 70 ps clock-path
+limit at every point of the grid, so the block has no range to compare them in, and ``make model-flat`` fails
+(``model_flat`` in ``signoff/pending``). Their port timing tables pass, but ``make port-timing`` fails there, since it
+ends with the model check. There is no TT model. The models of ``mxc`` are compared with flat timing one axis at a time
+about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by the output
+transitions given to a top. They keep a hold check on the two reset inputs, which the constraints remove. A top timing
+the shift mode flat in the open timer must read the kit's clock-gate Liberty without its falling-arc condition, as the
+sign-off does (integration notes, section Hand-off views).
 
 Scan
 ~~~~
@@ -236,7 +242,8 @@ Engineering changes and estimates
 The metal-only stages pad no short hop themselves, so a change would write a spare buffer into its table by hand. The
 router's retry of detailed routing around changed cells is untested, and a patch that adds a clock gate is not handled
 by the change's scripts (run record Release 1.2 change). The stage power estimate (``make stage-power``) is calibrated
-on one layout and confirmed on three more, the derivative's among them (24.52 mW against the sign-off's 24.41 mW).
+on one layout and confirmed on three more, the derivative's among them (24.52 mW against 24.41 mW in the sign-off of
+run ``release-2.3.1``). It was not run on release 2.4's layouts.
 SRAM timing and the macros' power and drop are estimates (`What rests on estimates`_).
 
 Releases

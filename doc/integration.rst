@@ -182,24 +182,27 @@ The models hold over the range in which flat timing keeps the constraints' trans
 them at the edges of that range and at the far corner that the edges make. At ``mxc`` the range reaches 144 ps at the
 data inputs at both corners, 60 ps at the clock ports at SS and 59 ps at FF, and the full 12 fF of output load,
 against the constraints' limits of 160 ps and 70 ps. A 160 ps data edge or a 70 ps clock edge at a port is over the
-limit by the time it reaches the first cell, since the port's own wire slows it: the input buffer ``input106`` then
+limit by the time it reaches the first cell, since the port's own wire slows it. The input buffer ``input106`` then
 sees 175.3 ps and the ``core_clk`` root buffer 79.8 ps at SS. These points lie outside the block's range and are not
 compared.
 
 Within the range the models of ``mxc`` lie within -0.4 and +0.7 ps of flat timing, and the two modes give the same
 worst figures. The worst over every compared point, in ps, with the port and edge:
 
-=======  ==========================================================  ===========================================================
-Corner   Lowest                                                      Highest
-=======  ==========================================================  ===========================================================
-SS       -0.4, ``dma_spill_data[1]`` fall, data 20 ps, clock 10 ps   +0.7, ``bwd_rsp_codes[28]`` fall, data 10 ps, clock 20 ps
-FF       -0.3, ``apb_prdata[24]`` fall, load 12 fF                   +0.5, ``bwd_rsp_codes[35]`` fall, data 10 ps, clock 20 ps
-=======  ==========================================================  ===========================================================
+======  ============================================  ============================================
+Corner  Lowest                                        Highest
+======  ============================================  ============================================
+SS      -0.4, ``dma_spill_data[1]`` fall, data 20     +0.7, ``bwd_rsp_codes[28]`` fall, data 10
+        ps, clock 10 ps                               ps, clock 20 ps
+FF      -0.3, ``apb_prdata[24]`` fall, load 12 fF     +0.5, ``bwd_rsp_codes[35]`` fall, data 10
+                                                      ps, clock 20 ps
+======  ============================================  ============================================
 
 The models of ``mxc_tall`` have no range to be compared in. With the constraints' derates, flat timing of its
 hand-off netlist and SPEF at SS puts the inputs of two SRAM clock buffers over the 70 ps clock-path limit at every
-point, 72.8 ps at ``clkbuf_sram11207/A`` and 72.6 ps at ``clkbuf_sram11204/A`` (the sign-off reads 69.5 ps there
-without derates), so ``make model-flat`` fails on the derivative and its models are not compared with flat timing.
+point, 72.8 ps at ``clkbuf_sram11207/A`` and 72.6 ps at ``clkbuf_sram11204/A`` (the project's clock report reads
+69.5 ps there without derates), so ``make model-flat`` fails on the derivative and its models are not compared with
+flat timing.
 
 ``make port-timing`` times each model as the only cell of a top at its own corner, under the clocks and case
 analysis of its mode's constraints (``constraints/mxc_func.sdc`` or ``constraints/mxc_shift.sdc``), and holds every
@@ -284,13 +287,13 @@ Port                Budget  Clock         Setup margin     Hold margin
 Scan
 ----
 
-The block has 16 scan chains of SDFH flip-flops, stitched along the clock tree so that neighbours share a leaf.
-Chains 0 to 14 hold the ``core_clk`` flip-flops, within 5% of each other, and chain 15 holds the ``pclk``
-flip-flops, so no chain mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops at
-``mxc`` and 725 to 726 at ``mxc_tall``, and chain 15 holds 122 at both levels. The spare flip-flops and the flip-flops of the two reset synchronizers are in no
-chain. Both ends of every core chain lie in the western third of the block. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. SDFH has only an inverted output, so each chain inverts at every stage, and a chain of odd length
-returns its input inverted.
+The block has 16 scan chains of SDFH flip-flops, stitched along the clock tree so that neighbours share a leaf. Chains 0
+to 14 hold the ``core_clk`` flip-flops, within 5% of each other, and chain 15 holds the ``pclk`` flip-flops, so no chain
+mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops at ``mxc`` and 725 to 726 at
+``mxc_tall``, and chain 15 holds 122 at both levels. The spare flip-flops and the flip-flops of the two reset
+synchronizers are in no chain. Both ends of every core chain lie in the western third of the block. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so each chain inverts at every stage, and a chain
+of odd length returns its input inverted.
 
 Shift holds ``scan_en`` and ``scan_mode`` at 1, which bypasses the reset synchronizers so that both resets act from
 their pins, and runs both clocks at 200 MHz. In function mode both are 0. Capture is not constrained or tested by
@@ -385,8 +388,8 @@ earlier at FF than with ``mxc``, and balances its own tree to the level that it 
 In run ``release-2.4`` power outside the macros is 24.90 mW on the workload at TT, and the block's static drop is
 1.11% on VDD and 1.20% on VSS, both at the scale bank and within the block's goal of 1.35%, so the top keeps its
 1.0% as for ``mxc``. The stash banks read 0.47 to 0.53% and the tile buffer 0.87 to 0.97% (run ``tall-probe1``, the
-same grid). The models' range, their differences from flat timing and their port timing are given beside those of
-``mxc`` in section `Timing models`_.
+same grid). Its models' port timing is given beside that of ``mxc`` in section `Timing models`_, which also says why
+they are not compared with flat timing.
 
 .. image:: layout_tall.png
    :width: 80%
@@ -493,8 +496,10 @@ a core reset clears it, so software that never writes it sees the scale rule of 
 Known weaknesses
 ----------------
 
-- The derivative ``mxc_tall`` is not signed off: its clock slew at TT reaches 61.6 ps at one SRAM clock buffer's
-  input against the plan's 60 ps (69.5 ps at SS, within the constraints' 70 ps). The level ``mxc`` is signed off.
+- The derivative ``mxc_tall`` is not signed off. Its clock slew at TT reaches 61.6 ps at one SRAM clock buffer's
+  input against the plan's 60 ps (69.5 ps at SS, within the constraints' 70 ps), and with the constraints' derates
+  that net is over 70 ps at SS, so its timing models are not compared with flat timing (section `Timing models`_).
+  The level ``mxc`` is signed off.
 - Paths into and out of the SRAMs, and the macros' share of the power and the static drop, are estimates, since the
   kit's macros have typical-only timing views and no power views.
 - The stash banks of ``mxc`` were laid out against a changed abstract (section `Stash-bank memory layout`_).
@@ -507,8 +512,9 @@ Known weaknesses
   after a reset.
 - The RTL carries concurrent assertions, which Yosys reads only with ``read_slang --ignore-assertions``.
 - The timing models hold over the ports' range in section `Timing models`_, which ends below the constraints'
-  transition limits. They were compared with flat timing one axis at a time about the centre, with the far corners
-  and the edge corner, by arrival times and checks alone, and by the timer that wrote them (run ``release-2.4``).
+  transition limits. Those of ``mxc`` were compared with flat timing one axis at a time about the centre, with the far
+  corners and the edge corner, by arrival times and checks alone, and by the timer that wrote them (run
+  ``release-2.4``). Those of ``mxc_tall`` were not compared.
   There is no TT model.
 - Capture mode of the scan chains has no constraints and no test.
 - The synchronizers have no MTBF figure, since the kit gives no resolution time constant for its flip-flops.

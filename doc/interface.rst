@@ -32,8 +32,7 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous to both clocks.
 
-Cycle counts across the clock crossing hold over the whole range of both clocks. Times in ns in this document are
-given at 1.25 GHz and 200 MHz.
+Cycle counts across the clock crossing and times in ns in this document are given at 1.25 GHz and 200 MHz.
 
 Both resets are sampled by two-stage synchronizers in their own domain, for assertion as well as release. Both
 clocks must run while either reset is asserted.
@@ -433,10 +432,10 @@ Registers
      - APB
      - read
      - 0x4D58_4303
-     - Bits 31 to 8 identify the block (0x4D5843, "MXC"). Bits 7 to 0 are the version of this register layout:
-       0x03 in releases 2.1 to 2.4, which have ``ERROR.TILE_ABANDONED``; 0x02 in releases 1.2 and 2.0, which
-       have ``CONFIG`` but not that bit (it reads 0 and software ignores it); 0x01 in releases 1.0 to 1.1, which
-       have no ``CONFIG`` and always use scale rule 0.
+     - Bits 31 to 8 identify the block (0x4D5843, "MXC"). Bits 7 to 0 are the version of this register layout.
+       It is 0x03 in releases 2.1 to 2.4, which have ``ERROR.TILE_ABANDONED``, and 0x02 in releases 1.2 and 2.0,
+       which have ``CONFIG`` but not that bit (it reads 0 and software ignores it). It is 0x01 in releases 1.0 to
+       1.1, which have no ``CONFIG`` and always use scale rule 0.
    * - 0x004
      - ``STATUS``
      - APB
@@ -661,7 +660,7 @@ Requests on one slot
        was written before the spill was taken is new.
    * - A fill and a tile from the vector unit written to slot s at the same time, that is with their first-to-last
        word writes overlapping
-     - Not allowed: software must keep the two apart. Where they overlap anyway, the slot's contents are undefined
+     - Not allowed, so software must keep the two apart. Where they overlap anyway, the slot's contents are undefined
        until it is written again, and its valid bit follows whichever finishes last.
    * - Two spills of one slot, or backward reads of one slot
      - Each returns the contents, unchanged.

@@ -258,8 +258,9 @@ rate.
    * - backward read latency
      - 5 cycles without contention, 7 at most
 
-The testbench measures the tile period (``tile_cycles``) and the backward read latency (``bwd_latency_cycles``),
-whose limits are 32 and 7 cycles.
+The testbench measures the tile period (``tile_cycles``) and the backward read latency (``bwd_latency_cycles``), whose
+limits are 32 and 7 cycles. The spill and fill rates of the table are approximate and are not measured by the testbench
+or by a run of the project.
 
 Clocks, resets and modes
 ------------------------
@@ -311,15 +312,15 @@ registers reset synchronously, and datapath registers have no reset and are qual
 ``scan_mode`` both reset outputs follow the pin. The resulting behaviour and the minimum reset lengths are stated
 in the Rockslide-MXC interface, section Clocks and resets.
 
-Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with
-the address and data held stable until the acknowledge returns. The core side acts on the synchronized request only
-while the core is out of reset. A core reset clears the acknowledge while the request may still be up, and the
-read data of an access that the core had already acknowledged must stay as it was loaded. Each crossing path is
-bounded by one ``core_clk`` period (800 ps) with clock latency ignored, and has no hold check. The bound keeps the
-held data settled before the synchronized request, two destination cycles later, can use it. Each reset pin reaches
-only the first stage of its synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step
-with the clock of their domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan chains.
-The ``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
+Accesses from APB to the core registers cross by a request and acknowledge handshake through ``mxc_sync``, with the
+address and data held stable until the acknowledge returns. The core side acts on the synchronized request only while
+the core is out of reset. A core reset clears the acknowledge while the request may still be up, and the read data of an
+access that the core had already acknowledged must stay as it was loaded. Each crossing path is bounded by one
+``core_clk`` period (800 ps) with clock latency ignored, and has no hold check. The bound keeps the held data settled
+before the synchronized request, two destination cycles later, can use it. Each reset pin reaches only the first stage
+of its synchronizer and is bounded alike in ``func``. In ``shift`` the tester drives the resets in step with the clock
+of their domain, 2.0 ns outside the block. Only the flip-flops inside ``mxc_reset_sync`` are kept out of the scan
+chains. The ``mxc_sync`` stages are scan flops, and no chain ends on a first stage.
 
 A first synchronizer stage that goes metastable has the period less its own clock-to-output and the second stage's
 setup to resolve. At 800 ps and SS that is about 696 ps for LVT SDFHx1 stages (80.8 ps and 23.4 ps), against
@@ -332,13 +333,13 @@ constant for its flip-flops.
 Clock tree
 ----------
 
-``core_clk`` enters on the west edge at mid-height. Its tree is built by the tree builder from SLVT BUFx12f and
-BUFx16f cells alone, placed at most 90 um apart, so that the 206 um from the pin to the middle of the strip and on to
-either end takes three spans. A smaller buffer in the trunk cost 48 ps at SS, which is why no other sizes are
-offered. Up to release 2.3.1 the cells stood at most 100 um apart; on the layouts of release 2.4 that let a clock
-gate's branch net reach 60.8 ps of slew at TT on the strip and 80.1 ps at SS on the derivative (run record Release
-2.4, section Layouts on the way). The builder balances the branches to a skew target of 25 ps and estimates the clock wires with the
-resistance of M5.
+``core_clk`` enters on the west edge at mid-height. Its tree is built by the tree builder from SLVT BUFx12f and BUFx16f
+cells alone, placed at most 90 um apart, so that the 206 um from the pin to the middle of the strip and on to either end
+takes three spans. A smaller buffer in the trunk cost 48 ps at SS, which is why no other sizes are offered. Up to
+release 2.3.1 the cells stood at most 100 um apart. On the layouts of release 2.4 that let a clock gate's branch net
+reach 60.8 ps of slew at TT on the strip and 80.1 ps at SS on the derivative (run record Release 2.4, section Layouts on
+the way). The builder balances the branches to a skew target of 25 ps and estimates the clock wires with the resistance
+of M5.
 
 Register groups are gated through ``mxc_clock_gate``, an ICGx1 whose test enable is ``scan_en``, as the clock
 gating section below lists them. Before the tree is built the gates are sized to ICGx4 in SLVT, which saves the
@@ -885,17 +886,17 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the block's registers, with a minimum delay of 0 in both directions.
 Every port is registered at its edge with no logic between the pin and the flip-flop, except ``fwd_ready`` and
-``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a cycle. Every input
-pin still meets a single buffer or inverter first, which the flow puts back after global placement where placement's
-own repair took it away (``fwd_ready`` on a layout of release 2.4), and no later repair changes an input's net.
-``fwd_ready`` drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of the spill output
-register's clock gate, whose check is made at the gate's own clock pin, about 75 ps at SS ahead of the registers' mean
-(the ICGx4 and the BUFx16f and BUFx12f of its gated branch). On the layout of run ``release-2.0`` the gate's clock pin
-arrives 68.9 ps ahead of the registers' mean at SS, midway between its early and late arrival, and its early arrival,
-with which the check captures, 82.3 ps ahead; the enable keeps 88.5 ps of setup slack in the sign-off (run record
-Release 2.0, section Figures read again on the release layout). In the table the time left inside is the period less the
-outside budget and the setup uncertainty. The last column also takes off 15 ps of clock derate (5% of the 300 ps
-insertion) and 30 ps for a port register's offset from the mean, for ``dma_spill_ready`` also the 75 ps of the gated
+``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a cycle. Every input pin
+still meets a single buffer or inverter first, which the flow puts back after global placement where placement's own
+repair took it away (``fwd_ready`` on a layout of release 2.4), and no later repair changes an input's net.
+``fwd_ready`` drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of the spill
+output register's clock gate, whose check is made at the gate's own clock pin, about 75 ps at SS ahead of the registers'
+mean (the ICGx4 and the BUFx16f and BUFx12f of its gated branch). On the layout of run ``release-2.0`` the gate's clock
+pin arrives 68.9 ps ahead of the registers' mean at SS, midway between its early and late arrival, and its early
+arrival, with which the check captures, 82.3 ps ahead; the enable keeps 88.5 ps of setup slack in the sign-off (run
+record Release 2.0, section Figures read again on the release layout). In the table the time left inside is the period
+less the outside budget and the setup uncertainty. The last column also takes off 15 ps of clock derate (5% of the 300
+ps insertion) and 30 ps for a port register's offset from the mean, for ``dma_spill_ready`` also the 75 ps of the gated
 branch, and the data path inside carries its own 5% derate.
 
 .. list-table::
@@ -1717,8 +1718,9 @@ layout.
      - sign-off with ``signoff/mxc.toml`` and every own check
      - sign-off with ``signoff/mxc_tall.toml`` and every own check
    * - release run
-     - final DEF equal to release 2.2's, LEF equal to release 2.0's (``make compare-pins``)
-     - pin order against release 2.0's LEF (``make compare-pins ORDER=1``)
+     - LEF pins against those of the previous release (``make compare-pins``), in release 2.4 a LEF written from
+       release 2.3.1's floorplan
+     - the same
 
 The own checks are the tracker loop, the clock reports, the clock routing, the threshold-voltage mix, the hold
 buffers, the scan shift, the reset state, the spares and the equivalence of the final netlist. ``make track-usage``
@@ -1728,9 +1730,9 @@ Measured figures
 ----------------
 
 The estimates of this specification against the runs recorded in ``runs/``. Figures on SRAM paths rest on the
-macros' typical-only timing views and are estimates. The utilization figures of runs
-``release-2.2`` and ``release-2.3``, and the spare-cell figures of run ``release-2.2``, are in the sections Figures of
-the specification, read again, of their run records.
+macros' typical-only timing views and are estimates. The figures of run ``release-2.4`` are in run record Release
+2.4, and the floorplan utilization of runs ``release-2.2`` and ``release-2.3`` in the sections Figures of the
+specification, read again, of their run records.
 
 .. list-table::
    :header-rows: 1
@@ -1741,51 +1743,52 @@ the specification, read again, of their run records.
      - Measured, run
    * - synthesized and placed cells
      - 34,000 and 48,000
-     - 30,575 synthesized, 43,115 placed with 460 spare and tie cells (``release-2.2``)
+     - 30,550 synthesized, 42,100 placed with 460 spare and tie cells (``release-2.4``)
    * - outline at 53%
      - 407.38 x 82.08 um core
-     - 412.99 x 83.16 um core, frozen at RTL freeze, 52.9% at the floorplan and 55.9% on the final layout
-       (``release-2.2``)
+     - 412.99 x 83.16 um core, frozen at RTL freeze, 52.9% at the floorplan (``release-2.2``), 55.8% on the final
+       layout by the sign-off's cell and macro areas (``release-2.4``)
    * - turned bank pins reachable on M5
      - all
      - all 1,068, once the banks sit on M4 and M5 track crossings (``first-route``)
    * - tracker loop setup slack, SS
      - about 370 ps
-     - +144.4 ps at 800 ps on extracted parasitics (``release-2.2``)
+     - +147.7 ps at 800 ps on extracted parasitics (``release-2.4``)
    * - clock insertion, skew, port-register offset at SS
      - 300 ps, 30 ps, 30 ps
-     - 288.8 ps, 20.2 ps, 14.2 ps (``release-2.2``)
+     - 287.9 ps, 23.2 ps, 15.1 ps (``release-2.4``)
    * - SLVT share
      - at most 28%
-     - 11.2% (``release-2.2``)
+     - 11.5% (``release-2.4``)
    * - power on the workload, TT
      - 67 mW
-     - 88.9 mW, 64.1 mW of it the macros' Liberty power and estimates, 24.7 mW outside them (``release-2.2``)
+     - 88.5 mW, 64.2 mW of it the macros' Liberty power and estimates, 24.3 mW outside them (``release-2.4``)
    * - static drop, each rail
      - 0.6% at the 67 mW estimate
-     - 0.98% on VDD, 1.04% on VSS (``release-2.2``)
+     - 0.99% on VDD, 0.96% on VSS (``release-2.4``)
    * - scan chain length
      - about 530 flip-flops
-     - 724 to 726 on the core chains, 122 on the ``pclk`` chain (``release-2.2``)
+     - 724 to 726 on the core chains, 122 on the ``pclk`` chain (``release-2.4``)
    * - spare groups, share of the placed cells, worst reach
      - at least 40, about 1%, 30 um
-     - 46 groups, 414 spare cells, 0.96% of the placed cells, 26.9 um (``release-2.2``)
+     - 46 groups, 414 spare cells, 0.98% of the placed cells, 26.7 um (``release-2.4``)
    * - derivative: outline and utilization
      - 325.728 x 108.540 um, 52.9%
-     - 52.8% at the floorplan and 55.7% on the final layout, 43,002 cells (``release-2.3``)
+     - 52.8% at the floorplan (``release-2.3``), 55.9% on the final layout by the sign-off's cell and macro areas,
+       44,397 cells (``release-2.4``)
    * - derivative: upright bank pins reachable on M4
      - all
      - every bank pin routed on the kit's abstract, no router violation, DRC clean (``release-2.3``)
    * - derivative: tracker loop, clock insertion, skew, port-register offset at SS
      - positive, 300 ps, 30 ps, 30 ps
-     - +114.7 ps; 251.4 ps, 22.9 ps, 14.7 ps (``release-2.3``)
+     - +123.5 ps, then 268.1 ps, 21.3 ps and 14.7 ps (``release-2.4``)
    * - derivative: power outside the macros, static drop
      - 25.3 mW, 1.35%
-     - 24.4 mW; 1.11% on VDD and 1.20% on VSS at the scale bank, 0.47 to 0.53% at the stash banks (``release-2.3``,
-       ``tall-probe1``)
+     - 24.9 mW, and 1.11% on VDD and 1.20% on VSS at the scale bank (``release-2.4``), 0.47 to 0.53% at the stash
+       banks (``tall-probe1``)
    * - derivative: SLVT share, hold cells, spare groups
      - 28%, 5,000, about 1%
-     - 5.8%; 2,076 with 42 on scan inputs; 48 groups, 1.01%, 25.7 um (``release-2.3``)
+     - 8.4%, 2,860 hold cells with 51 on scan inputs, 48 groups, 0.97% and 25.7 um (``release-2.4``)
 
 Timing across levels
 --------------------

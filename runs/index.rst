@@ -800,5 +800,6 @@ timing is the flow's at global route after the clock tree, with propagated clock
 ``tall-trial-stacked-rerun`` ran the derivative's two trials again and are recorded in ``mxc-tall.rst``.
 
 The runs of release 2.4 are recorded in ``release-2.4.rst``. ``bench-old-rtl`` ran the locked bench of release 2.4 on
-the RTL before the fix. ``candidate-2.4a`` to ``candidate-2.4d`` each laid out both levels from synthesis; their
-WNS is the sign-off's setup at SS of ``mxc`` (and of ``mxc_tall`` where two stand), and the trials of release 2.4 that read only the clock report are given in the record alone.
+the RTL before the fix. ``candidate-2.4a`` to ``candidate-2.4d`` each laid out both levels from synthesis. Their WNS
+is the sign-off's setup at SS of ``mxc`` (and of ``mxc_tall`` where two stand). The trials of release 2.4 that read
+only the clock report are given in the record alone.

@@ -68,13 +68,17 @@ Static drop at a row end
               fail ir_drop_pct: 1.3899 (at most 1.35)
       "text": "1.3899 % (at most 2.5), 9.73 mV at clkbuf_5_0__f_core_clk (255.852, 40.5)"
 
+   The last line is from that run's ``signoff/full/report.json``, read during the run. The build folder was used
+   again for ``candidate-2.4c``, whose report replaced it, so only the first two lines, from the log of ``make
+   signoff-level``, are kept.
    The BUFx12f ``clkbuf_5_0__f_core_clk`` sat at the west end of a row in the channel between two tile-buffer macros
    (x 255.258 to 267.030 um). The VSS strap at x 255.18 um falls 18 nm outside that row, so the row's VSS rail met
    its first via at x 260.58 um, 5.3 um from the buffer, and the VSS drop rose from 0.96% in ``candidate-2.4a`` to
    1.39%. After the tree is built, ``flow/clock_buffer_rails.tcl`` (701305e) moves each cell that drives a clock net
    along its row until both of its rails are fed as well as at the middle of a row between two straps 5.4 um apart
-   (1.35 um of rail, the two sides taken in parallel). Cells inside a row never move. 17 clock cells moved at
-   ``mxc``, by at most 3.3 um, and 48 at ``mxc_tall``.
+   (1.35 um of rail, the two sides taken in parallel). Cells inside a row never move. In ``candidate-2.4c`` 17 clock
+   cells moved at ``mxc`` and 48 at ``mxc_tall``, and in run ``release-2.4``, with the tree of 5f43428, 14 moved at
+   ``mxc`` and 55 at ``mxc_tall``, by at most 3.35 and 3.24 um (the clock tree stage's logs).
 
 Clock slew
    Run ``candidate-2.4c`` (701305e) gave SIGNOFF PASS at both levels, but the own clock report failed at both. At
@@ -130,15 +134,16 @@ clock report missed one target:
 
 The net above that SRAM buffer, ``clknet_6_3__f_core_clk``, is driven by a BUFx12f at (125.28, 73.98) and feeds four
 leaf buffers and two SRAM buffers, at (76.63, 23.76) and (165.94, 1.35), that is 99 and 113 um from the driver. The
-placement estimate cannot show such a net: in ``trial-dist80-single`` the branch input that read
+placement estimate cannot show such a net. In ``trial-dist80-single`` the branch input that read
 90.9 ps at SS once routed, ``clkbuf_leaf_0__12655_/A``, read 41.0 ps with the placement estimate after the tree
-(propagated clocks, the flow's wire model, read at the clock tree stage's database). The item stands in
-``signoff/pending`` with these figures.
+(propagated clocks, the flow's wire model, read at the clock tree stage's database, in a log kept beside the release
+run's build folder as ``placement-estimate-trial-dist80-single.log``). The item stands in ``signoff/pending`` with
+these figures.
 
-Neither ``make signoff`` nor a make call for one level may start the other level's layout while the synthesis that
-both share is being built: a start of both levels 30 s apart from an empty folder removed the synthesized netlist
-under the first (``sha256sum: build/flow/synth/mxc.v: No such file or directory``), which was then started again.
-``make signoff`` builds the levels one after the other and is not affected.
+Two make calls for different levels must not be started together on an empty build folder, since both build the one
+synthesis. A start of both levels 30 s apart removed the synthesized netlist under the first, which stopped and was
+started again. Its log was overwritten by the second start, so the message is not kept. ``make signoff`` builds the
+levels one after the other and is not affected.
 
 Release run
 -----------
@@ -148,8 +153,8 @@ SIGNOFF_FLAGS=--release``, which lays out and signs off both levels in turn, eac
 each level it then ran ``make views``, ``check-views``, ``port-timing``, ``model-flat``, the three checks' cases
 ``model-flat-case``, ``port-timing-case`` and ``check-views-case``, ``hold-margin`` and ``layout-picture``. Each
 level's LEF was compared with a LEF written from release 2.3.1's floorplan of the same level (``make compare-pins
-REFERENCE_LEF=...``), since the views of release 2.3.1 were not kept: a clone of 1cf5209 was built to its floorplan
-and ``write_abstract_lef -bloat_occupied_layers`` written from ``2_floorplan.odb``. The final DEFs equal those of
+REFERENCE_LEF=...``), since the views of release 2.3.1 were not kept. For it a clone of 1cf5209 was built to its
+floorplan and ``write_abstract_lef -bloat_occupied_layers`` written from ``2_floorplan.odb``. The final DEFs equal those of
 ``candidate-2.4d`` at both levels, and so do the sign-off's figures.
 
 .. list-table::
@@ -186,7 +191,8 @@ The sign-off's summary ends, for ``mxc`` and then for ``mxc_tall``:
    SIGNOFF PASS mxc_tall: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The clone has no locked folder beside it, so the ``lock`` check had nothing to compare there. ``signoff lock`` in the
-project's own checkout gave ``LOCK PASS`` (0 of 16 locked files missing or changed). The ``rtl`` check passed at both
+project's own checkout at 84ac404 gave ``LOCK PASS`` (0 of 16 locked files missing or changed, log
+``signoff-lock.log`` beside the release run's build folder). The ``rtl`` check passed at both
 levels (6 of 6 items), so ``signoff/pending`` no longer lists it.
 
 .. list-table:: Before and after
@@ -306,8 +312,18 @@ The release 2.3.1 figures are those of run record Release 2.3.1. Lines of the ru
    "text": "1.1089 % (at most 2.5), 7.76 mV at u_stash.u_scale_bank.u_macro (112.64, 11.904)"
    "text": "1.199 % (at most 2.5), 8.39 mV at u_stash.u_scale_bank.u_macro (112.64, 11.52)"
 
-The figures of the report are quoted as key and value pairs, several to a line. The core chains hold 724 to 726
-stages at ``mxc`` (chain 10 at 724 in the ``make signoff`` log) and 725 to 726 at ``mxc_tall``.
+The figures of the report are quoted as key and value pairs, several to a line. The cell, core and macro areas,
+from which the specification's utilization on the final layout is taken ((cell area + macro area) / core area,
+55.8% and 55.9%):
+
+.. code-block:: text
+
+   "cell_area_um2": 6943.9437,  "core_area_um2": 34344.41472,  "macro_area_um2": 12203.472,  "synth_cells": 30550
+   "cell_area_um2": 7037.88264,  "core_area_um2": 34421.16384,  "macro_area_um2": 12203.472,  "synth_cells": 30550
+
+The core chains hold 724 to 726 stages at ``mxc`` (chain 10 at 724 in the ``make signoff`` log) and 725 to 726 at
+``mxc_tall``. The spare cells are 46 groups of 10 at ``mxc`` (``spare cells: 46 groups of 10 cells``, 460 with their
+tie cells, ``pre cts: 460 spare cells fixed``).
 
 Views
 -----
@@ -360,7 +376,9 @@ message that names the pins (``scripts/model_flat.tcl`` after 0f8d36c), which th
 
    FAIL model against flat: flat timing breaks a transition limit at every point of axis 0 with the others at the centre 20/20/3, so the block has no range to compare the models in: {clkbuf_sram11207/A 72.79 70.00} {clkbuf_sram11204/A 72.57 70.00}
 
-The sign-off and the own clock report time those pins without the constraints' derates (69.5 ps at SS).
+The own clock report times those pins without the constraints' derates (69.5 ps at SS, ``make clock-report``). The
+same pins read 72.79 and 72.57 ps with derates in a session of the router's timer on the hand-off views (log
+``derated-slew-mxc_tall.log`` beside the release run's build folder).
 
 Hold margin
 -----------
@@ -386,3 +404,14 @@ Not run or not checked
   but the rise was not investigated.
 - The clock slew at TT of the derivative and its model check are open (``signoff/pending``).
 - The shift models were not compared with the functional ones table by table again.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 577 s at
+84ac404, the commit of this record's first form:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL mxc_tall (not signed off): 4 passed; not applicable: lock; not run: design, bench, ...
+   exit 0 after 577 s
