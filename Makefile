@@ -167,7 +167,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(BANK_LEF) $(CONSTRAINTS) flow/config.mk flow/$(L
   flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/write_def.tcl $(STOCK_FLOW)
 PLACE_INPUTS = flow/scan_stitch.tcl flow/port_buffers.tcl flow/spare_cells.tcl flow/read_slow_corner.tcl flow/report_timing.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_buffer_rails.tcl flow/scan_restitch.tcl flow/read_corners.tcl flow/report_stage.tcl \
-  $(if $(filter 1,$(CLOCK_TRUNK)),flow/clock_trunk.tcl)
+  flow/clock_net_split.tcl $(if $(filter 1,$(CLOCK_TRUNK)),flow/clock_trunk.tcl)
 ROUTE_INPUTS = flow/clock_routing.tcl flow/post_global_route.tcl $(CLOCK_NET_LAYERS_HOOK)
 FINAL_INPUTS = flow/final_report.tcl flow/final_timing.tcl
 

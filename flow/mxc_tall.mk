@@ -29,3 +29,9 @@ export MACRO_PLACE_HALO = 0 0
 # SRAM buffers first chose one upper tree net for four of them: with nine loads over 108 um, its slew reached 73.7 ps
 # at SS against the limit of 70 (flow/post_cts.tcl). At most two SRAM buffers share a net here.
 export SRAM_BUFFERS_PER_NET = 2
+
+# Two tree nets reached 61.6 and 58.5 ps of clock slew at TT on the routed layout of release 2.4 against the plan's
+# 60 ps: an upper net whose two SRAM buffers stood 99 and 113 um from its driver, and a clock gate's branch net of nine
+# leaf buffers spread over 83 um. On the placement estimate at SS they read 79.1 and 60.3 ps and every other net at
+# most 50.3 ps, so a net over 55 ps there is split in two (flow/clock_net_split.tcl).
+export CLOCK_SPLIT_SLEW = 55

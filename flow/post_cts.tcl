@@ -158,6 +158,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   estimate_parasitics -placement
 }
+source flow/clock_net_split.tcl
 foreach entry $sram_buffers target $targets {
   lassign $entry inst_name buffer_name
   set_dont_touch [get_cells $buffer_name]

@@ -1,0 +1,125 @@
+# A level may bound the slew of the clock tree's nets on the placement estimate at the slow corner
+# (CLOCK_SPLIT_SLEW in ps, flow/LEVEL.mk). A buffer whose net is slower at any load than that gets a copy of the same
+# size on the same input net, and the loads are shared out between the two by place. The level keeps its depth, so
+# the registers and SRAMs below move by a few ps at most, where an added stage would move them by a buffer's delay.
+set split_limit [expr {[info exists ::env(CLOCK_SPLIT_SLEW)] ? $::env(CLOCK_SPLIT_SLEW) : 0}]
+if {$split_limit > 0} {
+  set block [ord::get_db_block]
+
+  proc worst_load_slew {net} {
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    return $worst
+  }
+
+  proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+  }
+
+  proc centre {places} {
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+      set x [expr {$x + [lindex $place 0]}]
+      set y [expr {$y + [lindex $place 1]}]
+    }
+    list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+  }
+
+  # slow nets, found before any is changed
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {$slew <= $split_limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] < 3} {
+      puts [format "clock net split: %s reads %.1f ps but its driver %s cannot be copied" [$net getName] $slew \
+        [$inst getName]]
+      continue
+    }
+    lappend slow [list $net $inst $slew]
+  }
+
+  # The two loads farthest apart start the two groups, and every other load joins the nearer. Each driver then stands
+  # halfway from the old place to the middle of its group.
+  foreach entry $slow {
+    lassign $entry net inst slew
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        lappend loads [list $load [list $x $y]]
+      }
+    }
+    set span -1
+    foreach first $loads {
+      foreach second $loads {
+        set length [distance [lindex $first 1] [lindex $second 1]]
+        if {$length > $span} {
+          set span $length
+          set seeds [list [lindex $first 1] [lindex $second 1]]
+        }
+      }
+    }
+    set kept {}
+    set moved {}
+    foreach load $loads {
+      if {[distance [lindex $load 1] [lindex $seeds 0]] <= [distance [lindex $load 1] [lindex $seeds 1]]} {
+        lappend kept $load
+      } else {
+        lappend moved $load
+      }
+    }
+
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $copy_net
+    }
+
+    set old [$inst getLocation]
+    foreach cell [list $inst $copy] group [list $kept $moved] {
+      set places {}
+      foreach load $group {
+        lappend places [lindex $load 1]
+      }
+      lassign [centre $places] x y
+      $cell setLocation [expr {round(([lindex $old 0] + $x) / 2)}] [expr {round(([lindex $old 1] + $y) / 2)}]
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "clock net split: %s read %.1f ps at %d loads, %d now driven by %s" [$net getName] $slew \
+      [llength $loads] [llength $moved] [$copy getName]]
+  }
+
+  if {[llength $slow] > 0} {
+    global_connect
+    detailed_placement
+    source flow/clock_buffer_rails.tcl
+    estimate_parasitics -placement
+    foreach entry $slow {
+      lassign $entry net inst
+      set copy_net [$block findNet [$net getName]_split]
+      puts [format "clock net split: %s now %.1f ps, %s %.1f ps" [$net getName] [worst_load_slew $net] \
+        [$copy_net getName] [worst_load_slew $copy_net]]
+    }
+  }
+  puts "clock net split: [llength $slow] nets over $split_limit ps split"
+}
