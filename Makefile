@@ -451,12 +451,12 @@ model-flat-case: $(VIEWS)/MANIFEST.txt
 	python3 tests/cases/model_flat/shift_arc.py $(VIEWS)/$(VIEW_NAME)_SS.lib $(MODEL_FLAT_CASE)/entry.lib \
 	  --pin dma_fill_ready --early --shift 19
 	python3 tests/cases/model_flat/shift_entry.py $(MODEL_FLAT_CASE)/entry.lib $(MODEL_FLAT_CASE)/models/$(VIEW_NAME)_SS.lib \
-	  --pin $(MODEL_FLAT_CASE_PIN) --table rise_constraint --related 20 --constrained 80 --shift -2
+	  --pin $(MODEL_FLAT_CASE_PIN) --table rise_constraint --related 20 --constrained 40 --shift -2
 	if $(MAKE) --no-print-directory model-flat MODEL_FLAT_DIR=$(MODEL_FLAT_CASE)/check MODEL_FLAT_MODES=func \
 	  MODEL_FLAT_MODELS=$(MODEL_FLAT_CASE)/models > $(MODEL_FLAT_CASE)/check.log 2>&1; then \
 	  echo "FAIL model-flat case: models with an optimistic table entry and a long early arc passed"; exit 1; fi
 	grep "^FAIL model against flat: dma_fill_ready min rise at SS, data 20 ps, clock 20 ps, load 3 fF" $(MODEL_FLAT_CASE)/check.log
-	grep "^FAIL model against flat: $(MODEL_FLAT_CASE_PIN) setup rise at SS, data 80 ps, clock 20 ps, load 3 fF" \
+	grep "^FAIL model against flat: $(MODEL_FLAT_CASE_PIN) setup rise at SS, data 40 ps, clock 20 ps, load 3 fF" \
 	  $(MODEL_FLAT_CASE)/check.log
 
 # loss of hold slack per endpoint from the clock tree and the repair after global routing to the final layout, and
