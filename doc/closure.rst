@@ -1,17 +1,13 @@
 Rockslide-MXC closure record
 ============================
 
-Release 2.4 hands over two layouts of one netlist at 800 ps (1.25 GHz), both laid out anew from synthesis after a
-fix of the core-register crossing: ``mxc`` in the 5:1 strip of 415.152 x 85.320 um (final DEF ``9f920a55...``) and
-the derivative ``mxc_tall`` in a 3:1 outline of 325.728 x 108.540 um (final DEF ``052081ff...``). Run
-``release-2.4`` built both from commit 0f8d36c in a fresh clone with an empty build folder at eight threads (run record
-Release 2.4). Under the release bars the sign-off command gives SIGNOFF PASS at both levels. Every own check passes
-at ``mxc``, which is signed off. At ``mxc_tall`` the own clock report reads 61.6 ps of clock slew at TT at one SRAM
-buffer against the plan's 60 ps, and the check of the timing models against flat timing cannot run, since the same
-net is over the 70 ps clock-path limit there with the constraints' derates. The derivative is therefore not signed
-off (`Hold and clock margins`_, `Timing models`_). Earlier releases
-are in their run records. Figures with no run named are ``release-2.4``'s (run record Release 2.4), and where two
-stand together the first is ``mxc``'s.
+Release 2.4.1 hands over two layouts of one netlist at 800 ps (1.25 GHz): ``mxc`` in the 5:1 strip of 415.152 x
+85.320 um (final DEF ``9f920a55...``, release 2.4's) and the derivative ``mxc_tall`` in a 3:1 outline of 325.728 x
+108.540 um (final DEF ``6c2a0a71...``), laid out again with its clock tree's two slowest nets split in two. Run
+``release-2.4.1`` built both from commit de59c8d in a fresh clone with an empty build folder at eight threads (run
+record Release 2.4.1). Under the release bars the sign-off command gives SIGNOFF PASS at both levels, and every own
+check passes at both, so both are signed off. Earlier releases are in their run records. Figures with no run named
+are ``release-2.4.1``'s (run record Release 2.4.1), and where two stand together the first is ``mxc``'s.
 
 How each class was closed
 -------------------------
@@ -22,43 +18,45 @@ Setup
    +92.4 ps (``margin75-timing``). At 800 ps no RTL or layout script changed for timing (run record Speed grade
    1.25 GHz). Upright, the derivative's stash banks lost up to 223 ps into their write pins from placement to global
    route (runs ``tall-trial-facing-v1`` and ``tall-trial-stacked-v1``), so they stand upside down, and its facing
-   tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +88.9 and +75.5 ps.
+   tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +88.9 and +75.1 ps.
 
 Hold
    Hold is repaired at both corners with RVT buffers and the kit's delay cells, keeping 12 ps in hand, and once more
    on the final global routes, after the chains are stitched again along the tree (run record Hold recovery). Each
-   reset input takes three RVT buffers for the shift mode (run ``reset-hold``). Hold at FF is +8.6 and +6.9 ps.
+   reset input takes three RVT buffers for the shift mode (run ``reset-hold``). Hold at FF is +8.6 and +9.6 ps.
 
 Port budgets
    Budgets count from the mean clock arrival, known only once the tree is built, so the flow reads the constraints
    again after the tree. Every input pin meets a single buffer or inverter, which the flow puts back after global
    placement where placement's repair took it (``fwd_ready``, run ``candidate-2.4a``). In the sign-off the port
-   registers lie within 15.7 and 14.1 ps of the mean against 30 ps, and the models keep at least 90.9 and 79.2 ps
-   of setup and 11.2 and 11.4 ps of hold in the tables of ``make port-timing``, a target that fails on the
-   derivative because it ends with the model check.
+   registers lie within 15.7 and 15.5 ps of the mean against 30 ps, and the models keep at least 90.9 and 82.0 ps
+   of setup and 11.2 and 13.7 ps of hold in the tables of ``make port-timing``.
 
 Transitions
    The limits are 70 ps on clock and 160 ps on data paths. Design repair runs with both scan inputs free, since the
    functional constraints hold the bypass nets constant (runs ``scan-mode-free-electrical``, ``margin75-timing``).
-   Four SRAM buffers on one net of the derivative reached 73.7 ps (run ``tall-1``), so at most two share a net there.
+   Four SRAM buffers on one net of the derivative reached 73.7 ps (run ``tall-1``), so at most two share a net there,
+   and its tree nets over 55 ps on the placement estimate at SS are split in two (run ``tall-split``).
 
 Clock tree
    The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 187 trunk
    nets, held to M5 to M7 under double spacing by the rule of run ``net-layers``. Its cells stand at most 90 um apart
    since release 2.4, where 100 um let a gate's branch net reach 60.8 ps at TT and 80.1 ps at SS (run
-   ``candidate-2.4c``). Insertion at SS is 287.9 and 268.1 ps against 300, register skew 23.2 and 21.3 ps against 30,
-   and clock slew at TT 55.3 ps against 60 at ``mxc`` and 61.6 ps at ``mxc_tall``, which misses it.
+   ``candidate-2.4c``). On the derivative two nets read 61.6 and 58.5 ps at TT in release 2.4, and the flow now splits
+   a net over 55 ps on the placement estimate at SS, which found those two (run ``tall-split``). Insertion at SS is
+   287.9 and 272.2 ps against 300, register skew 23.2 and 29.9 ps against 30, and clock slew at TT 55.3 and 44.5 ps
+   against 60.
 
 Power and static drop
    Release 2.2 gated seven register groups that the workload changes rarely and gave the scale bank a grid of its own,
    which took power outside the macros from 26.33 to 24.72 mW and the drop from 1.50% to 1.04% (run record Release
    2.2). The derivative adds an M5 grid of its stash banks. Clock cells at a row end move in until their rails are
-   fed as well as mid-row, since one at a channel row's end read 1.39% (run ``candidate-2.4b``). Release 2.4 reads
-   24.30 and 24.90 mW and 0.99% and 1.20% (goals 25.3 mW, 1.35%).
+   fed as well as mid-row, since one at a channel row's end read 1.39% (run ``candidate-2.4b``). Release 2.4.1 reads
+   24.30 and 24.93 mW and 0.99% and 1.20% (goals 25.3 mW, 1.35%).
 
 Routing
-   Signals stay on M1 to M7 and the supply on M8 and M9, with 0 router violations. Release 2.4's global route leaves
-   7 tracks over the adjusted capacity at ``mxc`` and 418 tracks on 395 gcell edges at ``mxc_tall``, none short of
+   Signals stay on M1 to M7 and the supply on M8 and M9, with 0 router violations. The first global route leaves
+   7 tracks over the adjusted capacity at ``mxc`` and 401 tracks on 381 gcell edges at ``mxc_tall``, none short of
    tracks. The derivative's trial routes of release 2.3 left 169 gcell edges over it with facing pairs and 244 with
    stacked ones.
 
@@ -90,16 +88,18 @@ Run                Level     Period  Setup at SS   Hold at FF   Power     Drop  
 ``tall-1``         mxc_tall  800     +77.8 (flow)  +9.9 (flow)  not read  1.20%  not read    not read
 ``release-2.3.1``  mxc_tall  800     +92.2         +4.4         24.41     1.20%  2,076       43,002
 ``release-2.4``    mxc_tall  800     +75.5         +6.9         24.90     1.20%  2,860       44,397
+``release-2.4.1``  mxc_tall  800     +75.1         +9.6         24.93     1.20%  3,124       44,716
 =================  ========  ======  ============  ===========  ========  =====  ==========  ========
 
 Worst paths
 -----------
 
-The excerpts are from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of run ``release-2.4``'s sign-off
-in ``build/signoff/full`` and ``build/signoff/tall`` (ns), the first path of the ``core_clk`` group. At both levels
-the worst setup path is a fill data input through its port buffer, which hold repair made a delay cell, and a second
-delay cell, and the worst hold path, the same in shift, is another fill data input, behind its port buffer and a
-delay cell at ``mxc`` and behind a pair of repair's inverters and its port buffer at ``mxc_tall``.
+The excerpts are from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the sign-off in
+``build/signoff/full`` and ``build/signoff/tall`` (ns), the first path of the ``core_clk`` group: ``mxc``'s from run
+``release-2.4.1``, which equal run ``release-2.4``'s, then ``mxc_tall``'s. At ``mxc`` the worst setup path is a fill
+data input through its port buffer, which hold repair made a delay cell, and a second delay cell, and at ``mxc_tall``
+the spill request input through the same kind of cells. The worst hold path, the same in shift, is a fill data input
+at both levels, behind its port buffer and a delay cell.
 
 .. code-block:: text
 
@@ -108,22 +108,22 @@ delay cell at ``mxc`` and behind a pair of repair's inverters and its port buffe
         1    1.0643    0.0233    0.0358    0.7933 v input297/Y (HB1xp67_ASAP7_75t_R)
         1    0.5849    0.0317    0.1061    0.8994 v hold14440/Y (HB4xp67_ASAP7_75t_R)
                                            0.0889   slack (MET)
-   Startpoint: dma_fill_data[154] (input port clocked by core_clk)
-   Endpoint: u_dma_port.fill_port_data[154]$_DFF_P_
-        1    1.6981    0.0331    0.0432    0.7770 v input197/Y (HB1xp67_ASAP7_75t_R)
-        1    0.5912    0.0318    0.1095    0.8865 v hold18064/Y (HB4xp67_ASAP7_75t_R)
-                                           0.0755   slack (MET)
+   Startpoint: dma_spill_req_valid (input port clocked by core_clk)
+   Endpoint: u_dma_port.spill_request_valid$_DFF_P_
+        1    0.7728    0.0188    0.0337    0.7635 v input407/Y (HB1xp67_ASAP7_75t_R)
+        1    0.5385    0.0258    0.0778    0.8414 v hold14917/Y (HB3xp67_ASAP7_75t_R)
+        1    0.5348    0.0204    0.0567    0.8980 v hold14918/Y (HB2xp67_ASAP7_75t_R)
+                                           0.0751   slack (MET)
    Startpoint: dma_fill_data[20] (input port clocked by core_clk)
    Endpoint: u_dma_port.fill_port_data[20]$_DFF_P_
         1    3.1083    0.0106    0.0132    0.1748 v input259/Y (BUFx2_ASAP7_75t_L)
         1    0.5915    0.0116    0.0327    0.2075 v hold14879/Y (HB3xp67_ASAP7_75t_R)
                                            0.0086   slack (MET)
-   Startpoint: dma_fill_data[221] (input port clocked by core_clk)
-   Endpoint: u_dma_port.fill_port_data[221]$_DFF_P_
-        1    2.2056    0.0157    0.0099    0.1575 ^ rebuffer10661/Y (INVx1_ASAP7_75t_L)
-        1    7.8272    0.0150    0.0066    0.1641 v rebuffer10662/Y (INVx4_ASAP7_75t_L)
-        1    5.6465    0.0172    0.0216    0.1857 v input272/Y (BUFx2_ASAP7_75t_L)
-                                           0.0069   slack (MET)
+   Startpoint: dma_fill_data[189] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[189]$_DFF_P_
+        1    9.9703    0.0289    0.0192    0.1673 v input235/Y (BUFx2_ASAP7_75t_L)
+        1    0.5801    0.0085    0.0266    0.1939 v hold14877/Y (HB1xp67_ASAP7_75t_R)
+                                           0.0096   slack (MET)
 
 Tracker loop
 ------------
@@ -136,7 +136,7 @@ parasitics. It printed, for ``mxc`` and then ``mxc_tall``, paths from one bit of
 
    tracker loop: worst setup slack 147.7 ps at the slow corner with derates, 480 endpoints, from column[13].u_tracker.amax[1]$_DFFE_PP_/QN to column[13].u_tracker.amax[4]$_DFFE_PP_/D
    tracker loop: pass
-   tracker loop: worst setup slack 123.5 ps at the slow corner with derates, 480 endpoints, from column[24].u_tracker.amax[1]$_DFFE_PP_/QN to column[24].u_tracker.amax[4]$_DFFE_PP_/D
+   tracker loop: worst setup slack 105.0 ps at the slow corner with derates, 480 endpoints, from column[10].u_tracker.amax[1]$_DFFE_PP_/QN to column[10].u_tracker.amax[10]$_DFFE_PP_/D
    tracker loop: pass
 
 What rests on estimates
@@ -154,10 +154,10 @@ What is open
 Equivalence check of mxc
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to release 2.3.1 the sign-off's ``rtl`` check failed on ``mxc``'s layout by leaving one row-quantizer register of
-the final netlist and its RTL partner unpaired, while ``equiv`` and ``make equivalence-final`` proved the netlist
-equal, so the item stood in ``signoff/pending`` as a fault of the command. On release 2.4's layouts the check passes
-at both levels, and the row is removed. The fault was not found, so it can come back on another netlist, and
+Up to release 2.3.1 the sign-off's ``rtl`` check failed on ``mxc``'s layout by leaving one row-quantizer register of the
+final netlist and its RTL partner unpaired, while ``equiv`` and ``make equivalence-final`` proved the netlist equal, so
+the item stood in ``signoff/pending`` as a fault of the command. On the layouts of releases 2.4 and 2.4.1 the check
+passes at both levels, and the row is removed. The fault was not found, so it can come back on another netlist, and
 ``make equivalence-final`` still runs at every sign-off.
 
 Mutants and bench
@@ -179,20 +179,19 @@ Mutants and bench
 Hold and clock margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's clock slew at TT reaches 61.6 ps at the input of SRAM buffer ``clkbuf_sram11204`` against the
-plan's 60 ps, and 69.5 ps at SS against the constraints' 70 ps. The net above it feeds four leaf buffers and two SRAM
-buffers, 99 and 113 um from its driver, which the SRAM buffers chose for their registers' arrival. Tree cells 80 um
-apart took register skew to 35 to 45 ps, one SRAM buffer a net took SRAM skew to -37.2 ps, a reach of 90 um for
-the SRAM buffers' nets took it to -37.7 ps, and the builder's own slew aim of 60 ps left 85.1 ps at an SRAM buffer of
-``mxc`` (run record Release 2.4, section Layouts on the way). The item stands in ``signoff/pending``. In run
-``trial-dist80-single`` the placement estimate read 41.0 ps at a branch input that read 90.9 ps once routed, so the
-flow does not see such nets before routing.
+Hold at FF keeps 8.6 and 9.6 ps. The 12 ps hold repair margin covers the largest loss from global route to the extracted
+layout at ``mxc``, 7.6 ps (``make hold-margin``), but not at ``mxc_tall``, where it is 13.8 ps, so hold there
+was repaired on global routes with 1.8 ps less in hand than the loss took. No top has been timed flat, so a
+top should time hold across the boundary. Insertion at SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps,
+3.7 ps earlier than release 2.3.1's 261.2 ps.
 
-Hold at FF keeps 8.6 and 6.9 ps. The 12 ps hold repair margin covers the largest loss from global route to the extracted
-layout at ``mxc``, 7.6 ps (``make hold-margin``), but not at ``mxc_tall``, where it is 13.7 ps, so hold there was
-repaired on global routes with 1.7 ps less in hand than the loss took. No top has been timed flat, so a top should time
-hold across the boundary. Insertion at SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps, 3.7 ps earlier
-than release 2.3.1's 261.2 ps. The derivative's sign-off skew is 25.4 ps against 30.
+The derivative's register skew at SS is 29.9 ps against the plan's 30 ps, between
+``u_row_quant.stage3_group[2].data[98]`` and ``u_dma_port.g_fill_entry[0].words[6]``, which a scan hop through three
+scan repeaters joins, with 162.8 ps of hold slack at SS between them (probe ``tall-skew``, a session of the router's
+timer on the final SPEF). Release 2.4's layout has no path between the two. The flip-flop of the fill entry arrives 10.2
+ps later than in release 2.4, since the root net of its gate's branch was routed over 140.7 um against 109.1 um, with
+its driver and the next buffer of the path in the same places. The sign-off's clock skew figure, which no check bounds,
+is 32.0 ps there against 25.4 ps in release 2.4 and 26.5 ps at ``mxc``.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -214,11 +213,14 @@ derivative's R180 banks one VDD M5 stripe stands over the pin column with no M4 
 Timing models
 ~~~~~~~~~~~~~
 
-The derivative's models are not compared with flat timing in release 2.4. With the constraints' derates, flat timing at
-SS puts the inputs of the two SRAM buffers of `Hold and clock margins`_ at 72.8 and 72.6 ps against the 70 ps clock-path
-limit at every point of the grid, so the block has no range to compare them in, and ``make model-flat`` fails
-(``model_flat`` in ``signoff/pending``). Their port timing tables pass, but ``make port-timing`` fails there, since it
-ends with the model check. There is no TT model. The models of ``mxc`` are compared with flat timing one axis at a time
+The models of ``mxc`` hold up to 144 ps of data input transition and those of ``mxc_tall`` up to 73 ps. Beyond that
+flat timing of the derivative passes 160 ps at ``rebuffer1903/A``, an INVx1 that setup repair put on
+``dma_fill_data[38]`` as that input's single stage. It stands at (122.2, 1.4) um, with 188 um of wire from its pin on
+the west edge, and its register ``u_dma_port.fill_port_data[38]`` at x 113.6 um. At the derivative 86 of the 256 fill
+port registers stand more than 50 um in from the west edge, up to 117.1 um, where ``mxc`` keeps all of them within
+23.8 um (probe ``tall-fill-places`` on the final layouts of run ``release-2.4.1``). The same cells stand in the same
+places in release 2.4's layout. A top that drives the fill inputs with edges slower than 73 ps is outside the
+derivative's models. There is no TT model. The models of ``mxc`` are compared with flat timing one axis at a time
 about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by the output
 transitions given to a top. They keep a hold check on the two reset inputs, which the constraints remove. A top timing
 the shift mode flat in the open timer must read the kit's clock-gate Liberty without its falling-arc condition, as the
@@ -242,8 +244,9 @@ Engineering changes and estimates
 The metal-only stages pad no short hop themselves, so a change would write a spare buffer into its table by hand. The
 router's retry of detailed routing around changed cells is untested, and a patch that adds a clock gate is not handled
 by the change's scripts (run record Release 1.2 change). The stage power estimate (``make stage-power``) is calibrated
-on one layout and confirmed on three more, the derivative's among them (24.52 mW against 24.41 mW in the sign-off of
-run ``release-2.3.1``). It was not run on release 2.4's layouts.
+on one layout and confirmed on four more, the derivative's among them (24.52 mW against 24.41 mW in the sign-off of
+run ``release-2.3.1``, and 24.93 mW against 24.93 mW in run ``release-2.4.1``). It was not run on ``mxc``'s layout
+of release 2.4.
 SRAM timing and the macros' power and drop are estimates (`What rests on estimates`_).
 
 Releases
@@ -262,4 +265,5 @@ Release  Commit   Change                                                       R
 2.3      d31af9f  ``mxc`` as 2.2, and the derivative ``mxc_tall``              ``runs/release-2.3.rst``
 2.3.1    1cf5209  layouts as 2.3, timing models of both modes over a range     ``runs/release-2.3.1.rst``
 2.4      0f8d36c  core-register read across a core reset, new layouts          ``runs/release-2.4.rst``
+2.4.1    de59c8d  ``mxc`` as 2.4, the derivative with two tree nets split       ``runs/release-2.4.1.rst``
 =======  =======  ===========================================================  ==========================

@@ -1240,6 +1240,9 @@ selected by the level and never by an instance or cell name, since both levels h
    * - SRAM buffers on one clock net
      - any number
      - at most two (``SRAM_BUFFERS_PER_NET``)
+   * - tree nets split in two
+     - none
+     - those over 55 ps of slew on the placement estimate at SS (``CLOCK_SPLIT_SLEW``)
    * - build folder
      - ``build/flow``
      - ``build/flow-tall``
@@ -1679,6 +1682,17 @@ under the banks. On the derivative's first routed layout, without the bound, fou
 (banks 1 to 3 and the scale bank) took their input from one net above the leaves, and the slew at the scale bank's
 SRAM buffer reached 73.7 ps at SS against the limit of 70 ps. The level ``mxc`` sets no bound.
 
+Once the SRAM buffers have their nets, a tree net whose slew on the placement estimate at SS exceeds 55 ps at any
+load is split in two (``CLOCK_SPLIT_SLEW``, ``flow/clock_net_split.tcl``). Its buffer gets a copy of the same cell on
+the same input net. The two loads farthest apart start two groups, every other load joins the nearer, and each of the
+two buffers stands halfway from the old place to the middle of its group. The tree keeps its depth, so the sinks
+below move by a few ps, where a buffer added in series would delay them by a whole stage. On release 2.4's derivative
+two nets read over 55 ps there and every other net at most 50.3 ps: the upper net ``clknet_6_3__f_core_clk``, whose
+two SRAM buffers stood 99 and 113 um from its driver (79.1 ps), and the branch net of a DMA fill-entry gate with nine
+leaf buffers (60.3 ps). Routed, they were the only nets over 45 ps at TT, with 61.6 and 58.5 ps against the limit of
+60 ps. The level ``mxc`` sets no bound, so its signed-off layout stays as it is. Its estimate reads up to 72.0 ps at
+nets that route within the limits, so a bound of 55 ps would split nets there that need no split.
+
 Scan has 16 chains by the rule of `Scan`_: chain 15 holds the ``pclk`` flip-flops and chains 0 to 14 the
 ``core_clk`` flip-flops, within 5% of each other, stitched along the tree with both ends of every core chain in the
 western third beside the scan ports. Spare cells follow `Spare cells`_, one group in each tile of a grid over the
@@ -1718,8 +1732,8 @@ layout.
      - sign-off with ``signoff/mxc.toml`` and every own check
      - sign-off with ``signoff/mxc_tall.toml`` and every own check
    * - release run
-     - LEF pins against those of the previous release (``make compare-pins``), in release 2.4 a LEF written from
-       release 2.3.1's floorplan
+     - LEF pins against those of the previous release (``make compare-pins``), in releases 2.4 and 2.4.1 a LEF
+       written from release 2.3.1's floorplan
      - the same
 
 The own checks are the tracker loop, the clock reports, the clock routing, the threshold-voltage mix, the hold
@@ -1731,7 +1745,8 @@ Measured figures
 
 The estimates of this specification against the runs recorded in ``runs/``. Figures on SRAM paths rest on the
 macros' typical-only timing views and are estimates. The figures of run ``release-2.4`` are in run record Release
-2.4, and the floorplan utilization of runs ``release-2.2`` and ``release-2.3`` in the sections Figures of the
+2.4, those of ``release-2.4.1`` in run record Release 2.4.1 (its ``mxc`` is release 2.4's layout), and the floorplan
+utilization of runs ``release-2.2`` and ``release-2.3`` in the sections Figures of the
 specification, read again, of their run records.
 
 .. list-table::
@@ -1775,20 +1790,20 @@ specification, read again, of their run records.
    * - derivative: outline and utilization
      - 325.728 x 108.540 um, 52.9%
      - 52.8% at the floorplan (``release-2.3``), 55.9% on the final layout by the sign-off's cell and macro areas,
-       44,397 cells (``release-2.4``)
+       44,716 cells (``release-2.4.1``)
    * - derivative: upright bank pins reachable on M4
      - all
      - every bank pin routed on the kit's abstract, no router violation, DRC clean (``release-2.3``)
    * - derivative: tracker loop, clock insertion, skew, port-register offset at SS
      - positive, 300 ps, 30 ps, 30 ps
-     - +123.5 ps, then 268.1 ps, 21.3 ps and 14.7 ps (``release-2.4``)
+     - +105.0 ps, then 272.2 ps, 29.9 ps and 17.0 ps (``release-2.4.1``)
    * - derivative: power outside the macros, static drop
      - 25.3 mW, 1.35%
-     - 24.9 mW, and 1.11% on VDD and 1.20% on VSS at the scale bank (``release-2.4``), 0.47 to 0.53% at the stash
+     - 24.9 mW, and 1.11% on VDD and 1.20% on VSS at the scale bank (``release-2.4.1``), 0.47 to 0.53% at the stash
        banks (``tall-probe1``)
    * - derivative: SLVT share, hold cells, spare groups
      - 28%, 5,000, about 1%
-     - 8.4%, 2,860 hold cells with 51 on scan inputs, 48 groups, 0.97% and 25.7 um (``release-2.4``)
+     - 12.5%, 3,124 hold cells with 46 on scan inputs, 48 groups, 0.97% and 25.7 um (``release-2.4.1``)
 
 Timing across levels
 --------------------

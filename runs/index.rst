@@ -754,6 +754,39 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 42,100 and 44,397 placed
      - 6,943.9 and 7,037.9
 
+   * - ``release-2.4``
+     - 0f8d36c
+     - final, sign-off under the release bars, views and their checks
+     - +88.9, +75.5
+     - 0
+     - +8.6, +6.9 at FF
+     - 7 and 418 over the adjusted capacity, none short
+     - 0
+     - 42,100 and 44,397 placed
+     - 6,943.9 and 7,037.9
+
+   * - ``tall-split``
+     - f9d8e5d with de59c8d's change not yet committed
+     - derivative final, sign-off, own checks, views and model check
+     - +75.1
+     - 0
+     - +9.6 at FF
+     - 401 over the adjusted capacity, none short
+     - 0
+     - 44,716 placed
+     - 7,039.8
+
+   * - ``release-2.4.1``
+     - de59c8d
+     - final, sign-off under the release bars, views and their checks
+     - +88.9, +75.1
+     - 0
+     - +8.6, +9.6 at FF
+     - 7 and 401 over the adjusted capacity, none short
+     - 0
+     - 42,100 and 44,716 placed
+     - 6,943.9 and 7,039.8
+
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
 ``first-route`` and ``reset-hold`` are recorded in ``first-route.rst``, with the figures of each stage, and their
@@ -803,3 +836,7 @@ The runs of release 2.4 are recorded in ``release-2.4.rst``. ``bench-old-rtl`` r
 the RTL before the fix. ``candidate-2.4a`` to ``candidate-2.4d`` each laid out both levels from synthesis. Their WNS
 is the sign-off's setup at SS of ``mxc`` (and of ``mxc_tall`` where two stand). The trials of release 2.4 that read
 only the clock report are given in the record alone.
+
+The runs of release 2.4.1 are recorded in ``release-2.4.1.rst``. ``tall-split`` laid out the derivative alone in a
+copy of run ``release-2.4``'s build folder and gave the final DEF of ``release-2.4.1``, whose ``mxc`` is release
+2.4's again.
