@@ -1,7 +1,4 @@
-# A level may bound the slew of the clock tree's nets on the placement estimate at the slow corner
-# (CLOCK_SPLIT_SLEW in ps, flow/LEVEL.mk). A buffer whose net is slower at any load than that gets a copy of the same
-# size on the same input net, and the loads are shared out between the two by place. The level keeps its depth, so
-# the registers and SRAMs below move by a few ps at most, where an added stage would move them by a buffer's delay.
+# bound of the level in ps, on the placement estimate at the slow corner (flow/LEVEL.mk); unset, no net is split
 set split_limit [expr {[info exists ::env(CLOCK_SPLIT_SLEW)] ? $::env(CLOCK_SPLIT_SLEW) : 0}]
 if {$split_limit > 0} {
   set block [ord::get_db_block]
@@ -54,8 +51,9 @@ if {$split_limit > 0} {
     lappend slow [list $net $inst $slew]
   }
 
-  # The two loads farthest apart start the two groups, and every other load joins the nearer. Each driver then stands
-  # halfway from the old place to the middle of its group.
+  # The buffer gets a copy of the same size on the same input net, and the loads are shared out between the two by
+  # place. The tree keeps its depth, so the sinks below move by a few ps, where an added stage would move them by a
+  # buffer's delay.
   foreach entry $slow {
     lassign $entry net inst slew
     set loads {}
@@ -65,6 +63,7 @@ if {$split_limit > 0} {
         lappend loads [list $load [list $x $y]]
       }
     }
+    # the two loads farthest apart seed the groups
     set span -1
     foreach first $loads {
       foreach second $loads {
@@ -95,6 +94,7 @@ if {$split_limit > 0} {
       [lindex $load 0] connect $copy_net
     }
 
+    # each driver halfway from the old place to the middle of its group
     set old [$inst getLocation]
     foreach cell [list $inst $copy] group [list $kept $moved] {
       set places {}
