@@ -39,7 +39,7 @@ Transitions
    and its tree nets over 55 ps on the placement estimate at SS are split in two (run ``tall-split``).
 
 Clock tree
-   The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 187 trunk
+   The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 189 trunk
    nets, held to M5 to M7 under double spacing by the rule of run ``net-layers``. Its cells stand at most 90 um apart
    since release 2.4, where 100 um let a gate's branch net reach 60.8 ps at TT and 80.1 ps at SS (run
    ``candidate-2.4c``). On the derivative two nets read 61.6 and 58.5 ps at TT in release 2.4, and the flow now splits
@@ -98,8 +98,8 @@ The excerpts are from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt
 ``build/signoff/full`` and ``build/signoff/tall`` (ns), the first path of the ``core_clk`` group: ``mxc``'s from run
 ``release-2.4.1``, which equal run ``release-2.4``'s, then ``mxc_tall``'s. At ``mxc`` the worst setup path is a fill
 data input through its port buffer, which hold repair made a delay cell, and a second delay cell, and at ``mxc_tall``
-the spill request input through the same kind of cells. The worst hold path, the same in shift, is a fill data input
-at both levels, behind its port buffer and a delay cell.
+the spill request input through its port buffer made a delay cell and two more delay cells. The worst hold path, the
+same in shift, is a fill data input at both levels, behind its port buffer and a delay cell.
 
 .. code-block:: text
 
@@ -213,18 +213,18 @@ derivative's R180 banks one VDD M5 stripe stands over the pin column with no M4 
 Timing models
 ~~~~~~~~~~~~~
 
-The models of ``mxc`` hold up to 144 ps of data input transition and those of ``mxc_tall`` up to 73 ps. Beyond that
-flat timing of the derivative passes 160 ps at ``rebuffer1903/A``, an INVx1 that setup repair put on
-``dma_fill_data[38]`` as that input's single stage. It stands at (122.2, 1.4) um, with 188 um of wire from its pin on
-the west edge, and its register ``u_dma_port.fill_port_data[38]`` at x 113.6 um. At the derivative 86 of the 256 fill
-port registers stand more than 50 um in from the west edge, up to 117.1 um, where ``mxc`` keeps all of them within
-23.8 um (probe ``tall-fill-places`` on the final layouts of run ``release-2.4.1``). The same cells stand in the same
-places in release 2.4's layout. A top that drives the fill inputs with edges slower than 73 ps is outside the
-derivative's models. There is no TT model. The models of ``mxc`` are compared with flat timing one axis at a time
-about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by the output
-transitions given to a top. They keep a hold check on the two reset inputs, which the constraints remove. A top timing
-the shift mode flat in the open timer must read the kit's clock-gate Liberty without its falling-arc condition, as the
-sign-off does (integration notes, section Hand-off views).
+The models of ``mxc`` hold up to 144 ps of data input transition and those of ``mxc_tall`` up to 73 ps. Beyond that flat
+timing of the derivative passes 160 ps at ``rebuffer1903/A``, an INVx1 that setup repair put on ``dma_fill_data[38]`` as
+that input's single stage. It stands at (122.2, 1.4) um, with 188 um of wire from its pin on the west edge, and its
+register ``u_dma_port.fill_port_data[38]`` at x 113.6 um. At the derivative 86 of the 256 fill port registers stand more
+than 50 um in from the west edge, up to 117.1 um, where ``mxc`` keeps all of them within 23.8 um (probe
+``tall-fill-places`` on the final layouts of run ``release-2.4.1``). The inverter and the registers stand in the same
+places in release 2.4's layout, where the inverter was SLVT. A top that drives the fill inputs with edges slower than 73
+ps is outside the derivative's models. There is no TT model. The models of both levels are compared with flat timing
+one axis at a time about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by
+the output transitions given to a top. They keep a hold check on the two reset inputs, which the constraints remove. A
+top timing the shift mode flat in the open timer must read the kit's clock-gate Liberty without its falling-arc
+condition, as the sign-off does (integration notes, section Hand-off views).
 
 Scan
 ~~~~
@@ -255,15 +255,15 @@ Releases
 =======  =======  ===========================================================  ==========================
 Release  Commit   Change                                                       Run record
 =======  =======  ===========================================================  ==========================
-1.0      73221c1  first layout, 889 ps, in the frozen outline                  ``runs/release-1.0.rst``
-1.0.1    8cf435d  views: sign-off extraction, constraints by mode and corner   ``runs/release-1.0.1.rst``
-1.1      e20a8b5  hold recovery: scan restitch, delay cells, RVT flip-flops    ``runs/release-1.1.rst``
-1.2      d2ad340  ``CONFIG`` and scale rule 1, a change on 1.1's layout        ``runs/release-1.2.rst``
-2.0      2a1c924  the 1.25 GHz grade, new layout at 800 ps with spare cells    ``runs/release-2.0.rst``
-2.1      d883260  ``ERROR`` bit 2 and ``ID`` 0x03, metal-only on 2.0's layout  ``runs/release-2.1.rst``
-2.2      b51928d  new layout with seven clock gates and the scale bank's grid  ``runs/release-2.2.rst``
-2.3      d31af9f  ``mxc`` as 2.2, and the derivative ``mxc_tall``              ``runs/release-2.3.rst``
-2.3.1    1cf5209  layouts as 2.3, timing models of both modes over a range     ``runs/release-2.3.1.rst``
-2.4      0f8d36c  core-register read across a core reset, new layouts          ``runs/release-2.4.rst``
-2.4.1    de59c8d  ``mxc`` as 2.4, the derivative with two tree nets split       ``runs/release-2.4.1.rst``
+1.0      73221c1  first layout, 889 ps, in the frozen outline                  Release 1.0
+1.0.1    8cf435d  views: sign-off extraction, constraints by mode and corner   Release 1.0.1
+1.1      e20a8b5  hold recovery: scan restitch, delay cells, RVT flip-flops    Release 1.1
+1.2      d2ad340  ``CONFIG`` and scale rule 1, a change on 1.1's layout        Release 1.2
+2.0      2a1c924  the 1.25 GHz grade, new layout at 800 ps with spare cells    Release 2.0
+2.1      d883260  ``ERROR`` bit 2 and ``ID`` 0x03, metal-only on 2.0's layout  Release 2.1
+2.2      b51928d  new layout with seven clock gates and the scale bank's grid  Release 2.2
+2.3      d31af9f  ``mxc`` as 2.2, and the derivative ``mxc_tall``              Release 2.3
+2.3.1    1cf5209  layouts as 2.3, timing models of both modes over a range     Release 2.3.1
+2.4      0f8d36c  core-register read across a core reset, new layouts          Release 2.4
+2.4.1    de59c8d  ``mxc`` as 2.4, the derivative with two tree nets split       Release 2.4.1
 =======  =======  ===========================================================  ==========================

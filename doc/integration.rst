@@ -6,14 +6,14 @@ Rockslide-MXC (``mxc``) is a hardened, flat ASAP7 block that quantizes BF16 acti
 sits between its cluster's vector unit, along the block's north edge, and its tensor engine, along the south edge,
 and the DMA engine and the APB fabric reach it from the west. The east edge has no pins.
 
-The block is delivered at two levels, which lay out the same netlist. The level ``mxc`` is the 5:1 strip of
-415.152 x 85.320 um (35,420.8 um2), whose outline was frozen at RTL freeze (aefb550). The derivative ``mxc_tall``
-is 325.728 x 108.540 um, for a die whose clusters leave the block a shorter edge (section `Derivative mxc_tall`_).
-Both carry the cell name ``mxc``, so a die takes one level or the other. This is release 2.4.1, commit de59c8d, and
-its figures come from the release run ``release-2.4.1`` (run record Release 2.4.1) unless another run is named. Its
-layout of ``mxc`` is release 2.4's, rebuilt to the same final DEF with the same sign-off figures, so a figure of
-``mxc`` that names run ``release-2.4`` holds for it too. The ports and registers are specified in the Rockslide-MXC interface, and the budgets and the physical design in the
-Rockslide-MXC design specification.
+The block is delivered at two levels, which lay out the same netlist. The level ``mxc`` is the 5:1 strip of 415.152 x
+85.320 um (35,420.8 um2), whose outline was frozen at RTL freeze (aefb550). The derivative ``mxc_tall`` is 325.728 x
+108.540 um, for a die whose clusters leave the block a shorter edge (section `Derivative mxc_tall`_). Both carry the
+cell name ``mxc``, so a die takes one level or the other. This is release 2.4.1, commit de59c8d, and its figures come
+from the release run ``release-2.4.1`` (run record Release 2.4.1) unless another run is named. Its layout of ``mxc`` is
+release 2.4's, rebuilt to the same final DEF with the same sign-off figures, so a figure of ``mxc`` that names run
+``release-2.4`` holds for it too. The ports and registers are specified in the Rockslide-MXC interface, and the budgets
+and the physical design in the Rockslide-MXC design specification.
 
 Hand-off views
 --------------
@@ -392,7 +392,7 @@ pin-edge requirement of section `Stash-bank memory layout`_ does not apply to th
 The clock tree is built from the ``core_clk`` pin at mid-height of the west edge. Its mean insertion to the
 registers is 230.4 ps at SS and 153.2 ps at FF in the sign-off of run ``release-2.4.1``, 0.5 and 0.4 ps later than
 in release 2.4, whose derivative release 2.4.1 replaces. The derivative is about 90 um shorter than the strip, so a
-top that takes it sees the block's registers clocked 27.1 ps earlier at SS and 18.9 ps earlier at FF than with
+top that takes it sees the block's registers clocked 27.0 ps earlier at SS and 18.9 ps earlier at FF than with
 ``mxc``, and balances its own tree to the level that it takes.
 
 In run ``release-2.4.1`` power outside the macros is 24.93 mW on the workload at TT, and the block's static drop is

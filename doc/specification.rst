@@ -1682,15 +1682,16 @@ under the banks. On the derivative's first routed layout, without the bound, fou
 (banks 1 to 3 and the scale bank) took their input from one net above the leaves, and the slew at the scale bank's
 SRAM buffer reached 73.7 ps at SS against the limit of 70 ps. The level ``mxc`` sets no bound.
 
-Once the SRAM buffers have their nets, a tree net whose slew on the placement estimate at SS exceeds 55 ps at any
-load is split in two (``CLOCK_SPLIT_SLEW``, ``flow/clock_net_split.tcl``). Its buffer gets a copy of the same cell on
-the same input net. The two loads farthest apart start two groups, every other load joins the nearer, and each of the
-two buffers stands halfway from the old place to the middle of its group. The tree keeps its depth, so the sinks
-below move by a few ps, where a buffer added in series would delay them by a whole stage. On release 2.4's derivative
-two nets read over 55 ps there and every other net at most 50.3 ps: the upper net ``clknet_6_3__f_core_clk``, whose
-two SRAM buffers stood 99 and 113 um from its driver (79.1 ps), and the branch net of a DMA fill-entry gate with nine
-leaf buffers (60.3 ps). Routed, they were the only nets over 45 ps at TT, with 61.6 and 58.5 ps against the limit of
-60 ps. The level ``mxc`` sets no bound, so its signed-off layout stays as it is. Its estimate reads up to 72.0 ps at
+Once the SRAM buffers have their nets, a tree net whose slew on the placement estimate at SS exceeds 55 ps at any load
+is split in two (``CLOCK_SPLIT_SLEW``, ``flow/clock_net_split.tcl``), where a buffer drives it and it has at least two
+loads. A net over the bound behind a clock gate or with one load is named in the log and left. The buffer gets a copy of
+the same cell on the same input net. The two loads farthest apart start two groups, every other load joins the nearer,
+and each of the two buffers stands halfway from the old place to the middle of its group. The tree keeps its depth, so
+the sinks below move by a few ps, where a buffer added in series would delay them by a whole stage. On release 2.4's
+derivative two nets read over 55 ps there and every other net at most 50.3 ps: the upper net ``clknet_6_3__f_core_clk``,
+whose two SRAM buffers stood 99 and 113 um from its driver (79.1 ps), and the branch net of a DMA fill-entry gate with
+nine leaf buffers (60.3 ps). Routed, they were the only nets over 45 ps at TT, with 61.6 and 58.5 ps against the limit
+of 60 ps. The level ``mxc`` sets no bound, so its signed-off layout stays as it is. Its estimate reads up to 72.0 ps at
 nets that route within the limits, so a bound of 55 ps would split nets there that need no split.
 
 Scan has 16 chains by the rule of `Scan`_: chain 15 holds the ``pclk`` flip-flops and chains 0 to 14 the

@@ -837,6 +837,8 @@ the RTL before the fix. ``candidate-2.4a`` to ``candidate-2.4d`` each laid out b
 is the sign-off's setup at SS of ``mxc`` (and of ``mxc_tall`` where two stand). The trials of release 2.4 that read
 only the clock report are given in the record alone.
 
-The runs of release 2.4.1 are recorded in ``release-2.4.1.rst``. ``tall-split`` laid out the derivative alone in a
-copy of run ``release-2.4``'s build folder and gave the final DEF of ``release-2.4.1``, whose ``mxc`` is release
-2.4's again.
+The runs of release 2.4.1 are recorded in run record Release 2.4.1. ``tall-split`` laid out the derivative alone in
+a copy of run ``release-2.4``'s build folder and gave the final DEF of ``release-2.4.1``, whose ``mxc`` is release
+2.4's again. ``case-2.4.1`` and ``record-2.4.1`` ran on the build folder of ``release-2.4.1``, the first a check's
+case and the second the derivative's sign-off with ``--record``, and ``verify-2.4.1`` laid both levels out again from
+the clock tree stage in a copy of it and gave the same final DEFs. They have no row.

@@ -37,17 +37,18 @@ not kept. The worst nets, in ps:
      - 61.6
      - 69.5
      - 79.1
-     - four leaf buffers and two SRAM buffers, the farthest 112.6 um from the driver, 226.3 um of wire
+     - four leaf buffers and two SRAM buffers, the farthest 112.6 um from the driver's output pin, 226.3 um of wire
    * - ``clknet_0__12612_`` (BUFx16f)
      - 58.5
      - 64.6
      - 60.3
-     - nine leaf buffers of the gate of DMA fill entry 1, the farthest 73.9 um from the driver, 161.8 um of wire
+     - nine leaf buffers of the gate of DMA fill entry 1, the farthest 73.9 um from the driver's output pin, 161.8 um
+       of wire
    * - next worst
      - 44.5
      - 50.6
      - 50.3
-     - ``clknet_0__12652_`` routed, ``clknet_7_3__f_core_clk`` estimated
+     - ``clknet_0__12652_`` routed, ``clknet_7_3__f_core_clk`` estimated, in release 2.4
 
 Two nets stood apart from every other, routed and estimated alike, so the flow can find them after the clock tree
 stage. The same estimate of ``mxc``'s release 2.4 tree reads up to 72.0 ps (``clknet_leaf_16_core_clk``), where the
@@ -115,8 +116,8 @@ REFERENCE_LEF=...``, the files of run ``release-2.4``). The run took 5,019 s in 
      - all pass
    * - views and their checks
      - every check passes, and each check's case fails on its bad copy
-     - every check passes. The cases of ``check-views`` and ``port-timing`` fail on their bad copies, and that of
-       ``model-flat`` failed to fail (below)
+     - every check passes. The checks fail on the bad copies of their cases, but the target ``model-flat-case``
+       failed, since it looked for a planted fault at a point that the check rightly does not compare (below)
 
 ``make signoff`` ended ``make signoff exit 0 after 3673 s``. The sign-off's summary ends, for ``mxc`` and then for
 ``mxc_tall``:
@@ -133,7 +134,12 @@ REFERENCE_LEF=...``, the files of run ``release-2.4``). The run took 5,019 s in 
 The clone has no locked folder beside it, so the ``lock`` check had nothing to compare there. ``signoff lock`` in the
 project's own checkout at 461b99b gave ``LOCK PASS`` (0 of 16 locked files missing or changed, log
 ``signoff-lock.log`` beside the release run's build folder). The record check compared each level with
-``runs/signoff.csv`` as written in release 2.4 and passed, so the file was not written again for this release.
+``runs/signoff.csv`` as written in release 2.4 and passed. Run ``record-2.4.1``, ``signoff run signoff/mxc_tall.toml
+--record`` on the build folder of this run, then wrote the derivative's rows anew (SIGNOFF PASS, 27 passed, the
+record check not compared), and the file carries them after the release commit.
+
+At the release commit de59c8d ``signoff/pending`` still lists the derivative's rows ``clock_slew_tt`` and
+``model_flat``, which the run shows met. They were removed after the run, with the documents.
 
 Every figure of ``mxc`` equals run ``release-2.4``'s, since the layout is the same. The derivative's own clock report
 and model check, for which the release was made:
@@ -152,7 +158,8 @@ and model check, for which the release was made:
 
 The two clock-path lines are SS and FF. The worst slew is now at an SRAM buffer whose net was not split,
 ``clknet_7_3__f_core_clk``, which read 50.3 ps on the estimate of release 2.4's clock tree stage. The split nets'
-SRAM buffers stand 67.8 and 83.4 um from their drivers, against 98.9 and 113.3 um before.
+SRAM buffers stand 67.8 and 83.4 um from their drivers, against 98.9 and 113.3 um before, measured between the
+cells' places.
 
 .. list-table:: Before and after, ``mxc_tall``
    :header-rows: 1
@@ -268,7 +275,7 @@ the same places in release 2.4's layout, whose models had no range at all.
 The case makes ``vu_valid``'s setup entry at 80 ps of data transition 2 ps optimistic, a point outside the
 derivative's range, which the model check rightly does not compare. The entry is now the one at 40 ps (461b99b).
 Run ``case-2.4.1``, ``make model-flat-case`` of 461b99b on this run's build folder, found both planted faults at both
-levels:
+levels, at ``mxc_tall`` and then at ``mxc``:
 
 .. code-block:: text
 
@@ -287,14 +294,23 @@ Hold margin and stage power
 
 The derivative's loss still exceeds the 12 ps kept in hand, by 1.8 ps, and hold at FF is met with 9.6 ps.
 
-``make stage-power LEVEL=mxc_tall POWER_STAGE=6_final THREADS=4``, run after the release steps on the same build
-folder, estimated the final layout from its placement:
+``make stage-power LEVEL=mxc_tall POWER_STAGE=6_final THREADS=4``, run beside the release steps of ``mxc`` on the
+same build folder once the derivative's layout was final, estimated it from its placement:
 
 .. code-block:: text
 
    calibrated: clock network 5.309 mW, flip-flops 11.713 mW, logic 7.538 mW, hold cells 0.370 mW, outside the macros 24.930 mW
 
 against 24.933 mW in the sign-off. It was not run at ``mxc``, whose layout is release 2.4's.
+
+Comments of the split script
+----------------------------
+
+After the release run the comments of ``flow/clock_net_split.tcl`` were rewritten, so that the file no longer opens
+with a summary of its option and steps. Its commands did not change, but its content is an input of the clock tree
+stage of both levels. Run ``verify-2.4.1`` laid both levels out again from the clock tree stage in a copy of this
+run's build folder, with the new file, and gave the same final DEFs, ``6c2a0a71...`` at ``mxc_tall`` and
+``9f920a55...`` at ``mxc``.
 
 Not run or not checked
 ----------------------
