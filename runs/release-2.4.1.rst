@@ -321,3 +321,14 @@ Not run or not checked
 - The shift models were not compared with the functional ones table by table again.
 - The derivative's global route still leaves about 400 tracks over the adjusted capacity, none short of tracks, and
   the router routes every net with no violation. The cause was not investigated.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 578 s at
+4e3ce05, the commit of this record's corrected form:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL mxc_tall (not signed off): 4 passed; not applicable: lock; not run: design, bench, ...
+   exit 0 after 578 s
