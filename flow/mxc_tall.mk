@@ -35,3 +35,9 @@ export SRAM_BUFFERS_PER_NET = 2
 # leaf buffers spread over 83 um. On the placement estimate at SS they read 79.1 and 60.3 ps and every other net at
 # most 50.3 ps, so a net over 55 ps there is split in two (flow/clock_net_split.tcl).
 export CLOCK_SPLIT_SLEW = 55
+
+# Each port's own stage stands within this distance of its pin, in um (flow/port_buffers.tcl). Without the bound the
+# fill inputs' buffers stood up to 184 um from their pins, and the ports' range ended at 73 ps at the data inputs and
+# 11.6 fF at the outputs. In the 5:1 strip every first stage stands within 48 um and the range reaches 144 ps, so
+# mxc sets no bound.
+export PORT_STAGE_REACH = 10
