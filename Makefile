@@ -418,7 +418,13 @@ port-timing-case: $(VIEWS)/MANIFEST.txt
 MODEL_FLAT_DIR = $(CHECK_BUILD)/model-flat
 MODEL_FLAT_MODELS ?= $(VIEWS)
 MODEL_FLAT_MODES ?= $(VIEW_MODES)
-MODEL_FLAT_ENV = MODEL_FLAT_DIR=$(MODEL_FLAT_DIR) VIEW_DIR=$(VIEWS) $(LAYOUT_ENV)
+# Each level's range of the ports as its column of the targets gives it: the largest data input and clock port
+# transitions in ps and the output load in fF within the transition limits, at SS and then at FF. make model-flat
+# fails where a layout's range falls below it.
+MODEL_RANGE_mxc := 144 60 12 144 59 12
+MODEL_RANGE_mxc_tall := 158 63 12 158 62 12
+MODEL_RANGE ?= $(MODEL_RANGE_$(LEVEL))
+MODEL_FLAT_ENV = MODEL_FLAT_DIR=$(MODEL_FLAT_DIR) VIEW_DIR=$(VIEWS) MODEL_RANGE='$(MODEL_RANGE)' $(LAYOUT_ENV)
 
 .PHONY: model-flat model-flat-case
 model-flat: $(VIEWS)/MANIFEST.txt
@@ -441,9 +447,12 @@ model-flat: $(VIEWS)/MANIFEST.txt
 	done; exit $$status
 
 # the check of the functional mode on copies of its models with one setup table entry at SS made 2 ps optimistic and
-# the early clock-to-output of dma_fill_ready at SS 19 ps too long, both of which it must report
+# the early clock-to-output of dma_fill_ready at SS 19 ps too long, and with the level's range at the data inputs at
+# SS raised by 1 ps, all three of which it must report
 MODEL_FLAT_CASE = $(CHECK_BUILD)/model-flat-case
 MODEL_FLAT_CASE_PIN := vu_valid
+MODEL_FLAT_CASE_FLOOR = $(shell expr $(firstword $(MODEL_RANGE)) + 1)
+MODEL_FLAT_CASE_RANGE = $(MODEL_FLAT_CASE_FLOOR) $(wordlist 2,6,$(MODEL_RANGE))
 model-flat-case: $(VIEWS)/MANIFEST.txt
 	rm -rf $(MODEL_FLAT_CASE)
 	mkdir -p $(MODEL_FLAT_CASE)/models
@@ -453,10 +462,13 @@ model-flat-case: $(VIEWS)/MANIFEST.txt
 	python3 tests/cases/model_flat/shift_entry.py $(MODEL_FLAT_CASE)/entry.lib $(MODEL_FLAT_CASE)/models/$(VIEW_NAME)_SS.lib \
 	  --pin $(MODEL_FLAT_CASE_PIN) --table rise_constraint --related 20 --constrained 40 --shift -2
 	if $(MAKE) --no-print-directory model-flat MODEL_FLAT_DIR=$(MODEL_FLAT_CASE)/check MODEL_FLAT_MODES=func \
-	  MODEL_FLAT_MODELS=$(MODEL_FLAT_CASE)/models > $(MODEL_FLAT_CASE)/check.log 2>&1; then \
-	  echo "FAIL model-flat case: models with an optimistic table entry and a long early arc passed"; exit 1; fi
+	  MODEL_FLAT_MODELS=$(MODEL_FLAT_CASE)/models MODEL_RANGE='$(MODEL_FLAT_CASE_RANGE)' \
+	  > $(MODEL_FLAT_CASE)/check.log 2>&1; then \
+	  echo "FAIL model-flat case: models with an optimistic table entry and a long early arc, and a raised range, passed"; exit 1; fi
 	grep "^FAIL model against flat: dma_fill_ready min rise at SS, data 20 ps, clock 20 ps, load 3 fF" $(MODEL_FLAT_CASE)/check.log
 	grep "^FAIL model against flat: $(MODEL_FLAT_CASE_PIN) setup rise at SS, data 40 ps, clock 20 ps, load 3 fF" \
+	  $(MODEL_FLAT_CASE)/check.log
+	grep "^FAIL model against flat: the range at SS, [0-9]* ps at the data inputs, is below the level's $(MODEL_FLAT_CASE_FLOOR)$$" \
 	  $(MODEL_FLAT_CASE)/check.log
 
 # loss of hold slack per endpoint from the clock tree and the repair after global routing to the final layout, and

@@ -552,6 +552,40 @@ if {[llength $edge_parts]} {
   }
   append text ".\n"
 }
+
+# The range on each axis at each corner: its edge where flat timing breaks a limit on that axis, else the axis's
+# largest value. It must not fall below the level's figures (MODEL_RANGE, data, clock and load at SS and then FF).
+if {![info exists ::env(MODEL_RANGE)] || [llength $::env(MODEL_RANGE)] != 6
+    || 0 in [lmap value $::env(MODEL_RANGE) { string is double -strict $value }]} {
+  fail "MODEL_RANGE must give six figures, data, clock and load at SS and then FF"
+}
+set range_parts {}
+foreach tag $corners floors [list [lrange $::env(MODEL_RANGE) 0 2] [lrange $::env(MODEL_RANGE) 3 5]] {
+  foreach axis {0 1 2} floor $floors {
+    set broken 0
+    set largest 0
+    foreach point [grid] {
+      set values [split $point /]
+      if {[lreplace $values $axis $axis] ne [lreplace $centre $axis $axis]} continue
+      set largest [expr {max($largest, [lindex $values $axis])}]
+      if {[info exists outside_points] && [dict exists $outside_points $point $tag]} { set broken 1 }
+    }
+    set range $largest
+    if {$broken} {
+      set range ""
+      foreach point $edges_of($tag) {
+        set values [split $point /]
+        if {[lreplace $values $axis $axis] eq [lreplace $centre $axis $axis]} { set range [lindex $values $axis] }
+      }
+      if {$range eq ""} { fail "flat timing breaks a limit on axis $axis at $tag, but no edge of that axis was found" }
+    }
+    lappend range_parts "$range [lindex $units $axis] at $tag (at least $floor)"
+    if {$range < $floor} {
+      lappend failures "the range at $tag, $range [lindex $units $axis], is below the level's $floor"
+    }
+  }
+}
+append text "\nThe range of the ports, each axis with the others at the centre, is [join $range_parts {, }].\n"
 if {[info exists unconnected_ports]} {
   append text "\nThe netlist leaves [join [lmap name [dict keys $unconnected_ports] { format ``%s`` $name }] {, }]\
     unconnected, so these have no timing in either view and are counted but not compared.\n"
