@@ -273,6 +273,13 @@ proc port_buffers {bterm} {
     if {[string match SDFH* $master] && [llength $buffers] > 0} {
       return $buffers
     }
+
+    # A buffer that also drives logic belongs to the logic, and the port's buffers end before it. Repair put one on
+    # the net from a chain's last flop to its scan-out buffer at the pin, which also fed logic.
+    if {!$inward && [llength $buffers] > 0 && [llength [lmap pin [$net getITerms] {
+          expr {[$pin isInputSignal] ? $pin : [continue]} }]] > 1} {
+      return $buffers
+    }
     if {![string match BUF* $master]} {
       break
     }
