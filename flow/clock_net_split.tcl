@@ -28,6 +28,28 @@ if {$split_limit > 0} {
     list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
   }
 
+  # The root net of a gate's branch, from the buffer behind the gate to its leaf buffers, can route much longer than
+  # its places suggest, since over the stash banks M6 is the only horizontal layer that the trunk rule allows. Where
+  # the level gives CLOCK_SPLIT_SPAN, in um, such a net is split as well when a load stands farther than that from its
+  # driver.
+  set split_span [expr {[info exists ::env(CLOCK_SPLIT_SPAN)] ? round($::env(CLOCK_SPLIT_SPAN) * 1000) : 0}]
+  proc gate_branch_reach {net inst} {
+    set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$input_driver eq "NULL" || [$input_driver getInst] eq "NULL"
+        || ![string match ICG* [[[$input_driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    set reach 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    return $reach
+  }
+
   # slow nets, found before any is changed
   set slow {}
   foreach net [$block getNets] {
@@ -39,10 +61,12 @@ if {$split_limit > 0} {
       continue
     }
     set slew [worst_load_slew $net]
-    if {$slew <= $split_limit} {
+    set inst [$driver getInst]
+    set far [expr {$split_span > 0 && [string match BUF* [[$inst getMaster] getName]]
+                   && [gate_branch_reach $net $inst] > $split_span}]
+    if {$slew <= $split_limit && !$far} {
       continue
     }
-    set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] < 3} {
       puts [format "clock net split: %s reads %.1f ps but its driver %s cannot be copied" [$net getName] $slew \
         [$inst getName]]
@@ -121,5 +145,6 @@ if {$split_limit > 0} {
         [$copy_net getName] [worst_load_slew $copy_net]]
     }
   }
-  puts "clock net split: [llength $slow] nets over $split_limit ps split"
+  puts "clock net split: [llength $slow] nets over $split_limit ps or with a gate's leaf buffer beyond\
+    [expr {$split_span / 1000.0}] um split"
 }
