@@ -90,9 +90,7 @@ puts "port buffers: $restored inputs given their buffer again, $kept input nets 
 # legalizes it: an input's single buffer or inverter and an output's buffer. An input that meets a pin register there,
 # and an output driven by anything but a buffer, get the port buffer at the pin, since an INVx1 that timing-driven
 # placement puts on an output goes over the data-path limit at a 12 fF load. The output nets are then kept from repair
-# as the input nets are, and the nets behind the stages stay open to it. Each output's buffer is kept from repair as
-# well, since hold repair otherwise makes it a delay cell: an HB1xp67 on fwd_codes[87] reached 280 ps at 12 fF. The
-# scan-out buffers stay free, because the restitch along the tree connects them anew.
+# as the input nets are, and the nets behind the stages stay open to it.
 if {[info exists ::env(PORT_STAGE_REACH)]} {
   set units [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(PORT_STAGE_REACH) * $units)}]
@@ -159,11 +157,7 @@ if {[info exists ::env(PORT_STAGE_REACH)]} {
       puts "port buffers: $name met [$inst getName] ([[$inst getMaster] getName]), now behind a $port_buffer at the pin"
       incr buffered
     }
-    set net [$bterm getNet]
-    set_dont_touch [get_nets [$net getName]]
-    if {$direction eq "OUTPUT" && ![string match scan_out* $name]} {
-      set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
-    }
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
   puts "port buffers: $moved stages moved to their pins, $buffered ports given a buffer at the pin"
 }

@@ -206,5 +206,20 @@ repair_timing_helper -setup
 # one of them replaces up to three BUFx2 where an input needs 40 to 60 ps, as the port inputs with their minimum
 # input delay of 0 ps and the SRAM data pins with their 50 ps hold time do.
 unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*_ASAP7_75t_R}]
+
+# Where the level keeps each port's stage at its pin (PORT_STAGE_REACH), hold repair must not make an output's buffer
+# a delay cell, which a 12 fF load takes far over the data-path limit (an HB1xp67 on fwd_codes[87] read 280 ps).
+# Each output's buffer is kept from repair from here on, and hold repair pads the path in front of it.
+if {[info exists ::env(PORT_STAGE_REACH)]} {
+  set kept_outputs 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+      incr kept_outputs
+    }
+  }
+  puts "post cts: the buffers of $kept_outputs outputs kept from repair"
+}
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
