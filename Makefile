@@ -422,7 +422,7 @@ MODEL_FLAT_MODES ?= $(VIEW_MODES)
 # transitions in ps and the output load in fF within the transition limits, at SS and then at FF. make model-flat
 # fails where a layout's range falls below it.
 MODEL_RANGE_mxc := 144 60 12 144 59 12
-MODEL_RANGE_mxc_tall := 158 63 12 158 62 12
+MODEL_RANGE_mxc_tall := 159 63 12 158 62 12
 MODEL_RANGE ?= $(MODEL_RANGE_$(LEVEL))
 MODEL_FLAT_ENV = MODEL_FLAT_DIR=$(MODEL_FLAT_DIR) VIEW_DIR=$(VIEWS) MODEL_RANGE='$(MODEL_RANGE)' $(LAYOUT_ENV)
 
