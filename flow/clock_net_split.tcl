@@ -29,9 +29,9 @@ if {$split_limit > 0} {
   }
 
   # The root net of a gate's branch, from the buffer behind the gate to its leaf buffers, can route much longer than
-  # its places suggest, since over the stash banks M6 is the only horizontal layer that the trunk rule allows. Where
-  # the level gives CLOCK_SPLIT_SPAN, in um, such a net is split as well when a load stands farther than that from its
-  # driver.
+  # its places suggest, since the trunk rule's only horizontal layer, M6, is the router's most crowded over the stash
+  # banks and their channels. Where the level gives CLOCK_SPLIT_SPAN, in um, such a net is split as well when a load
+  # stands farther than that from its driver.
   set split_span [expr {[info exists ::env(CLOCK_SPLIT_SPAN)] ? round($::env(CLOCK_SPLIT_SPAN) * 1000) : 0}]
   proc gate_branch_reach {net inst} {
     set input_driver [[[$inst findITerm A] getNet] getFirstOutput]

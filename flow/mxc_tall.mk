@@ -37,13 +37,14 @@ export SRAM_BUFFERS_PER_NET = 2
 export CLOCK_SPLIT_SLEW = 55
 
 # The root nets of the transpose gates' branches, each a BUFx16f driving five or six leaf buffers, read 31 to 68 ps of
-# clock slew at TT on routed layouts of the same places, where the estimate at SS gave 39 to 48 ps: one routed 164.5
-# um against 120.5 um on another layout. Those whose farthest leaf buffer stood beyond 60 um reached 48 to 68 ps, the
-# others at most 46 ps, so a gate's branch root net beyond 60 um is split too (flow/clock_net_split.tcl).
+# clock slew at TT on two routed layouts of the same places, where the estimate at SS gave 39 to 48 ps: one routed
+# 164.5 um against 120.5 um. Every such net that reached 48 ps on either layout had its farthest leaf buffer beyond
+# 60 um (three of five did), and the three within 60 um read at most 45.3 ps, so a gate's branch root net beyond 60 um
+# is split too (flow/clock_net_split.tcl).
 export CLOCK_SPLIT_SPAN = 60
 
-# Each port's own stage stands within this distance of its pin, in um (flow/port_buffers.tcl). Without the bound the
-# fill inputs' buffers stood up to 184 um from their pins, and the ports' range ended at 73 ps at the data inputs and
-# 11.6 fF at the outputs. In the 5:1 strip every first stage stands within 48 um and the range reaches 144 ps, so
-# mxc sets no bound.
+# A port's own stage farther than this from its pin, in um, moves to the pin after global placement
+# (flow/port_buffers.tcl). Without the bound the fill inputs' buffers stood up to 184 um from their pins, and the
+# ports' range ended at 73 ps at the data inputs and 11.6 fF at the outputs. In the 5:1 strip the data inputs' first
+# stages stand within 48.2 um and the range reaches 144 ps, so mxc sets no bound.
 export PORT_STAGE_REACH = 10

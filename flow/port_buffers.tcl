@@ -89,8 +89,8 @@ puts "port buffers: $restored inputs given their buffer again, $kept input nets 
 # Where PORT_STAGE_REACH is set, each stage farther than that from its pin moves to the pin, where detailed placement
 # legalizes it: an input's single buffer or inverter and an output's buffer. An input that meets a pin register there,
 # and an output driven by anything but a buffer, get the port buffer at the pin, since an INVx1 that timing-driven
-# placement puts on an output goes over the data-path limit at a 12 fF load. The output nets are then kept from repair
-# as the input nets are, and the nets behind the stages stay open to it.
+# placement puts on an output can go over the data-path limit at a 12 fF load (8 of 52 did on the derivative). The
+# output nets are then kept from repair as the input nets are, and the nets behind the stages stay open to it.
 if {[info exists ::env(PORT_STAGE_REACH)]} {
   set units [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(PORT_STAGE_REACH) * $units)}]
