@@ -1,13 +1,13 @@
 Rockslide-MXC closure record
 ============================
 
-Release 2.4.1 hands over two layouts of one netlist at 800 ps (1.25 GHz): ``mxc`` in the 5:1 strip of 415.152 x
-85.320 um (final DEF ``9f920a55...``, release 2.4's) and the derivative ``mxc_tall`` in a 3:1 outline of 325.728 x
-108.540 um (final DEF ``6c2a0a71...``), laid out again with its clock tree's two slowest nets split in two. Run
-``release-2.4.1`` built both from commit de59c8d in a fresh clone with an empty build folder at eight threads (run
-record Release 2.4.1). Under the release bars the sign-off command gives SIGNOFF PASS at both levels, and every own
-check passes at both, so both are signed off. Earlier releases are in their run records. Figures with no run named
-are ``release-2.4.1``'s (run record Release 2.4.1), and where two stand together the first is ``mxc``'s.
+Release 2.4.2 hands over two layouts of one netlist at 800 ps (1.25 GHz): ``mxc`` in the 5:1 strip of 415.152 x 85.320
+um (final DEF ``9f920a55...``, release 2.4's) and the derivative ``mxc_tall`` in a 3:1 outline of 325.728 x 108.540 um
+(final DEF ``563ebda9...``), laid out again with each port's own stage at its pin. Run ``release-2.4.2`` built both from
+commit d959bfa in a fresh clone with an empty build folder at eight threads (run record Release 2.4.2). Under the
+release bars the sign-off command gives SIGNOFF PASS at both levels, and every own check passes at both, so both are
+signed off. Earlier releases are in their run records. Figures with no run named are ``release-2.4.2``'s (run record
+Release 2.4.2), and where two stand together the first is ``mxc``'s.
 
 How each class was closed
 -------------------------
@@ -18,25 +18,28 @@ Setup
    +92.4 ps (``margin75-timing``). At 800 ps no RTL or layout script changed for timing (run record Speed grade
    1.25 GHz). Upright, the derivative's stash banks lost up to 223 ps into their write pins from placement to global
    route (runs ``tall-trial-facing-v1`` and ``tall-trial-stacked-v1``), so they stand upside down, and its facing
-   tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +88.9 and +75.1 ps.
+   tile-buffer pairs beat stacked pairs (``tall-trial-facing``). Setup at SS is +88.9 and +68.9 ps.
 
 Hold
    Hold is repaired at both corners with RVT buffers and the kit's delay cells, keeping 12 ps in hand, and once more
    on the final global routes, after the chains are stitched again along the tree (run record Hold recovery). Each
-   reset input takes three RVT buffers for the shift mode (run ``reset-hold``). Hold at FF is +8.6 and +9.6 ps.
+   reset input takes three RVT buffers for the shift mode (run ``reset-hold``). Hold at FF is +8.6 and +7.2 ps.
 
 Port budgets
    Budgets count from the mean clock arrival, known only once the tree is built, so the flow reads the constraints
    again after the tree. Every input pin meets a single buffer or inverter, which the flow puts back after global
    placement where placement's repair took it (``fwd_ready``, run ``candidate-2.4a``). In the sign-off the port
-   registers lie within 15.7 and 15.5 ps of the mean against 30 ps, and the models keep at least 90.9 and 82.0 ps
-   of setup and 11.2 and 13.7 ps of hold in the tables of ``make port-timing``.
+   registers lie within 15.7 and 16.1 ps of the mean against 30 ps, and the models keep at least 90.9 and 77.1
+   ps of setup and 11.2 and 10.6 ps of hold in the tables of ``make port-timing``. On the derivative each port's own
+   stage farther than 10 um from its pin moves to the pin after global placement, so that its models hold up to
+   158 ps of data edge and 12 fF of load (run record Release 2.4.2).
 
 Transitions
    The limits are 70 ps on clock and 160 ps on data paths. Design repair runs with both scan inputs free, since the
    functional constraints hold the bypass nets constant (runs ``scan-mode-free-electrical``, ``margin75-timing``).
    Four SRAM buffers on one net of the derivative reached 73.7 ps (run ``tall-1``), so at most two share a net there,
-   and its tree nets over 55 ps on the placement estimate at SS are split in two (run ``tall-split``).
+   and its tree nets over 55 ps on the placement estimate at SS are split in two (run ``tall-split``), as are its gate
+   branch root nets that reach beyond 60 um (trial ``t53e``).
 
 Clock tree
    The tree builder's tree of SLVT BUFx12f and BUFx16f, with SLVT ICGx4 gates (``slvt-tree``), has 154 and 189 trunk
@@ -44,20 +47,21 @@ Clock tree
    since release 2.4, where 100 um let a gate's branch net reach 60.8 ps at TT and 80.1 ps at SS (run
    ``candidate-2.4c``). On the derivative two nets read 61.6 and 58.5 ps at TT in release 2.4, and the flow now splits
    a net over 55 ps on the placement estimate at SS, which found those two (run ``tall-split``). Insertion at SS is
-   287.9 and 272.2 ps against 300, register skew 23.2 and 29.9 ps against 30, and clock slew at TT 55.3 and 44.5 ps
+   287.9 and 268.6 ps against 300, register skew 23.2 and 29.0 ps against 30, and clock slew at TT 55.3 and 44.0 ps
    against 60.
 
 Power and static drop
    Release 2.2 gated seven register groups that the workload changes rarely and gave the scale bank a grid of its own,
    which took power outside the macros from 26.33 to 24.72 mW and the drop from 1.50% to 1.04% (run record Release
    2.2). The derivative adds an M5 grid of its stash banks. Clock cells at a row end move in until their rails are
-   fed as well as mid-row, since one at a channel row's end read 1.39% (run ``candidate-2.4b``). Release 2.4.1 reads
-   24.30 and 24.93 mW and 0.99% and 1.20% (goals 25.3 mW, 1.35%).
+   fed as well as mid-row, since one at a channel row's end read 1.39% (run ``candidate-2.4b``). Release 2.4.2 reads
+   24.30 and 25.07 mW and 0.99% and 1.20% (goals 25.3 mW, 1.35%).
 
 Routing
    Signals stay on M1 to M7 and the supply on M8 and M9, with 0 router violations. The first global route leaves
-   7 tracks over the adjusted capacity at ``mxc`` and 401 tracks on 381 gcell edges at ``mxc_tall``, none short of
-   tracks. The derivative's trial routes of release 2.3 left 169 gcell edges over it with facing pairs and 244 with
+   7 tracks over the adjusted capacity at ``mxc`` and 395 tracks on 379 gcell edges at ``mxc_tall``, none short of
+   tracks. Of the derivative's 395, 338 are on M6, and the tightest area lies in the channel between stash banks 2
+   and 3. The derivative's trial routes of release 2.3 left 169 gcell edges over it with facing pairs and 244 with
    stacked ones.
 
 DRC and LVS
@@ -66,7 +70,7 @@ DRC and LVS
 
 Scan
    Sixteen chains are stitched by location after the first global placement and again along the tree, with 724 to 726
-   stages at ``mxc``, 725 to 726 at ``mxc_tall`` and 122 on ``pclk``. Every chain shifts on the final netlist (``make
+   stages at both levels and 122 on ``pclk``. Every chain shifts on the final netlist (``make
    scan-shift``).
 
 Before and after
@@ -89,6 +93,7 @@ Run                Level     Period  Setup at SS   Hold at FF   Power     Drop  
 ``release-2.3.1``  mxc_tall  800     +92.2         +4.4         24.41     1.20%  2,076       43,002
 ``release-2.4``    mxc_tall  800     +75.5         +6.9         24.90     1.20%  2,860       44,397
 ``release-2.4.1``  mxc_tall  800     +75.1         +9.6         24.93     1.20%  3,124       44,716
+``release-2.4.2``  mxc_tall  800     +68.9         +7.2         25.07     1.20%  3,150       44,958
 =================  ========  ======  ============  ===========  ========  =====  ==========  ========
 
 Worst paths
@@ -96,10 +101,11 @@ Worst paths
 
 The excerpts are from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the sign-off in
 ``build/signoff/full`` and ``build/signoff/tall`` (ns), the first path of the ``core_clk`` group: ``mxc``'s from run
-``release-2.4.1``, which equal run ``release-2.4``'s, then ``mxc_tall``'s. At ``mxc`` the worst setup path is a fill
-data input through its port buffer, which hold repair made a delay cell, and a second delay cell, and at ``mxc_tall``
-the spill request input through its port buffer made a delay cell and two more delay cells. The worst hold path, the
-same in shift, is a fill data input at both levels, behind its port buffer and a delay cell.
+``release-2.4.2``, which equal run ``release-2.4``'s, then ``mxc_tall``'s. At ``mxc`` the worst setup path is a fill
+data input through its port buffer, which hold repair made a delay cell, and a second delay cell. At ``mxc_tall`` it
+is a fill data input through its port buffer and a repair buffer, both of which hold repair made delay cells. The
+worst hold path of the functional mode is a fill data input at both levels, at ``mxc`` behind its port buffer and a
+delay cell, at ``mxc_tall`` behind an inverter pair of setup repair and a repair buffer.
 
 .. code-block:: text
 
@@ -108,22 +114,25 @@ same in shift, is a fill data input at both levels, behind its port buffer and a
         1    1.0643    0.0233    0.0358    0.7933 v input297/Y (HB1xp67_ASAP7_75t_R)
         1    0.5849    0.0317    0.1061    0.8994 v hold14440/Y (HB4xp67_ASAP7_75t_R)
                                            0.0889   slack (MET)
-   Startpoint: dma_spill_req_valid (input port clocked by core_clk)
-   Endpoint: u_dma_port.spill_request_valid$_DFF_P_
-        1    0.7728    0.0188    0.0337    0.7635 v input407/Y (HB1xp67_ASAP7_75t_R)
-        1    0.5385    0.0258    0.0778    0.8414 v hold14917/Y (HB3xp67_ASAP7_75t_R)
-        1    0.5348    0.0204    0.0567    0.8980 v hold14918/Y (HB2xp67_ASAP7_75t_R)
-                                           0.0751   slack (MET)
+   Startpoint: dma_fill_data[171] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[171]$_DFF_P_
+        1    0.3354    0.0217    0.0553    0.7845 ^ input216/Y (HB3xp67_ASAP7_75t_R)
+        1    5.3691    0.1257    0.0806    0.8651 ^ rebuffer15403/Y (HB1xp67_ASAP7_75t_R)
+                                           0.0689   slack (MET)
    Startpoint: dma_fill_data[20] (input port clocked by core_clk)
    Endpoint: u_dma_port.fill_port_data[20]$_DFF_P_
         1    3.1083    0.0106    0.0132    0.1748 v input259/Y (BUFx2_ASAP7_75t_L)
         1    0.5915    0.0116    0.0327    0.2075 v hold14879/Y (HB3xp67_ASAP7_75t_R)
                                            0.0086   slack (MET)
-   Startpoint: dma_fill_data[189] (input port clocked by core_clk)
-   Endpoint: u_dma_port.fill_port_data[189]$_DFF_P_
-        1    9.9703    0.0289    0.0192    0.1673 v input235/Y (BUFx2_ASAP7_75t_L)
-        1    0.5801    0.0085    0.0266    0.1939 v hold14877/Y (HB1xp67_ASAP7_75t_R)
-                                           0.0096   slack (MET)
+   Startpoint: dma_fill_data[34] (input port clocked by core_clk)
+   Endpoint: u_dma_port.fill_port_data[34]$_DFF_P_
+        1   11.5704    0.0182    0.0059    0.1489 ^ rebuffer1899/Y (INVx4_ASAP7_75t_SL)
+        1    5.5028    0.0177    0.0223    0.1712 ^ load_slew10972/Y (BUFx2_ASAP7_75t_SL)
+        1    5.0477    0.0269    0.0146    0.1858 v rebuffer1898/Y (INVx1_ASAP7_75t_SL)
+                                           0.0106   slack (MET)
+
+In shift at FF the derivative's worst hold path is the core reset input into the first synchronizer stage through its
+port buffer and the three RVT buffers of the reset rule (run ``reset-hold``), with 7.2 ps of slack.
 
 Tracker loop
 ------------
@@ -136,7 +145,7 @@ parasitics. It printed, for ``mxc`` and then ``mxc_tall``, paths from one bit of
 
    tracker loop: worst setup slack 147.7 ps at the slow corner with derates, 480 endpoints, from column[13].u_tracker.amax[1]$_DFFE_PP_/QN to column[13].u_tracker.amax[4]$_DFFE_PP_/D
    tracker loop: pass
-   tracker loop: worst setup slack 105.0 ps at the slow corner with derates, 480 endpoints, from column[10].u_tracker.amax[1]$_DFFE_PP_/QN to column[10].u_tracker.amax[10]$_DFFE_PP_/D
+   tracker loop: worst setup slack 125.5 ps at the slow corner with derates, 480 endpoints, from column[13].u_tracker.amax[1]$_DFFE_PP_/QN to column[13].u_tracker.amax[11]$_DFFE_PP_/D
    tracker loop: pass
 
 What rests on estimates
@@ -156,7 +165,7 @@ Equivalence check of mxc
 
 Up to release 2.3.1 the sign-off's ``rtl`` check failed on ``mxc``'s layout by leaving one row-quantizer register of the
 final netlist and its RTL partner unpaired, while ``equiv`` and ``make equivalence-final`` proved the netlist equal, so
-the item stood in ``signoff/pending`` as a fault of the command. On the layouts of releases 2.4 and 2.4.1 the check
+the item stood in ``signoff/pending`` as a fault of the command. On the layouts of releases 2.4 to 2.4.2 the check
 passes at both levels, and the row is removed. The fault was not found, so it can come back on another netlist, and
 ``make equivalence-final`` still runs at every sign-off.
 
@@ -179,19 +188,19 @@ Mutants and bench
 Hold and clock margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Hold at FF keeps 8.6 and 9.6 ps. The 12 ps hold repair margin covers the largest loss from global route to the extracted
-layout at ``mxc``, 7.6 ps (``make hold-margin``), but not at ``mxc_tall``, where it is 13.8 ps, so hold there
-was repaired on global routes with 1.8 ps less in hand than the loss took. No top has been timed flat, so a
-top should time hold across the boundary. Insertion at SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps,
-3.7 ps earlier than release 2.3.1's 261.2 ps.
+Hold at FF keeps 8.6 and 7.2 ps, the derivative's in shift at the core reset input into the first synchronizer stage.
+The 12 ps hold repair margin covers the largest loss from global route to the extracted layout at both levels, 7.6 and
+8.35 ps (``make hold-margin``). No top has been timed flat, so a top should time hold across the boundary. Insertion at
+SS at ``mxc`` is 287.9 ps against 300, and the mean is 257.5 ps, 3.7 ps earlier than release 2.3.1's 261.2 ps.
 
-The derivative's register skew at SS is 29.9 ps against the plan's 30 ps, between
-``u_row_quant.stage3_group[2].data[98]`` and ``u_dma_port.g_fill_entry[0].words[6]``, which a scan hop through three
-scan repeaters joins, with 162.8 ps of hold slack at SS between them (probe ``tall-skew``, a session of the router's
-timer on the final SPEF). Release 2.4's layout has no path between the two. The flip-flop of the fill entry arrives 10.2
-ps later than in release 2.4, since the root net of its gate's branch was routed over 140.7 um against 109.1 um, with
-its driver and the next buffer of the path in the same places. The sign-off's clock skew figure, which no check bounds,
-is 32.0 ps there against 25.4 ps in release 2.4 and 26.5 ps at ``mxc``.
+The derivative's register skew at SS is 29.0 ps against the plan's 30 ps, between the core reset synchronizer's last
+stage, ``u_core_reset.sync_stage3`` at x 30.7 um, and ``u_row_quant.write_pointer`` at x 250.2 um. On the
+trials of this release it read 28.5 to 31.7 ps. Trials ``t53b`` and ``t53d`` missed 30 ps and the clock slew at TT
+with the placement and tree of ``t53a``, which met both, and ``t53c`` and ``t53g`` missed a clock target with
+placements of their own (run record Release 2.4.2, section Trials). The trunk nets' horizontal runs are held to M6,
+the router's most crowded layer in the stash channels, so their lengths and the skew change from one layout to the
+next. The sign-off's clock skew figure, which no check bounds, is 33.4 ps there and
+26.5 ps at ``mxc``.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -213,18 +222,23 @@ derivative's R180 banks one VDD M5 stripe stands over the pin column with no M4 
 Timing models
 ~~~~~~~~~~~~~
 
-The models of ``mxc`` hold up to 144 ps of data input transition and those of ``mxc_tall`` up to 73 ps. Beyond that flat
-timing of the derivative passes 160 ps at ``rebuffer1903/A``, an INVx1 that setup repair put on ``dma_fill_data[38]`` as
-that input's single stage. It stands at (122.2, 1.4) um, with 188 um of wire from its pin on the west edge, and its
-register ``u_dma_port.fill_port_data[38]`` at x 113.6 um. At the derivative 86 of the 256 fill port registers stand more
-than 50 um in from the west edge, up to 117.1 um, where ``mxc`` keeps all of them within 23.8 um (probe
-``tall-fill-places`` on the final layouts of run ``release-2.4.1``). The inverter and the registers stand in the same
-places in release 2.4's layout, where the inverter was SLVT. A top that drives the fill inputs with edges slower than 73
-ps is outside the derivative's models. There is no TT model. The models of both levels are compared with flat timing
-one axis at a time about the centre, with the far corners, by the timer that wrote them, and by arrivals and checks, not by
-the output transitions given to a top. They keep a hold check on the two reset inputs, which the constraints remove. A
-top timing the shift mode flat in the open timer must read the kit's clock-gate Liberty without its falling-arc
-condition, as the sign-off does (integration notes, section Hand-off views).
+The models of ``mxc`` hold up to 144 ps of data input transition, 60 ps at the clock ports at SS and 59 ps at FF, and 12
+fF of output load. Those of ``mxc_tall`` hold up to 159 ps at SS and 158 ps at FF at the data inputs, 63 and 62 ps at
+the clock ports and 12 fF, where release 2.3.1's derivative reached 129 ps, 61 and 60 ps and 12 fF, and ``make
+model-flat`` fails where a level's range falls below these figures. The derivative's first stages stand at their pins
+(specification, section Pins of the derivative), so its data range ends at the first stage itself, at ``input113/A``
+with 161.0 ps at SS for a 160 ps edge. Its clock ports' range ends at the ``pclk`` root buffer, ``clkbuf_0_pclk``, which
+the tree builder put 44 um from its pin, and which reads 76.4 ps at SS for a 70 ps edge. With both roots moved to their
+pins after the tree (trial ``t53b``) the clock ports took 69 ps, but that layout missed the clock slew at TT and the
+register skew, and the move was not kept. The strip's first stages stand up to 48.2 um from their pins, so its data
+range ends at 144 ps at ``input106``. Hold repair makes an output's port buffer a delay cell where nothing stops it,
+which a 12 fF load took to 280 ps on a trial (``t53e``), so the derivative keeps its output buffers from repair from
+hold repair on. The strip has no such rule, and its outputs meet 12 fF on this layout alone. There is no TT model. The
+models of both levels are compared with flat timing one axis at a time about the centre, with the far corners, by the
+timer that wrote them, and by arrivals and checks, not by the output transitions given to a top. They keep a hold check
+on the two reset inputs, which the constraints remove. A top timing the shift mode flat in the open timer must read the
+kit's clock-gate Liberty without its falling-arc condition, as the sign-off does (integration notes, section Hand-off
+views).
 
 Scan
 ~~~~
@@ -266,4 +280,5 @@ Release  Commit   Change                                                       R
 2.3.1    1cf5209  layouts as 2.3, timing models of both modes over a range     Release 2.3.1
 2.4      0f8d36c  core-register read across a core reset, new layouts          Release 2.4
 2.4.1    de59c8d  ``mxc`` as 2.4, the derivative with two tree nets split       Release 2.4.1
+2.4.2    d959bfa  ``mxc`` as 2.4, the derivative's port stages at their pins    Release 2.4.2
 =======  =======  ===========================================================  ==========================

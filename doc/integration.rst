@@ -9,8 +9,8 @@ and the DMA engine and the APB fabric reach it from the west. The east edge has 
 The block is delivered at two levels, which lay out the same netlist. The level ``mxc`` is the 5:1 strip of 415.152 x
 85.320 um (35,420.8 um2), whose outline was frozen at RTL freeze (aefb550). The derivative ``mxc_tall`` is 325.728 x
 108.540 um, for a die whose clusters leave the block a shorter edge (section `Derivative mxc_tall`_). Both carry the
-cell name ``mxc``, so a die takes one level or the other. This is release 2.4.1, commit de59c8d, and its figures come
-from the release run ``release-2.4.1`` (run record Release 2.4.1) unless another run is named. Its layout of ``mxc`` is
+cell name ``mxc``, so a die takes one level or the other. This is release 2.4.2, commit d959bfa, and its figures come
+from the release run ``release-2.4.2`` (run record Release 2.4.2) unless another run is named. Its layout of ``mxc`` is
 release 2.4's, rebuilt to the same final DEF with the same sign-off figures, so a figure of ``mxc`` that names run
 ``release-2.4`` holds for it too. The ports and registers are specified in the Rockslide-MXC interface, and the budgets
 and the physical design in the Rockslide-MXC design specification.
@@ -57,7 +57,7 @@ corner. Each file ends with ``set_propagated_clock [all_clocks]``, because the c
 
 ``make check-views`` reads the views back against the netlist, the pins and the manifest, and times each SDC file
 with the netlist, the SPEF and the kit's Liberty in the open timer without the helper. Each file must give the
-sign-off's worst setup and hold slack of its mode and corner within 0.5 ps. In run ``release-2.4.1`` the four files
+sign-off's worst setup and hold slack of its mode and corner within 0.5 ps. In run ``release-2.4.2`` the four files
 of each level give them within 0.01 ps.
 
 The check reads the kit's Liberty as the sign-off does, with the clock gates' falling-arc condition
@@ -199,19 +199,21 @@ FF      -0.3, ``apb_prdata[24]`` fall, load 12 fF     +0.5, ``bwd_rsp_codes[35]`
                                                       ps, clock 20 ps
 ======  ============================================  ============================================
 
-The range of ``mxc_tall`` reaches 73 ps at the data inputs at both corners, 62 ps at the clock ports at SS and 61 ps
-at FF, and 11.6 fF of output load at SS and the full 12 fF at FF. Its data range ends there because
-``dma_fill_data[38]`` meets its single stage, an INVx1 (``rebuffer1903``) that setup repair put there, 188 um of wire
-from its pin, and an 80 ps edge at the port reaches 166.1 ps at that inverter at SS. At 12 fF ``fwd_codes[76]``
-reaches 163.0 ps, and at a 70 ps clock edge the ``pclk`` root buffer reads 77.4 ps. Within the range the models of
-``mxc_tall`` lie within -0.5 and +0.6 ps of flat timing, and the two modes give the same worst figures:
+The range of ``mxc_tall`` reaches 159 ps at the data inputs at SS and 158 ps at FF, 63 ps at the clock ports at SS
+and 62 ps at FF, and the full 12 fF of output load at both corners. Each data input's first stage stands within
+12.5 um of its pin, so a 160 ps data edge is over the limit only at the first stage itself (``input113/A`` at 161.0
+ps at SS). A 70 ps
+clock edge reaches 76.4 ps at the ``pclk`` root buffer, 44 um from its pin. ``make model-flat`` fails where a level's
+range falls below these figures or those of ``mxc`` above. Within the range the models of ``mxc_tall`` lie within
+-0.2 and +0.5 ps of flat timing, and the two modes give the same worst figures:
 
 ======  ============================================  ============================================
 Corner  Lowest                                        Highest
 ======  ============================================  ============================================
-SS      -0.5, ``bwd_rsp_codes[10]`` rise, clock 15    +0.6, ``fwd_codes[50]`` fall, load 11.6 fF
+SS      -0.2, ``vu_data[58]`` rise, clock 15 ps       +0.5, ``dma_spill_data[184]`` fall, data 10
+                                                      ps
+FF      -0.1, ``dma_fill_data[4]`` fall, clock 15     +0.5, ``fwd_codes[3]`` fall, load 1 fF
         ps
-FF      -0.2, ``bwd_rsp_scale[0]`` fall, load 12 fF   +0.5, ``fwd_codes[36]`` fall, load 9 fF
 ======  ============================================  ============================================
 
 ``make port-timing`` times each model as the only cell of a top at its own corner, under the clocks and case
@@ -219,7 +221,7 @@ analysis of its mode's constraints (``constraints/mxc_func.sdc`` or ``constraint
 port group to the input and output delays of those files. Each margin is the worst over the group against its
 budget, counted from the mean arrival of its clock at the block's registers, which the check reads again from the
 final layout with its SPEF and without derates. That mean is 257.1 ps at SS and 171.9 ps at FF for ``core_clk`` and
-52.0 and 33.9 ps for ``pclk`` at ``mxc``, and 230.1, 153.0, 61.6 and 39.2 ps at ``mxc_tall``. Every budget of both
+52.0 and 33.9 ps for ``pclk`` at ``mxc``, and 229.2, 152.2, 60.7 and 38.7 ps at ``mxc_tall``. Every budget of both
 modes is met at both levels, and the least margins of each level and mode are these:
 
 ============  ==========  ===================================  ==============================
@@ -227,8 +229,8 @@ Level         Mode        Least setup margin                   Least hold margin
 ============  ==========  ===================================  ==============================
 ``mxc``       functional  90.9 ps, spill outputs at SS         11.2 ps, APB inputs at FF
 ``mxc``       scan shift  2274.0 ps, APB outputs at SS         11.2 ps, APB inputs at FF
-``mxc_tall``  functional  82.0 ps, spill inputs at SS          14.0 ps, fill inputs at FF
-``mxc_tall``  scan shift  2303.9 ps, APB outputs at SS         13.7 ps, ``core_rst_n`` at FF
+``mxc_tall``  functional  77.1 ps, fill inputs at SS           14.0 ps, fill inputs at FF
+``mxc_tall``  scan shift  2302.6 ps, APB outputs at SS         10.6 ps, ``core_rst_n`` at FF
 ============  ==========  ===================================  ==============================
 
 The functional models of ``mxc`` by group, in ps at SS / FF:
@@ -298,8 +300,8 @@ Scan
 
 The block has 16 scan chains of SDFH flip-flops, stitched along the clock tree so that neighbours share a leaf. Chains 0
 to 14 hold the ``core_clk`` flip-flops, within 5% of each other, and chain 15 holds the ``pclk`` flip-flops, so no chain
-mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops at ``mxc`` and 725 to 726 at
-``mxc_tall``, and chain 15 holds 122 at both levels. The spare flip-flops and the flip-flops of the two reset
+mixes clocks and no lockup latch is needed. The core chains hold 724 to 726 flip-flops at both
+levels, and chain 15 holds 122 at both. The spare flip-flops and the flip-flops of the two reset
 synchronizers are in no chain. Both ends of every core chain lie in the western third of the block. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. SDFH has only an inverted output, so each chain inverts at every stage, and a chain
 of odd length returns its input inverted.
@@ -390,12 +392,12 @@ router violation, and the sign-off's routing, macros and DRC checks pass (runs `
 pin-edge requirement of section `Stash-bank memory layout`_ does not apply to this level.
 
 The clock tree is built from the ``core_clk`` pin at mid-height of the west edge. Its mean insertion to the
-registers is 230.4 ps at SS and 153.2 ps at FF in the sign-off of run ``release-2.4.1``, 0.5 and 0.4 ps later than
-in release 2.4, whose derivative release 2.4.1 replaces. The derivative is about 90 um shorter than the strip, so a
-top that takes it sees the block's registers clocked 27.0 ps earlier at SS and 18.9 ps earlier at FF than with
+registers is 229.5 ps at SS and 152.4 ps at FF in the sign-off of run ``release-2.4.2``, 0.9 and 0.8 ps earlier than
+in release 2.4.1, whose derivative release 2.4.2 replaces. The derivative is about 90 um shorter than the strip, so a
+top that takes it sees the block's registers clocked 28.0 ps earlier at SS and 19.7 ps earlier at FF than with
 ``mxc``, and balances its own tree to the level that it takes.
 
-In run ``release-2.4.1`` power outside the macros is 24.93 mW on the workload at TT, and the block's static drop is
+In run ``release-2.4.2`` power outside the macros is 25.07 mW on the workload at TT, and the block's static drop is
 1.11% on VDD and 1.20% on VSS, both at the scale bank and within the block's goal of 1.35%, so the top keeps its
 1.0% as for ``mxc``. The stash banks read 0.47 to 0.53% and the tile buffer 0.87 to 0.97% (run ``tall-probe1``, the
 same grid). Its models' port timing and their comparison with flat timing are given beside those of ``mxc`` in
@@ -503,6 +505,14 @@ next.
      - the same at both levels
      - 2.4's, ``mxc_tall`` 230.4 / 153.2 ps
      - 2.4's, ``mxc_tall`` 24.93 mW, 1.20%, 1.5% / 1.0%
+   * - 2.4.2, d959bfa
+     - 2.4's
+     - 2.0's
+     - ``mxc`` is 2.4's layout, rebuilt. New layout of ``mxc_tall`` with each port's own stage at its pin, so that its
+       models hold up to 158 ps of data edge and 12 fF of load
+     - the same at both levels
+     - 2.4's, ``mxc_tall`` 229.5 / 152.4 ps
+     - 2.4's, ``mxc_tall`` 25.07 mW, 1.20%, 1.5% / 1.0%
 
 Software tells the releases apart by ``ID`` (interface, section Registers). Version 0x03 has ``ERROR`` bit 2
 ``TILE_ABANDONED``, set together with ``ROW_FRAMING`` when a row with ``vu_first`` is taken inside a tile and
@@ -513,13 +523,13 @@ a core reset clears it, so software that never writes it sees the scale rule of 
 Known weaknesses
 ----------------
 
-- The derivative's register skew at SS is 29.9 ps against the plan's 30 ps, at two flip-flops that a scan hop joins,
-  and the sign-off's clock skew figure there is 32.0 ps.
+- The derivative's register skew at SS is 29.0 ps against the plan's 30 ps, and the sign-off's clock skew figure
+  there is 33.4 ps.
 - Paths into and out of the SRAMs, and the macros' share of the power and the static drop, are estimates, since the
   kit's macros have typical-only timing views and no power views.
 - The stash banks of ``mxc`` were laid out against a changed abstract (section `Stash-bank memory layout`_).
-- Hold at FF has 8.6 ps of margin inside ``mxc`` and 9.6 ps inside ``mxc_tall`` in the sign-off of run
-  ``release-2.4.1``. No top of this block has been timed flat, so a top should time hold across the boundary with
+- Hold at FF has 8.6 ps of margin inside ``mxc`` and 7.2 ps inside ``mxc_tall`` in the sign-off of run
+  ``release-2.4.2``. No top of this block has been timed flat, so a top should time hold across the boundary with
   the block's netlist and SPEF.
 - One mutant of the sign-off's draw (the scale-bank enable stuck at 1) survives at both levels in run
   ``release-2.4``. A proof shows that it changes no handshake or status output and no data output while its valid
@@ -527,9 +537,9 @@ Known weaknesses
   after a reset.
 - The RTL carries concurrent assertions, which Yosys reads only with ``read_slang --ignore-assertions``.
 - The timing models hold over the ports' range in section `Timing models`_, which ends below the constraints'
-  transition limits, at 73 ps of data transition at ``mxc_tall``, where one fill data input's single stage stands
-  188 um of wire from its pin. The models of both levels were compared with flat timing one axis at a time about the
+  transition limits: at the data inputs at 144 ps at ``mxc`` and 158 ps at ``mxc_tall``, at the clock ports at 59
+  to 63 ps, where the clock's own pin wire slows the edge to the root buffer. The models of both levels were compared with flat timing one axis at a time about the
   centre, with the far corners and the edge corner, by arrival times and checks alone, and by the timer that wrote
-  them (runs ``release-2.4`` and ``release-2.4.1``). There is no TT model.
+  them (runs ``release-2.4`` and ``release-2.4.2``). There is no TT model.
 - Capture mode of the scan chains has no constraints and no test.
 - The synchronizers have no MTBF figure, since the kit gives no resolution time constant for its flip-flops.

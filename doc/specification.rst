@@ -510,7 +510,9 @@ the nearest neighbour. The core walk is cut into 90 runs of equal length, and ea
 each third of the strip, out to the east and back, so that both of its ends lie in the western third beside the
 scan ports. The core chains are balanced within 5%, about 720 flip-flops each. A scan connection longer than 50 um
 gets an LVT BUFx2 beside its driving flip-flop and another every 80 um, so that no flip-flop drives a long scan wire
-on top of its functional load. No chain ends on the first stage of a synchronizer.
+on top of its functional load. No chain ends on the first stage of a synchronizer. The restitch moves the buffer
+at each scan port onto its pin and removes any other buffer that repair put between the pin and the chain's flop,
+except one that also drives logic.
 
 The spare flip-flops (see `Spare cells`_) are inserted after the first stitch and have no place in a chain. The
 restitch along the tree leaves them out by name. The chain checks and the shift test count a spare flip-flop as a
@@ -888,7 +890,8 @@ Port budgets count from the mean clock arrival at the block's registers, with a 
 Every port is registered at its edge with no logic between the pin and the flip-flop, except ``fwd_ready`` and
 ``dma_spill_ready``, because a registered ready cannot stop a registered stream at one transfer a cycle. Every input pin
 still meets a single buffer or inverter first, which the flow puts back after global placement where placement's own
-repair took it away (``fwd_ready`` on a layout of release 2.4), and no later repair changes an input's net.
+repair took it away (``fwd_ready`` on a layout of release 2.4), and no later repair changes an input's net. On the
+derivative that stage, and the buffer that drives each output, stands at its pin (`Pins of the derivative`_).
 ``fwd_ready`` drives the load enable of the forward output register. ``dma_spill_ready`` drives the enable of the spill
 output register's clock gate, whose check is made at the gate's own clock pin, about 75 ps at SS ahead of the registers'
 mean (the ICGx4 and the BUFx16f and BUFx12f of its gated branch). On the layout of run ``release-2.0`` the gate's clock
@@ -1615,6 +1618,21 @@ Along each edge the pins keep release 2.0's order, sides and layers, and the top
 order. ``make compare-pins ORDER=1`` compares the names, direction, use, layers, sides and order along each edge of
 the derivative's abstract with release 2.0's LEF, since the places differ with the outline.
 
+Each port's own stage stands at its pin: the single buffer or inverter of every input and the buffer that drives
+every output. Placement leaves these stages wherever the wire to the port's register is shortest, and the wire in
+front of a stage slows the edge that the top drives into it, which no later cell can restore. After global placement
+each stage farther than 10 um from its pin (``PORT_STAGE_REACH``, ``flow/port_buffers.tcl``) moves to the pin, where
+detailed placement legalizes it, and on the layout of run ``release-2.4.2`` every data input's first stage stands
+within 12.5 um of its pin and every output's buffer within 11.1 um. An input that meets a pin register farther away,
+and an output that any other cell than a buffer drives, get the port buffer (BUFx2) at the pin, since an INVx1 that
+timing-driven placement puts on an output can take a 12 fF load over the data-path limit at SS (8 of 52 did in
+release 2.4.1). The output nets are then kept from repair as the input nets are,
+and the nets behind the stages stay open to it. Once setup is repaired at the clock tree stage, each output's buffer
+is kept from repair as well, since hold repair would otherwise make it a delay cell (an HB1xp67 reads 280 ps at 12 fF),
+and hold repair pads the path in front of it. The clock ports' root buffers stay where the tree builder puts them, and
+the inputs that case analysis holds (``scan_en``, ``scan_mode``) as placement leaves them. The level ``mxc`` sets no
+bound, and the first stages of its data inputs stand within 48.2 um of their pins.
+
 Power grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1694,6 +1712,14 @@ nine leaf buffers (60.3 ps). Routed, they were the only nets over 45 ps at TT, w
 of 60 ps. The level ``mxc`` sets no bound, so its signed-off layout stays as it is. Its estimate reads up to 72.0 ps at
 nets that route within the limits, so a bound of 55 ps would split nets there that need no split.
 
+The root net of a gate's branch, from the buffer behind the gate to the gate's leaf buffers, is split by the same steps
+where its farthest load stands more than 60 um from its driver (``CLOCK_SPLIT_SPAN``). The transpose gates' branches
+route over the stash banks and through their channels, where M6, the trunk rule's only horizontal layer, is the router's
+most crowded, and a net's routed length there changes from one layout to the next with the same places:
+``clknet_0__12658_`` routed 120.5 um on one layout and 164.5 um on another and read 37.5 and 67.6 ps at TT, where its
+estimate at SS was 43.2 ps. Of the eight such nets, every one that read 48 ps or more at TT on either layout reaches
+beyond 60 um (three of the five that do), and the three within 60 um read at most 45.3 ps.
+
 Scan has 16 chains by the rule of `Scan`_: chain 15 holds the ``pclk`` flip-flops and chains 0 to 14 the
 ``core_clk`` flip-flops, within 5% of each other, stitched along the tree with both ends of every core chain in the
 western third beside the scan ports. Spare cells follow `Spare cells`_, one group in each tile of a grid over the
@@ -1733,7 +1759,7 @@ layout.
      - sign-off with ``signoff/mxc.toml`` and every own check
      - sign-off with ``signoff/mxc_tall.toml`` and every own check
    * - release run
-     - LEF pins against those of the previous release (``make compare-pins``), in releases 2.4 and 2.4.1 a LEF
+     - LEF pins against those of the previous release (``make compare-pins``), in releases 2.4 to 2.4.2 a LEF
        written from release 2.3.1's floorplan
      - the same
 
@@ -1746,7 +1772,7 @@ Measured figures
 
 The estimates of this specification against the runs recorded in ``runs/``. Figures on SRAM paths rest on the
 macros' typical-only timing views and are estimates. The figures of run ``release-2.4`` are in run record Release
-2.4, those of ``release-2.4.1`` in run record Release 2.4.1 (its ``mxc`` is release 2.4's layout), and the floorplan
+2.4, those of ``release-2.4.2`` in run record Release 2.4.2 (its ``mxc`` is release 2.4's layout), and the floorplan
 utilization of runs ``release-2.2`` and ``release-2.3`` in the sections Figures of the
 specification, read again, of their run records.
 
@@ -1790,21 +1816,21 @@ specification, read again, of their run records.
      - 46 groups, 414 spare cells, 0.98% of the placed cells, 26.7 um (``release-2.4``)
    * - derivative: outline and utilization
      - 325.728 x 108.540 um, 52.9%
-     - 52.8% at the floorplan (``release-2.3``), 55.9% on the final layout by the sign-off's cell and macro areas,
-       44,716 cells (``release-2.4.1``)
+     - 52.8% at the floorplan (``release-2.3``), 56.0% on the final layout by the sign-off's cell and macro areas,
+       44,958 cells (``release-2.4.2``)
    * - derivative: upright bank pins reachable on M4
      - all
      - every bank pin routed on the kit's abstract, no router violation, DRC clean (``release-2.3``)
    * - derivative: tracker loop, clock insertion, skew, port-register offset at SS
      - positive, 300 ps, 30 ps, 30 ps
-     - +105.0 ps, then 272.2 ps, 29.9 ps and 17.0 ps (``release-2.4.1``)
+     - +125.5 ps, then 268.6 ps, 29.0 ps and 17.2 ps (``release-2.4.2``)
    * - derivative: power outside the macros, static drop
      - 25.3 mW, 1.35%
-     - 24.9 mW, and 1.11% on VDD and 1.20% on VSS at the scale bank (``release-2.4.1``), 0.47 to 0.53% at the stash
+     - 25.1 mW, and 1.11% on VDD and 1.20% on VSS at the scale bank (``release-2.4.2``), 0.47 to 0.53% at the stash
        banks (``tall-probe1``)
    * - derivative: SLVT share, hold cells, spare groups
      - 28%, 5,000, about 1%
-     - 12.5%, 3,124 hold cells with 46 on scan inputs, 48 groups, 0.97% and 25.7 um (``release-2.4.1``)
+     - 13.4%, 3,150 hold cells with 40 on scan inputs, 48 groups, 0.96% and 25.7 um (``release-2.4.2``)
 
 Timing across levels
 --------------------

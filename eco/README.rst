@@ -9,10 +9,11 @@ start's final database. The change has a sign-off configuration of its own with 
 table against the start's final DEF and the change's own goals.
 
 No change is open. A change starts from the final database of the level that make's ``LEVEL`` selects (``START_DB`` in
-``flow/eco.mk``). In release 2.4.1 that is, by default, the final database of ``mxc``, whose layout is release 2.4's
+``flow/eco.mk``). In release 2.4.2 that is, by default, the final database of ``mxc``, whose layout is release 2.4's
 (run record Release 2.4, the final DEF's sha256 ``9f920a55...``). Release 2.4's fix of the core-register crossing was
-laid out anew at both levels rather than made as a change, and release 2.4.1's split of two clock nets was laid out
-anew at the derivative, so no change script or patch belongs to either. The stages have
+laid out anew at both levels rather than made as a change, and the derivative's changes of releases 2.4.1 and 2.4.2
+(the split of its slowest clock nets, and each port's stage at its pin) were laid out anew at that level, so no change
+script or patch belongs to any of them. The stages have
 been run only at ``mxc``: for release 1.2 on the release 1.1 layout (run record Release 1.2 change) and for release 2.1
 on the release 2.0 layout (run records Release 2.1 and Release 2.2, run ``rebuild-2.1``). They have never been run with
 ``LEVEL=mxc_tall``, so no change has been made or timed on the derivative's layout or its spare cells, and the build

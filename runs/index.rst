@@ -786,6 +786,106 @@ macros excluded. The records beside this file give the cause and fix of each dec
      - 0
      - 42,100 and 44,716 placed
      - 6,943.9 and 7,039.8
+   * - ``t53a``
+     - dbf2e30
+     - derivative final, clock report, views and model check
+     - +79.8 (flow)
+     - 0
+     - +9.8 at FF (flow)
+     - 308 over the adjusted capacity, none short
+     - 0 router
+     - 43,932 placed
+     - 7,037.6
+   * - ``t53b``
+     - dbf2e30 with the clock roots moved to their pins after the tree
+     - derivative final, clock report, views and model check
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``t53c``
+     - dbf2e30 with the scan ports left out of the move
+     - derivative final, clock report, structure and equivalence checks
+     - +62.7 (flow)
+     - 0
+     - +12.0 at FF (flow)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``candidate-2.4.2``
+     - 1d3c61c
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone, stopped in the derivative's sign-off
+     - ``mxc`` SIGNOFF PASS; ``mxc_tall`` FAIL on ``structure`` and ``equiv``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ``t53d``
+     - 5f213ad
+     - derivative final, clock report, structure and equivalence checks
+     - +80.8 (flow)
+     - 0
+     - +9.7 at FF (flow)
+     - 383 over the adjusted capacity, none short
+     - 0 router
+     - 43,635 placed
+     - 7,029.5
+   * - ``t53e``
+     - 2d30ac8
+     - derivative final, clock report, structure and equivalence checks, views and model check
+     - +70.8 (flow)
+     - 0
+     - +13.1 at FF (flow)
+     - 395 over the adjusted capacity, none short
+     - 0 router
+     - 43,928 placed
+     - 7,042.1
+   * - ``t53f``
+     - 672fb7d
+     - stopped at the clock tree stage (``ODB-0370``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``t53g``
+     - 934f446
+     - derivative final, clock report
+     - +54.2 (flow)
+     - 0
+     - -1.6 at FF (flow)
+     - 343 over the adjusted capacity, none short
+     - 0 router
+     - 44,861 placed
+     - 7,082.5
+   * - ``t53h``
+     - 0f2d11a
+     - derivative final, clock report, views, model check, port timing and hold margin
+     - +63.1 (flow)
+     - 0
+     - +12.9 at FF (flow)
+     - 395 over the adjusted capacity, none short
+     - 0 router
+     - 44,905 placed
+     - 7,080.7
+   * - ``release-2.4.2``
+     - d959bfa
+     - final, sign-off under the release bars, views and their checks
+     - +88.9, +68.9
+     - 0
+     - +8.6, +10.6 at FF (+7.2 in shift)
+     - 7 and 395 over the adjusted capacity, none short
+     - 0
+     - 42,100 and 44,958 placed
+     - 6,943.9 and 7,083.1
 
 ``trial`` is recorded in ``trial-floorplan.rst``, ``baseline`` and ``part-pairs`` in ``tile-buffer-pairs.rst``.
 The placement WNS of ``part-pairs`` is +1.7 ps with TNS 0, and its tracker loop has +223.7 ps of slack at placement.
@@ -842,3 +942,10 @@ a copy of run ``release-2.4``'s build folder and gave the final DEF of ``release
 2.4's again. ``case-2.4.1`` and ``record-2.4.1`` ran on the build folder of ``release-2.4.1``, the first a check's
 case and the second the derivative's sign-off with ``--record``, and ``verify-2.4.1`` laid both levels out again from
 the clock tree stage in a copy of it and gave the same final DEFs. They have no row.
+
+The runs of release 2.4.2 are recorded in run record Release 2.4.2. Each ``t53`` trial laid out the derivative alone
+in a copy of an earlier trial's build folder, the first in one of run ``release-2.4.1``'s, from the stage that its
+change touched, and its timing columns are the flow's final report. ``candidate-2.4.2`` was the first release run of
+the derivative's fix, stopped once its sign-off failed. ``record-2.4.2`` ran the derivative's sign-off with
+``--record`` on the build folder of ``release-2.4.2``, and ``verify-2.4.2`` laid both levels out again in a copy of it
+with the rewritten comments and gave the same final DEFs. They have no row.

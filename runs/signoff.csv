@@ -17,17 +17,17 @@ mxc,timed_endpoints,48678
 mxc,wire_length_um,466227
 mxc_tall,bench_bwd_latency_cycles,5
 mxc_tall,bench_tile_cycles,32
-mxc_tall,cell_area_um2,7039.84
+mxc_tall,cell_area_um2,7083.07
 mxc_tall,core_area_um2,34421.2
 mxc_tall,die_area_um2,35354.5
 mxc_tall,excepted_endpoints,416
 mxc_tall,exceptions,12
-mxc_tall,hold_slack_ns,0.009553
+mxc_tall,hold_slack_ns,0.00722
 mxc_tall,max_delays_ns,0.8
-mxc_tall,outside_macro_power_mw,24.9331
+mxc_tall,outside_macro_power_mw,25.0712
 mxc_tall,period_ns,0.8
-mxc_tall,power_mw,89.0795
-mxc_tall,setup_slack_ns,0.075052
+mxc_tall,power_mw,89.2188
+mxc_tall,setup_slack_ns,0.068906
 mxc_tall,synth_cells,30550
 mxc_tall,timed_endpoints,48678
-mxc_tall,wire_length_um,510427
+mxc_tall,wire_length_um,508823
