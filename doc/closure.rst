@@ -225,20 +225,22 @@ Timing models
 The models of ``mxc`` hold up to 144 ps of data input transition, 60 ps at the clock ports at SS and 59 ps at FF, and 12
 fF of output load. Those of ``mxc_tall`` hold up to 159 ps at SS and 158 ps at FF at the data inputs, 63 and 62 ps at
 the clock ports and 12 fF, where release 2.3.1's derivative reached 129 ps, 61 and 60 ps and 12 fF, and ``make
-model-flat`` fails where a level's range falls below these figures. The derivative's first stages stand at their pins
-(specification, section Pins of the derivative), so its data range ends at the first stage itself, at ``input113/A``
-with 161.0 ps at SS for a 160 ps edge. Its clock ports' range ends at the ``pclk`` root buffer, ``clkbuf_0_pclk``, which
-the tree builder put 44 um from its pin, and which reads 76.4 ps at SS for a 70 ps edge. With both roots moved to their
-pins after the tree (trial ``t53b``) the clock ports took 69 ps, but that layout missed the clock slew at TT and the
-register skew, and the move was not kept. The strip's first stages stand up to 48.2 um from their pins, so its data
-range ends at 144 ps at ``input106``. Hold repair makes an output's port buffer a delay cell where nothing stops it,
-which a 12 fF load took to 280 ps on a trial (``t53e``), so the derivative keeps its output buffers from repair from
-hold repair on. The strip has no such rule, and its outputs meet 12 fF on this layout alone. There is no TT model. The
-models of both levels are compared with flat timing one axis at a time about the centre, with the far corners, by the
-timer that wrote them, and by arrivals and checks, not by the output transitions given to a top. They keep a hold check
-on the two reset inputs, which the constraints remove. A top timing the shift mode flat in the open timer must read the
-kit's clock-gate Liberty without its falling-arc condition, as the sign-off does (integration notes, section Hand-off
-views).
+model-flat`` fails where a level's range falls below these figures. The derivative's first stages stand within 12.5 um
+of their pins, but for the two inputs that case analysis holds (specification, section Pins of the derivative), so its
+data range ends at the first stage itself, at ``input113/A`` with 161.0 ps at SS for a 160 ps edge. Its clock ports'
+range ends at the ``pclk`` root buffer, ``clkbuf_0_pclk``, which the tree builder put 44 um from its pin, and which
+reads 76.4 ps at SS for a 70 ps edge. With both roots moved to their pins after the tree (trial ``t53b``) the clock
+ports took 69 ps, but that layout missed the clock slew at TT and the register skew, and the move was not kept. The
+first stages of the strip's data inputs stand up to 48.2 um from their pins, so its data range ends at 144 ps at
+``input106``. Hold repair makes an output's port buffer a delay cell where nothing stops it, which a 12 fF load took to
+280 ps on a trial (``t53e``), so the derivative keeps its output buffers from repair from hold repair on. The strip has
+no such rule, and its outputs meet 12 fF on this layout alone. Hold repair still makes the first stage of an input a
+delay cell where it needs delay there, as at 156 of the derivative's inputs (HB1xp67, HB2xp67 and HB3xp67), and the data
+range holds with them, but no rule keeps it so. There is no TT model. The models of both levels are compared with flat
+timing one axis at a time about the centre, with the far corners, by the timer that wrote them, and by arrivals and
+checks, not by the output transitions given to a top. They keep a hold check on the two reset inputs, which the
+constraints remove. A top timing the shift mode flat in the open timer must read the kit's clock-gate Liberty without
+its falling-arc condition, as the sign-off does (integration notes, section Hand-off views).
 
 Scan
 ~~~~

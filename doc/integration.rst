@@ -199,13 +199,12 @@ FF      -0.3, ``apb_prdata[24]`` fall, load 12 fF     +0.5, ``bwd_rsp_codes[35]`
                                                       ps, clock 20 ps
 ======  ============================================  ============================================
 
-The range of ``mxc_tall`` reaches 159 ps at the data inputs at SS and 158 ps at FF, 63 ps at the clock ports at SS
-and 62 ps at FF, and the full 12 fF of output load at both corners. Each data input's first stage stands within
-12.5 um of its pin, so a 160 ps data edge is over the limit only at the first stage itself (``input113/A`` at 161.0
-ps at SS). A 70 ps
-clock edge reaches 76.4 ps at the ``pclk`` root buffer, 44 um from its pin. ``make model-flat`` fails where a level's
-range falls below these figures or those of ``mxc`` above. Within the range the models of ``mxc_tall`` lie within
--0.2 and +0.5 ps of flat timing, and the two modes give the same worst figures:
+The range of ``mxc_tall`` reaches 159 ps at the data inputs at SS and 158 ps at FF, 63 ps at the clock ports at SS and
+62 ps at FF, and the full 12 fF of output load at both corners. Each data input's first stage, but for the two that case
+analysis holds, stands within 12.5 um of its pin, so a 160 ps data edge is over the limit only at the first stage itself
+(``input113/A`` at 161.0 ps at SS). A 70 ps clock edge reaches 76.4 ps at the ``pclk`` root buffer, 44 um from its pin.
+``make model-flat`` fails where a level's range falls below these figures or those of ``mxc`` above. Within the range
+the models of ``mxc_tall`` lie within -0.2 and +0.5 ps of flat timing, and the two modes give the same worst figures:
 
 ======  ============================================  ============================================
 Corner  Lowest                                        Highest

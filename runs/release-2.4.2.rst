@@ -370,4 +370,10 @@ Not run or not checked
 Continuous integration
 ----------------------
 
-CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) @@CI
+CI (``.ci/run`` in a fresh clone with an empty home folder, both levels placed and checked) passed in 578 s at
+50fa3e4, the commit of this record's first form:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL mxc_tall (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, ...
+   ci exit 0 after 578 s
